@@ -1,0 +1,236 @@
+Tone extractor specification
+============================
+
+The tone extractor takes the FFT output of an 80 MHz, eight-chain 802.11ax receiver, two tones of all chains per cycle, and hands each user's data tones to one of four equalizer lanes, with the pilots on a separate stream.
+It is one flat block, ``tone_extractor``, in ASAP7 at 1.12 GHz with ten SRAM macros.
+A second outline, ``tone_extractor_short``, is built from the frozen netlist of the first and gives up the south 4% of the height.
+The ports, registers and the behaviour seen at them are in the interface description; this document covers how the block is built.
+
+Data flow
+---------
+
+Tones arrive on the west edge in ascending order, tone t standing for subcarrier t - 512, two tones per beat.
+There is no backpressure, so every stage keeps up with one symbol every 512 cycles.
+
+* ``fft_input`` registers the beat and counts beats within the symbol.
+* ``tone_classifier`` looks up each tone's map entry, drops nulls, passes pilots to ``pilot_path`` and tags each data tone with its lane L and its running index j within that lane for this symbol.
+* ``steering`` writes data tone (L, j) into bank (L + j) mod 4 of the write buffer at row base_L + floor(j/4), where base_L is the sum of ceil(n_l/4) over the lanes l < L and n_l is lane l's tone count.
+  A two-entry queue per bank takes the second tone when both tones of a beat fall in one bank, which happens only at an RU boundary.
+* When the last write of a symbol has left the queues, ``buffer_control`` swaps the buffers: the written buffer becomes the read buffer and the other one takes the next symbol.
+* All lanes read in lockstep. In read cycle j, lane L reads bank (L + j) mod 4 at row base_L + floor(j/4), so no two lanes meet in a bank. Lane L stops after n_L tones.
+* ``lane_crossbar`` selects, for each lane, the bank it read, and ``lane_scaler`` applies the user's gain shift.
+
+The tags that leave with each tone (user, tone index, first and last) are not stored in the banks.
+``buffer_control`` rebuilds them from the segment list of each lane, which the allocation decoder writes with each map.
+A segment is one RU part on one lane and holds its first lane index, its tone count, user, gain shift, first tone and pilot pattern.
+The read side steps the tone tag from one data tone of the RU to the next, skipping the RU's pilot positions and the gap around DC.
+
+Pipeline and latency
+--------------------
+
+Cycle 0 is the cycle in which the last beat of a symbol is on the ports. Each row is the rising edge that ends the stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+     - unit
+   * - 1
+     - input register
+     - ``fft_input``
+   * - 2
+     - class, lane and lane index register
+     - ``tone_classifier``
+   * - 3
+     - bank write port register (row, data, enables)
+     - ``steering``
+   * - 4
+     - last direct write into a bank
+     - macro
+   * - 5
+     - last queued write into a bank
+     - macro
+   * - 6
+     - first read of the new read buffer (address captured)
+     - macro, addressed by ``buffer_control``
+   * - 7
+     - bank output register
+     - ``symbol_buffer``
+   * - 8
+     - lane register after the crossbar
+     - ``lane_crossbar``
+   * - 9
+     - shift register
+     - ``lane_scaler``
+   * - 10
+     - round, saturate and output register
+     - ``lane_scaler``
+
+The first tone of every lane is on the ports in cycle 10, one cycle inside the bound of 11.
+A read never starts in a bank before its queued write has been made, because each bank has one port, so the swap waits for the queues to drain.
+
+The drain bound follows from the symbol period.
+Symbol N+2 starts writing into symbol N's buffer no earlier than 512 cycles after N's last beat, reaching the banks at edge 515.
+N's last read is at edge 6 + n_max - 1, so the busiest lane may carry at most 509 tones.
+The largest-first assignment keeps every lane within that bound for LANES = 2 to 4, as the reference model shows over every allocation that the decoder accepts.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - contents
+   * - ``tone_extractor``
+     - top: instances, the map macros ``u_map[0..1]`` and their port selection
+   * - ``fft_input``
+     - input registers, beat count, framing errors
+   * - ``tone_classifier``
+     - map prefetch, map word 0 select, class and RU lookup, lane and lane index
+   * - ``steering``
+     - bank select, per-bank write queues, bank write ports shared by both buffers
+   * - ``buffer_control``
+     - buffer swap, buffer use flags, read scheduler, lockstep row addresses, segment stepping and tags
+   * - ``symbol_buffer``
+     - four ``sram_256x256``, the port select between write and read, bank output registers, one clock gate
+   * - ``lane_crossbar``
+     - for one lane, the buffer and bank select and the lane register
+   * - ``lane_scaler``
+     - for one lane, shift, round, saturate, output register and one clock gate
+   * - ``pilot_path``
+     - pilot queue and output register
+   * - ``alloc_decoder``
+     - SIG-B and trigger paths, RU decoding, split and lane assignment, map writer, RU tables and segment lists of both sets, set state, rx side of the commit handshake
+   * - ``apb_regs``
+     - APB slave, user table, SIG-B gain table, control, status, interrupt, APB side of the commit handshake
+   * - ``sram_256x256``, ``sram_256x32``
+     - macro wrappers
+   * - ``clock_gate``
+     - ASAP7 ICG wrapper, test enable on ``scan_en``
+   * - ``sync_bit``
+     - two-flop synchroniser
+   * - ``reset_sync``
+     - reset synchroniser with the ``test_mode`` bypass
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - use
+   * - symbol buffer b, bank k (b = 0, 1; k = 0 to 3)
+     - fakeram7_256x256
+     - 256 rows of one tone (256 bits)
+   * - ``u_map[s]`` (s = 0, 1)
+     - fakeram7_256x32
+     - tone map of allocation set s, word w holding tones 4w to 4w+3
+
+The macros are single-port with one cycle of read latency.
+An access with ``ce_in`` high and ``we_in`` low reads the row; with ``we_in`` high it writes it and the read data are not used.
+The design uses read data only in the cycle after a read, because the kit's model gives unknown data after a cycle without ``ce_in``.
+The project's simulation models overwrite on a write, where the kit's model ORs the new data into the row.
+
+Bank k of both buffers shares one write data bus from ``steering``. A bank's row address comes from ``steering`` while its buffer is the write buffer and from ``buffer_control`` while it is the read buffer.
+
+Map entries and the RU table
+----------------------------
+
+A map entry is 8 bits: class in [7:6] (0 null, 1 data, 2 pilot, 3 not used and taken as null) and the RU table entry in [5:0].
+Tone 4w+i sits in bits [8i+7:8i] of word w.
+
+An RU table entry describes one RU part, so a split RU has one entry for each part, numbered consecutively in tone order.
+An allocation has at most 37 entries, because the 37 26-tone RUs are the most that 80 MHz holds and splitting a 484 or 996-tone RU adds fewer entries than the smaller RUs it replaces.
+
+.. list-table:: RU table entry, per allocation set
+   :header-rows: 1
+
+   * - field
+     - bits
+     - use
+   * - lane
+     - 2
+     - classifier
+   * - user
+     - 6
+     - classifier (pilots), read side
+   * - gain
+     - 4
+     - read side
+   * - count
+     - 9
+     - data tones in the part
+   * - first tone
+     - 10
+     - tone index of the part's first data tone
+   * - pilot pattern
+     - 2
+     - 0 for 26 and 52-tone RUs, 1 for 106, 242 and 484, 2 for 996
+   * - lane start
+     - 9
+     - lane index j of the part's first tone
+   * - next
+     - 6
+     - next entry on the same lane in tone order, with a last flag
+
+Each set also holds, per lane, the head entry, the tone count n_L and the row base base_L, and a copy of map word 0.
+
+Pilot positions of the 80 MHz tone plan (subcarriers, both signs):
+
+* 26 and 52-tone RUs: 10, 24, 38, 50, 64, 78, 92, 104, 118, 130, 144, 158, 172, 184, 198, 212, 226, 238, 252, 266, 280, 292, 306, 320, 334, 346, 360, 372, 386, 400, 414, 426, 440, 454, 468, 480, 494
+* 106, 242 and 484-tone RUs: 24, 50, 92, 118, 158, 184, 226, 252, 266, 292, 334, 360, 400, 426, 468, 494
+* the 996-tone RU: 24, 92, 158, 226, 266, 334, 400, 468
+
+Within an RU the next data tone after tone t is t + 1, or t + 2 where t + 1 is a pilot of the RU's pattern.
+Two gaps are skipped as well: the 996-tone RU steps from subcarrier -3 to 3, and the centre 26-tone RU from -4 to 4.
+
+Allocation decoder
+------------------
+
+A build runs in four steps, all in the rx domain.
+
+1. Collect the RU list, at most 37 RUs of (RU index, user tag, gain), from the SIG-B subfields or from the rx copy of the user list.
+2. Check it: reserved codes, missing subchannels, overlapping RUs. Each RU covers a set of the 37 26-tone positions (the 996-tone RU all of them, the 484-tone RUs 1 to 18 and 20 to 37), and two RUs overlap when their sets meet.
+3. Split and assign: walk the sizes from 996 down to 26, and within a size the RU indices in ascending order. Each part takes the next RU table entry and goes to the least-loaded lane.
+4. Write the map, one word per step in ascending order, filling the RU table's first tone, lane start and next fields from the lanes' running counts as each part's first data tone is passed. Then compute base_L and arm the set.
+
+The build is sequential and takes at most 1,400 cycles, which the interface description allows for.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - func
+     - shift
+   * - ``rx_clk``
+     - ``rx_clk``
+     - 0.8928 ns
+     - 10 ns
+   * - ``apb_pclk``
+     - ``apb_pclk``
+     - 10 ns
+     - 10 ns
+
+The user table and gain shifts are written in the APB domain and copied into the rx domain on the commit handshake, so the data path reads only rx-domain flip-flops.
+The copy is a qualified crossing: the APB tables do not change while the request is up, and the rx domain loads them with an enable that follows from the synchronised request.
+Status and interrupt causes return through two-flop synchronisers.
+
+Each reset passes a ``reset_sync`` in its own domain, two flip-flops that delay both edges, and the registers reset synchronously because ASAP7 scan flip-flops have no reset pin.
+While a domain is in reset, every clock gate of that domain is enabled, so that gated registers see the reset.
+
+The modes are ``func`` and ``shift``. Shift holds ``scan_en`` and ``test_mode`` at 1 and runs both clocks at 100 MHz.
+The design has full scan in 16 chains, each in one clock domain, and no chain ends on the first stage of a synchroniser.
+Clock gates sit one per symbol buffer and one per lane, with ``scan_en`` on their test enable.
+
+Sizing
+------
+
+``LANES`` (2 to 4) sets the size most. It is chosen at the first synthesis to come nearest 50,000 instances.
