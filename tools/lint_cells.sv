@@ -1,0 +1,2 @@
+module ICGx1_ASAP7_75t_L (output GCLK, input ENA, input SE, input CLK);
+endmodule

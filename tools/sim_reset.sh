@@ -1,0 +1,29 @@
+#!/bin/bash
+# Four-state reset simulation in Poppy. Usage: tools/sim_reset.sh [FILES.f] [SEED]
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+files=${1:-rtl/files.f}
+seed=${2:-1}
+work=$(mktemp -d /tmp/sim_reset.XXXXXX)
+trap 'rm -rf "$work"' EXIT
+
+# The ASAP7 kit model has no ICGx1_ASAP7_75t_L, so a behavioural one stands in.
+cat > "$work/icg_model.sv" <<'MODEL'
+module ICGx1_ASAP7_75t_L (output logic GCLK, input logic ENA, input logic SE, input logic CLK);
+  logic enable_latched;
+  always_latch if (!CLK) enable_latched = ENA | SE;
+  assign GCLK = CLK & enable_latched;
+endmodule
+MODEL
+
+cd "$root"
+status=0
+poppy sim --timescale 1ns/1ps -f "$files" -f rtl/models.f "$work/icg_model.sv" tb/reset_x_tb.sv --top reset_x_tb --seed "$seed" \
+  > "$work/sim.log" 2>&1 || status=$?
+cat "$work/sim.log"
+if [ "$status" -ne 0 ] || ! grep -q "^RESET X PASS" "$work/sim.log"; then
+  echo "sim_reset: FAIL"
+  exit 1
+fi
+echo "sim_reset: PASS"
