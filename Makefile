@@ -1,0 +1,76 @@
+DESIGN ?= tone_extractor
+BUILD ?= build
+
+include tools/tools.mk
+
+STAGE_DIR = $(BUILD)/$(DESIGN)
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+STAGES := floorplan place cts route final
+
+# NETLIST
+# The short outline is laid out from the frozen netlist of the full one.
+FROZEN_NETLIST ?= $(BUILD)/tone_extractor/synth/tone_extractor.v
+ifeq ($(DESIGN),tone_extractor_short)
+NETLIST = $(FROZEN_NETLIST)
+SETTINGS = flow/tone_extractor.tcl flow/tone_extractor_short.tcl
+
+$(FROZEN_NETLIST):
+	$(MAKE) DESIGN=tone_extractor synth
+else
+NETLIST = $(SYNTH_NETLIST)
+SETTINGS = flow/$(DESIGN).tcl
+endif
+
+export DESIGN PLATFORM_DIR NETLIST
+export BUILD_DIR = $(STAGE_DIR)
+
+# STAGE INPUTS
+# Each stage is redone only when the content of one of its inputs changes, not its date.
+COMMON_INPUTS = flow/setup.tcl $(SETTINGS) $(FUNC_SDC)
+floorplan_INPUTS = $(NETLIST) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl
+place_INPUTS = $(STAGE_DIR)/floorplan.odb flow/place.tcl flow/scan.tcl
+cts_INPUTS = $(STAGE_DIR)/place.odb flow/cts.tcl
+route_INPUTS = $(STAGE_DIR)/cts.odb flow/route.tcl
+final_INPUTS = $(STAGE_DIR)/route.odb flow/final.tcl
+
+$(STAGE_DIR)/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(COMMON_INPUTS) $($*_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# A stamp hashes the database before it, which is therefore built first.
+$(STAGE_DIR)/floorplan.sha256: $(NETLIST)
+$(STAGE_DIR)/place.sha256: $(STAGE_DIR)/floorplan.odb
+$(STAGE_DIR)/cts.sha256: $(STAGE_DIR)/place.odb
+$(STAGE_DIR)/route.sha256: $(STAGE_DIR)/cts.odb
+$(STAGE_DIR)/final.sha256: $(STAGE_DIR)/route.odb
+
+# STAGES
+$(STAGE_DIR)/%.odb: $(STAGE_DIR)/%.sha256
+	$(PNR) flow/$*.tcl > $(STAGE_DIR)/$*.log 2>&1 || { tail -30 $(STAGE_DIR)/$*.log; exit 1; }
+
+$(STAGES): %: $(STAGE_DIR)/%.odb
+
+# CI FLOW
+# Through placement, then the constraint, macro and supply checks and the floorplan targets.
+ci-flow: $(STAGE_DIR)/place.odb
+	status=0; \
+	$(PNR) flow/check.tcl > $(STAGE_DIR)/check.log 2>&1 || { tail -40 $(STAGE_DIR)/check.log; status=1; }; \
+	python3 scripts/check_floorplan.py --def $(STAGE_DIR)/place.def --settings $(lastword $(SETTINGS)) \
+		--chains $(STAGE_DIR)/scan_chains.txt --lef-dir $(PLATFORM_DIR)/lef || status=1; \
+	exit $$status
+
+# PICTURE
+# save_image needs the window that the script opens itself, so the viewer starts without -gui.
+PICTURE_STAGE ?= place
+picture: $(STAGE_DIR)/$(PICTURE_STAGE).odb
+	PICTURE_DEF=$(STAGE_DIR)/$(PICTURE_STAGE).def PICTURE_PNG=$(abspath $(STAGE_DIR)/$(PICTURE_STAGE).png) \
+		$(filter-out -gui,$(PICTURE)) flow/picture.tcl > $(STAGE_DIR)/picture.log 2>&1
+	@echo $(STAGE_DIR)/$(PICTURE_STAGE).png
+
+# SHORT OUTLINE
+short-%:
+	$(MAKE) DESIGN=tone_extractor_short $*
+
+.PHONY: $(STAGES) ci-flow picture
+.SECONDARY:

@@ -1,0 +1,40 @@
+set previous_stage cts
+source [file join [file dirname [info script]] setup.tcl]
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+
+# GLOBAL ROUTE
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_report_file $build_dir/reports/route_congestion.rpt -allow_congestion
+
+# TIMING ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+repair_timing -setup
+repair_timing -hold
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $build_dir/reports/route_congestion_repaired.rpt
+
+# DETAILED ROUTE
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7
+
+# HOLD ON EXTRACTED WIRES
+# Hold is repaired once more on extracted wires, which timing sees only through a SPEF. The signal
+# nets are then routed afresh, which takes under a minute here and leaves no patched wires.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/route.spef
+read_spef $build_dir/route.spef
+repair_timing -hold
+detailed_placement
+check_placement -verbose
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -congestion_report_file $build_dir/reports/route_congestion_final.rpt -allow_congestion
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7
+
+write_db $build_dir/route.odb
+write_def $build_dir/route.def

@@ -1,0 +1,79 @@
+set flow_dir [file normalize [file dirname [info script]]]
+set root_dir [file dirname $flow_dir]
+set design $::env(DESIGN)
+set build_dir $::env(BUILD_DIR)
+set platform_dir $::env(PLATFORM_DIR)
+source $flow_dir/$design.tcl
+
+# LIBRARIES
+set lib_dir $platform_dir/lib/NLDM
+set corner_names {SS FF TT}
+define_corners {*}$corner_names
+
+foreach corner $corner_names {
+  foreach flavor $vt_flavors {
+    foreach group {AO INVBUF OA SIMPLE} {
+      read_liberty -corner $corner [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavor}VT_${corner}_nldm_*.lib.gz]] 0]
+    }
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${flavor}VT_${corner}_nldm_220123.lib
+  }
+
+  # The macros have a typical view only, which every corner reads and the SDC derates.
+  foreach macro $macro_masters {
+    read_liberty -corner $corner $lib_dir/$macro.lib
+  }
+}
+
+# DESIGN
+if {$previous_stage eq ""} {
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach flavor $vt_flavors {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+  }
+  foreach macro $macro_masters {
+    read_lef $platform_dir/lef/$macro.lef
+  }
+  read_verilog $::env(NETLIST)
+  link_design $top_module
+} else {
+  read_db $build_dir/$previous_stage.odb
+}
+
+# CONSTRAINTS
+if {$previous_stage in {cts route}} {
+  set ::clock_tree_built 1
+}
+foreach sdc $sdc_files {
+  read_sdc $root_dir/$sdc
+}
+set_dont_use $dont_use_cells
+
+# WIRE RC
+foreach {layer resistance capacitance} {
+  M1 7.04175e-02 1e-10
+  M2 4.62311e-02 1.84542e-01
+  M3 3.63251e-02 1.53955e-01
+  M4 2.03083e-02 1.89434e-01
+  M5 1.93005e-02 1.71593e-01
+  M6 1.18619e-02 1.76146e-01
+  M7 1.25311e-02 1.47030e-01
+} {
+  set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+}
+
+# The kit gives M8 and M9 no resistance, which stops drop analysis of the mesh.
+set_layer_rc -layer M8 -resistance 8.4e-03
+set_layer_rc -layer M9 -resistance 8.9e-03
+foreach {via resistance} {V1 1.72e-02 V2 1.72e-02 V3 1.72e-02 V4 1.18e-02 V5 1.18e-02 V6 8.2e-03 V7 8.2e-03 V8 6.3e-03} {
+  set_layer_rc -via $via -resistance $resistance
+}
+set_wire_rc -signal -resistance 3.23151e-02 -capacitance 1.73323e-01
+
+# The clock tree is routed on M5 and up, so its estimate takes M5 and not the averaged clock value.
+set_wire_rc -clock -layer M5
+
+# ROUTING LAYERS
+# The floorplan sets them once its tracks are made.
+if {$previous_stage ne ""} {
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}

@@ -1,0 +1,32 @@
+# DESIGN
+set top_module tone_extractor
+set sdc_files {constraints/func.sdc}
+set vt_flavors {L SL}
+set macro_masters {fakeram7_256x256 fakeram7_256x32}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*}
+
+# FLOORPLAN
+set core_utilization 0.42
+set south_trim 0.0             ;# share of the full core height given up in the south
+set core_margin 2.16
+set stack_shares {26 46 35}    ;# north band, spine and south band, in um at the least
+set channel_width 20.0
+set pair_gap 20.0
+set macro_halo 2.16
+set tap_distance 25
+
+# PINS
+set side_window {0.075 0.888}  ;# below the north edge, as shares of the full core height
+set north_window {0.10 0.50}   ;# from the west edge, as shares of the core width
+set asynchronous_ports {rx_rst_n apb_presetn}
+
+# SCAN
+set scan_chain_count 16
+set scan_enable_port scan_en
+
+# PLACEMENT
+set place_density 0.60
+
+# ROUTING
+set signal_layers M2-M7        ;# M1 only for pin access
+set clock_layers M4-M7
