@@ -205,7 +205,7 @@ The source must not start symbols closer than 512 cycles apart, first beat to fi
    * - case
      - outcome
    * - ``fft_sym_start`` before beat 511 of the current symbol (short symbol)
-     - the partial symbol is dropped without output, ``IRQ_STATUS.FRAME`` is set, and the new beat starts a symbol
+     - the data tones of the partial symbol are dropped, its pilots have already left, ``IRQ_STATUS.FRAME`` is set, and the new beat starts a symbol
    * - a valid beat after beat 511 without ``fft_sym_start`` (long symbol)
      - the beat is dropped and ``IRQ_STATUS.FRAME`` is set once for the symbol
    * - valid beats before the first ``fft_sym_start`` after a reset
@@ -257,7 +257,7 @@ Allocation sources
 The next PPDU's allocation set is built from one of two sources.
 
 **HE-SIG-B.** The common field of an 80 MHz HE MU PPDU gives one 8-bit RU allocation subfield for each 20 MHz subchannel, on ``sigb_valid`` with ``sigb_band``, and the centre 26-tone bit with ``sigb_last``.
-Subfields may come in any order and the last one repeats in a later one overrides it.
+Subfields may come in any order, and a later subfield for the same subchannel overrides an earlier one.
 ``sigb_last`` alone starts the build, with the subfields received since the previous ``sigb_last``.
 The subfields are decoded as in Table 27-26 of IEEE Std 802.11ax-2021, with each 20 MHz subchannel's RUs placed in the 80 MHz tone plan.
 A 484-tone RU must be signalled on both subchannels of its half and a 996-tone RU on all four.
@@ -298,6 +298,8 @@ Both sources can ask for a build.
      - the SIG-B build goes first; the trigger build follows it as above
    * - a commit while a trigger allocation is armed
      - the new list replaces the armed one
+   * - a commit without BUILD while a displaced trigger allocation waits for its rebuild
+     - the rebuild is dropped, because the rx copy now holds the new tables
    * - ``sigb_last`` during a SIG-B build
      - the running build is abandoned and restarted with the new subfields
    * - ``fft_ppdu_start`` while a build is running
@@ -370,8 +372,10 @@ While ``STATUS.BUSY`` is 1, writes to ``COMMIT``, ``USER_COUNT``, ``USER`` and `
 Resets
 ------
 
-Each reset is asynchronous at its pin and released synchronously through a two-flop synchroniser in its own domain.
+Each reset is asynchronous at its pin and passes a two-flop synchroniser in its own domain, which delays both of its edges.
 The registers themselves reset synchronously.
+So a domain is in reset from the second rising edge of its clock after the pin falls until the second rising edge after the pin rises, and its registers take their reset values at the third edge after the pin falls.
+The lane and pilot outputs are idle from then on.
 Both clocks must run while either reset is asserted, and each reset must be held for at least 8 cycles of apb_pclk (80 ns), which also covers 80 cycles of rx_clk.
 While a domain is in reset, every clock gate in that domain is enabled, so that gated registers take their reset value.
 
@@ -381,11 +385,11 @@ While a domain is in reset, every clock gate in that domain is enabled, so that 
    * - reset
      - outcome
    * - ``rx_rst_n`` alone
-     - the symbol in flight and both symbol buffers are dropped, lanes and pilots go idle, both allocation sets become invalid, a pending rebuild is dropped, and ``IRQ_STATUS.RXRST`` is set once the reset ends; APB registers keep their values, and ``STATUS.ARMED`` and ``STATUS.ACTIVE`` fall
+     - the symbol in flight and both symbol buffers are dropped, lanes and pilots go idle, both allocation sets become invalid, a pending rebuild is dropped, the rx copy of the user list and of ``SIGB_GAIN`` is cleared (a SIG-B build uses gain 0 until the next commit), and ``IRQ_STATUS.RXRST`` is set once the reset ends; APB registers keep their values, and ``STATUS.ARMED`` and ``STATUS.ACTIVE`` fall
    * - ``apb_presetn`` alone
      - all APB registers return to their reset values and ``irq`` falls; a commit whose copy the rx domain has not yet taken is cancelled, a copy already taken is built; the running PPDU goes on with its allocation set
    * - both
-     - every register returns to its reset value
+     - every register returns to its reset value, and ``IRQ_STATUS.RXRST`` stays 0 because the APB domain was in reset when the rx reset was seen
 
 Reset values: ``STATUS`` 0, ``IRQ_STATUS`` 0, ``IRQ_ENABLE`` 0, ``USER_COUNT`` 0, ``SIGB_GAIN`` 0, ``USER`` 0.
 

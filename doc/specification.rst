@@ -15,8 +15,9 @@ There is no backpressure, so every stage keeps up with one symbol every 512 cycl
 * ``fft_input`` registers the beat and counts beats within the symbol.
 * ``tone_classifier`` looks up each tone's map entry, drops nulls, passes pilots to ``pilot_path`` and tags each data tone with its lane L and its running index j within that lane for this symbol.
 * ``steering`` writes data tone (L, j) into bank (L + j) mod 4 of the write buffer at row base_L + floor(j/4), where base_L is the sum of ceil(n_l/4) over the lanes l < L and n_l is lane l's tone count.
-  A two-entry queue per bank takes the second tone when both tones of a beat fall in one bank, which happens only at an RU boundary.
-* When the last write of a symbol has left the queues, ``buffer_control`` swaps the buffers: the written buffer becomes the read buffer and the other one takes the next symbol.
+  When both tones of a beat fall in one bank, which happens only at an RU boundary, the second tone waits one cycle in a single queue entry shared by the four banks and is written in the next cycle.
+  The reference model shows that the next beat never needs that bank in that cycle, so one entry is enough.
+* When the last write of a symbol has been made, ``buffer_control`` swaps the buffers: the written buffer becomes the read buffer and the other one takes the next symbol.
 * All lanes read in lockstep. In read cycle j, lane L reads bank (L + j) mod 4 at row base_L + floor(j/4), so no two lanes meet in a bank. Lane L stops after n_L tones.
 * ``lane_crossbar`` selects, for each lane, the bank it read, and ``lane_scaler`` applies the user's gain shift.
 
@@ -68,7 +69,7 @@ Cycle 0 is the cycle in which the last beat of a symbol is on the ports. Each ro
      - ``lane_scaler``
 
 The first tone of every lane is on the ports in cycle 10, one cycle inside the bound of 11.
-A read never starts in a bank before its queued write has been made, because each bank has one port, so the swap waits for the queues to drain.
+A read never starts in a bank before its queued write has been made, because each bank has one port, so the swap waits for the queued write to be made.
 
 The drain bound follows from the symbol period.
 Symbol N+2 starts writing into symbol N's buffer no earlier than 512 cycles after N's last beat, reaching the banks at edge 515.
@@ -90,7 +91,7 @@ Units
    * - ``tone_classifier``
      - map prefetch, map word 0 select, class and RU lookup, lane and lane index
    * - ``steering``
-     - bank select, per-bank write queues, bank write ports shared by both buffers
+     - bank select, the queued write, bank write ports shared by both buffers
    * - ``buffer_control``
      - buffer swap, buffer use flags, read scheduler, lockstep row addresses, segment stepping and tags
    * - ``symbol_buffer``
@@ -100,7 +101,7 @@ Units
    * - ``lane_scaler``
      - for one lane, shift, round, saturate, output register and one clock gate
    * - ``pilot_path``
-     - pilot queue and output register
+     - pilot tag lookup and output register
    * - ``alloc_decoder``
      - SIG-B and trigger paths, RU decoding, split and lane assignment, map writer, RU tables and segment lists of both sets, set state, rx side of the commit handshake
    * - ``apb_regs``
