@@ -1,0 +1,124 @@
+// RU tables, segment lists and lane figures of both allocation sets.
+module alloc_tables #(
+  parameter int LANES = 4
+) (
+  input  logic                        rx_clk,
+
+  // WRITES FROM THE BUILD
+  input  logic                        write_set,
+  input  logic                        entry_assign_we,
+  input  logic                        entry_user_we,
+  input  logic                        entry_start_we,
+  input  logic [5:0]                  entry_index,
+  input  logic [1:0]                  entry_lane,
+  input  logic [8:0]                  entry_count,
+  input  logic [1:0]                  entry_pattern,
+  input  logic [9:0]                  entry_first,
+  input  logic [8:0]                  entry_jstart,
+  input  logic [5:0]                  entry_user,
+  input  logic [3:0]                  entry_gain,
+  input  logic                        link_we,
+  input  logic [5:0]                  link_index,
+  input  logic [5:0]                  link_next,
+  input  logic [LANES-1:0]            lane_we,
+  input  logic [9:0]                  lane_count_wdata,
+  input  logic [7:0]                  lane_base_wdata,
+  input  logic [LANES-1:0]            head_we,
+  input  logic [5:0]                  head_wdata,
+  input  logic                        word0_we,
+  input  logic [31:0]                 word0_wdata,
+
+  // READS BY THE BUILD
+  output logic [36:0][9:0]            build_first,
+  input  logic [5:0]                  build_index,
+  output logic [1:0]                  build_lane,
+  output logic [8:0]                  build_count,
+  output logic [1:0]                  build_pattern,
+
+  // DATA PATH
+  output logic [1:0][31:0]            map_word0,
+  output logic [1:0][36:0][1:0]       ru_lane,
+  output logic [1:0][36:0][5:0]       ru_user,
+  output logic [1:0][LANES-1:0][9:0]  lane_count,
+  output logic [1:0][LANES-1:0][7:0]  lane_base,
+  output logic [1:0][LANES-1:0][5:0]  lane_head,
+
+  input  logic [LANES-1:0]            desc_set,
+  input  logic [LANES-1:0][5:0]       desc_idx,
+  output logic [LANES-1:0][3:0]       desc_gain,
+  output logic [LANES-1:0][5:0]       desc_user,
+  output logic [LANES-1:0][8:0]       desc_count,
+  output logic [LANES-1:0][9:0]       desc_first,
+  output logic [LANES-1:0][1:0]       desc_pattern,
+  output logic [LANES-1:0][8:0]       desc_jstart,
+  output logic [LANES-1:0][5:0]       desc_next,
+  output logic [LANES-1:0]            desc_last
+);
+
+  logic [1:0][36:0][3:0] gain;
+  logic [1:0][36:0][8:0] count;
+  logic [1:0][36:0][9:0] first;
+  logic [1:0][36:0][1:0] pattern;
+  logic [1:0][36:0][8:0] jstart;
+  logic [1:0][36:0][5:0] next;
+  logic [1:0][36:0]      last;
+
+  // ENTRIES
+  always_ff @(posedge rx_clk) begin
+    for (int e = 0; e < 37; e++) begin
+      if (entry_index == 6'(e)) begin
+        if (entry_assign_we) begin
+          ru_lane[write_set][e] <= entry_lane;
+          count[write_set][e] <= entry_count;
+          pattern[write_set][e] <= entry_pattern;
+        end
+        if (entry_assign_we || entry_start_we) first[write_set][e] <= entry_first;
+        if (entry_start_we) begin
+          jstart[write_set][e] <= entry_jstart;
+          last[write_set][e] <= 1'b1;
+        end
+        if (entry_user_we) begin
+          ru_user[write_set][e] <= entry_user;
+          gain[write_set][e] <= entry_gain;
+        end
+      end
+      if (link_we && link_index == 6'(e)) begin
+        next[write_set][e] <= link_next;
+        last[write_set][e] <= 1'b0;
+      end
+    end
+  end
+
+  // LANES AND MAP WORD 0
+  always_ff @(posedge rx_clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (lane_we[l]) begin
+        lane_count[write_set][l] <= lane_count_wdata;
+        lane_base[write_set][l] <= lane_base_wdata;
+      end
+      if (head_we[l]) lane_head[write_set][l] <= head_wdata;
+    end
+    if (word0_we) map_word0[write_set] <= word0_wdata;
+  end
+
+  // BUILD READ PORT
+  assign build_first = first[write_set];
+  assign build_lane = ru_lane[write_set][build_index];
+  assign build_count = count[write_set][build_index];
+  assign build_pattern = pattern[write_set][build_index];
+
+  // SEGMENT READ PORTS
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      desc_gain[l] = gain[desc_set[l]][desc_idx[l]];
+      desc_user[l] = ru_user[desc_set[l]][desc_idx[l]];
+      desc_count[l] = count[desc_set[l]][desc_idx[l]];
+      desc_first[l] = first[desc_set[l]][desc_idx[l]];
+      desc_pattern[l] = pattern[desc_set[l]][desc_idx[l]];
+      desc_jstart[l] = jstart[desc_set[l]][desc_idx[l]];
+      desc_next[l] = next[desc_set[l]][desc_idx[l]];
+      desc_last[l] = last[desc_set[l]][desc_idx[l]];
+    end
+  end
+
+endmodule

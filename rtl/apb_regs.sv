@@ -1,0 +1,184 @@
+// APB register file with the user and SIG-B gain tables and the APB side of the commit handshake.
+module apb_regs #(
+  parameter int LANES = 4
+) (
+  input  logic              apb_pclk,
+  input  logic              apb_rst,
+
+  input  logic              apb_psel,
+  input  logic              apb_penable,
+  input  logic              apb_pwrite,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [11:0]       apb_paddr,      // bits [1:0] are ignored
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [31:0]       apb_pwdata,
+  output logic [31:0]       apb_prdata,
+  output logic              apb_pready,
+  output logic              apb_pslverr,
+  output logic              irq,
+
+  output logic              commit_req,
+  output logic              commit_build,
+  output logic [5:0]        tbl_count,
+  output logic [36:0][16:0] tbl_user,
+  output logic [39:0][3:0]  tbl_gain,
+
+  input  logic              commit_ack,
+  input  logic              rx_armed,
+  input  logic              rx_active,
+  input  logic              rx_alive,
+  input  logic              tgl_nomap,
+  input  logic              tgl_frame,
+  input  logic              tgl_alloc
+);
+
+  localparam logic [31:0] ID_VALUE = 32'h5458_0100 | 32'(LANES);
+
+  localparam int DONE = 0;
+  localparam int NOMAP = 1;
+  localparam int RXRST = 2;
+  localparam int FRAME = 3;
+  localparam int ALLOC = 4;
+
+  // SYNCHRONISERS
+  logic ack_sync;
+  logic armed_sync;
+  logic active_sync;
+  logic alive_sync;
+  logic nomap_sync;
+  logic frame_sync;
+  logic alloc_sync;
+
+  sync_bit u_ack_sync (.clk(apb_pclk), .d(commit_ack), .q(ack_sync));
+  sync_bit u_armed_sync (.clk(apb_pclk), .d(rx_armed), .q(armed_sync));
+  sync_bit u_active_sync (.clk(apb_pclk), .d(rx_active), .q(active_sync));
+  sync_bit u_alive_sync (.clk(apb_pclk), .d(rx_alive), .q(alive_sync));
+  sync_bit u_nomap_sync (.clk(apb_pclk), .d(tgl_nomap), .q(nomap_sync));
+  sync_bit u_frame_sync (.clk(apb_pclk), .d(tgl_frame), .q(frame_sync));
+  sync_bit u_alloc_sync (.clk(apb_pclk), .d(tgl_alloc), .q(alloc_sync));
+
+  // ACCESS DECODE
+  logic [9:0] word;
+  logic       access;
+  logic       busy;
+  logic       table_address;
+  logic       write;
+  logic       read;
+
+  assign word = apb_paddr[11:2];
+  assign access = apb_psel && apb_penable && !apb_rst;
+  assign table_address = word == 10'h004 || word == 10'h005 || (word >= 10'h008 && word <= 10'h00c)
+                         || (word >= 10'h040 && word <= 10'h064);
+  assign apb_pready = !apb_rst;
+  assign apb_pslverr = access && apb_pwrite && busy && table_address;
+  assign write = access && apb_pwrite && !apb_pslverr;
+  assign read = access && !apb_pwrite;
+
+  // TABLES
+  always_ff @(posedge apb_pclk) begin
+    if (apb_rst) begin
+      tbl_count <= '0;
+      tbl_user <= '0;
+      tbl_gain <= '0;
+    end else if (write) begin
+      if (word == 10'h005) tbl_count <= apb_pwdata[5:0];
+      for (int g = 0; g < 5; g++)
+        if (word == 10'(8 + g)) tbl_gain[8 * g +: 8] <= apb_pwdata;
+      for (int n = 0; n < 37; n++)
+        if (word == 10'(64 + n)) tbl_user[n] <= {apb_pwdata[19:16], apb_pwdata[13:8], apb_pwdata[6:0]};
+    end
+  end
+
+  // COMMIT HANDSHAKE
+  logic releasing;
+  logic commit_done;
+
+  assign busy = commit_req || releasing;
+  assign commit_done = releasing && !ack_sync;
+
+  always_ff @(posedge apb_pclk) begin
+    if (apb_rst) begin
+      commit_req <= 1'b0;
+      commit_build <= 1'b0;
+      releasing <= 1'b0;
+    end else begin
+      if (write && word == 10'h004) begin
+        commit_req <= 1'b1;
+        commit_build <= apb_pwdata[0];
+      end
+      if (commit_req && ack_sync) begin
+        commit_req <= 1'b0;
+        releasing <= 1'b1;
+      end
+      if (commit_done) releasing <= 1'b0;
+    end
+  end
+
+  // INTERRUPTS
+  // The previous copies follow their synchronisers through an APB reset, so that a reset does
+  // not show up as an event when it ends.
+  logic       alive_last;
+  logic       nomap_last;
+  logic       frame_last;
+  logic       alloc_last;
+  logic       rx_down;
+  logic [4:0] irq_status;
+  logic [4:0] irq_enable;
+  logic [4:0] event_set;
+  logic [4:0] clear;
+
+  always_ff @(posedge apb_pclk) begin
+    alive_last <= alive_sync;
+    nomap_last <= nomap_sync;
+    frame_last <= frame_sync;
+    alloc_last <= alloc_sync;
+  end
+
+  always_comb begin
+    event_set = '0;
+    event_set[DONE] = commit_done;
+    event_set[NOMAP] = alive_sync && nomap_sync != nomap_last;
+    event_set[RXRST] = rx_down && alive_sync;
+    event_set[FRAME] = alive_sync && frame_sync != frame_last;
+    event_set[ALLOC] = alive_sync && alloc_sync != alloc_last;
+    clear = write && word == 10'h002 ? apb_pwdata[4:0] : 5'd0;
+  end
+
+  // An rx reset that starts while the APB domain is in reset is not reported.
+  always_ff @(posedge apb_pclk) begin
+    if (apb_rst) begin
+      rx_down <= 1'b0;
+      irq_status <= '0;
+      irq_enable <= '0;
+      irq <= 1'b0;
+    end else begin
+      if (alive_last && !alive_sync) rx_down <= 1'b1;
+      else if (alive_sync) rx_down <= 1'b0;
+      irq_status <= (irq_status & ~clear) | event_set;
+      if (write && word == 10'h003) irq_enable <= apb_pwdata[4:0];
+      irq <= |(irq_status & irq_enable);
+    end
+  end
+
+  // READ DATA
+  always_comb begin
+    apb_prdata = '0;
+    if (read) begin
+      case (word)
+        10'h000: apb_prdata = ID_VALUE;
+        10'h001: apb_prdata = {29'd0, active_sync, busy, armed_sync};
+        10'h002: apb_prdata = {27'd0, irq_status};
+        10'h003: apb_prdata = {27'd0, irq_enable};
+        10'h005: apb_prdata = {26'd0, tbl_count};
+        default: begin
+          for (int g = 0; g < 5; g++)
+            if (word == 10'(8 + g)) apb_prdata = tbl_gain[8 * g +: 8];
+          for (int n = 0; n < 37; n++)
+            if (word == 10'(64 + n))
+              apb_prdata = {12'd0, tbl_user[n][16:13], 2'd0, tbl_user[n][12:7], 1'b0, tbl_user[n][6:0]};
+        end
+      endcase
+    end
+  end
+
+endmodule

@@ -1,0 +1,15 @@
+// Two-flop synchroniser for one bit from another clock domain.
+module sync_bit (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic meta;
+
+  always_ff @(posedge clk) begin
+    meta <= d;
+    q <= meta;
+  end
+
+endmodule
