@@ -1,0 +1,81 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements, by working concrete cases through it.
+Each row gives the failing case as found, the change that followed, and the test or run that now covers it.
+Bench runs are named by their ``+test`` plusarg in ``design.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 32 25
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - One RU table served both maps. A trigger committed during a 996-tone PPDU rewrote it, and the PPDU's later symbols went to lane 0 under the wrong user, past the drain bound.
+     - high
+     - Two allocation sets, each a map macro with its own RU table and segment lists, switched with the maps. Each symbol keeps the set that was active at its first beat.
+     - bench ``review`` (commit during a running PPDU, every later symbol checked)
+   * - 2
+     - The read side had no source of lane tags or gains. A lane holding RU 1 and the centre 26-tone RU must change user, tone tag and gain in the middle of its read.
+     - high
+     - Per-lane segment lists built with each map, stepped in the lockstep read, with the tone tag stepped over the RU's data tones.
+     - reference model tags; bench ``paths`` and ``workload`` (mixed 106, 52 and 26-tone RUs)
+   * - 3
+     - The floorplan stack (288 um) was taller than the core (276 um), and 23 um too tall for the short outline.
+     - high
+     - The stack is sized for the short outline, macros keep their offsets from the north-west corner, and only the south band shrinks.
+     - ``scripts/check_floorplan.py`` in CI; global route of both outlines
+   * - 4
+     - West and east pins spread over the full outline's middle 85% fall outside the short outline's window.
+     - high
+     - West and east pins lie between 7.5% and 88.8% of the full core height below the north edge.
+     - ``scripts/check_floorplan.py`` in CI; pin comparison between the outlines
+   * - 5
+     - Gated registers never saw a synchronous reset, because the gate closed on the first reset edge.
+     - high
+     - Every clock gate is enabled while its domain is in reset, and both clocks must run for the minimum reset length.
+     - four-state reset simulation (``tools/sim_reset.sh``); bench ``resets`` from a random start state
+   * - 6
+     - An rx reset after the commit handshake emptied the armed map while APB still reported it armed.
+     - medium
+     - ``STATUS.ARMED`` is a synchronised copy of the rx flag, an rx reset invalidates both sets and sets ``IRQ_STATUS.RXRST``, and a PPDU with no valid set gives null tones and ``IRQ_STATUS.NOMAP``.
+     - bench ``handshake`` (an rx reset in each of 120 rx cycles of the handshake)
+   * - 7
+     - A macro clock pin joined to a register leaf after the tree raised its slew from 42 to 92 ps against the 60 ps limit.
+     - medium
+     - Each macro clock pin hangs on the register tree through a leaf buffer of its own.
+     - sign-off ``clocks``; the project's clock skew and slew script
+   * - 8
+     - The locked cell count is twice the planned size.
+     - medium
+     - No change. The count is a ceiling, and LANES is chosen at the first synthesis to come nearest 50,000 instances.
+     - synthesis cell count in ``runs/``
+   * - 9
+     - IR drop was to be judged at TT although the targets stand at SS.
+     - low
+     - Power and IR drop are judged at the SS corner.
+     - sign-off ``ir``
+   * - 10
+     - A commit in the first cycles of a new PPDU could rewrite the set that the last symbol of the previous PPDU was still being read with.
+     - high
+     - A set is free only when it is neither active nor used by the symbol being classified or by a symbol buffer being written or read. A build waits for a free set.
+     - bench ``review`` (commit landing right after a PPDU switch); an assertion in the decoder's unit test
+   * - 11
+     - A SIG-B build overwrote an armed trigger allocation, and a PPDU start during a build could activate a half-written map.
+     - high
+     - A set is disarmed before its first write and armed only when complete. A SIG-B build displaces an armed trigger, which is rebuilt from the rx copy once a set is free. SIG-B goes first when both ask.
+     - bench ``review`` (SIG-B while a trigger is armed, PPDU start during a build)
+   * - 12
+     - Maps built from HE-SIG-B had no source of user tags or gains.
+     - high
+     - SIG-B users are numbered in ascending tone order, and their gains come from ``SIGB_GAIN``, copied into the rx domain by every commit.
+     - bench ``paths`` and ``review`` (SIG-B tags and gains)
+   * - 13
+     - The MAC could change the user table while the rx domain was copying it.
+     - medium
+     - ``STATUS.BUSY`` covers the copy, and table writes and commits answer with ``apb_pslverr`` until it falls.
+     - bench ``errors`` and ``review`` (writes during BUSY rejected)
