@@ -1,0 +1,75 @@
+# PROJECT CHECKS
+DESIGN ?= tone_extractor
+BUILD ?= build
+STAGE_DIR ?= $(BUILD)/$(DESIGN)
+KIT_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+CHECK_STAGE ?= final
+CHECK_DIR = $(STAGE_DIR)/checks
+CHECK_DEF = $(STAGE_DIR)/$(CHECK_STAGE).def
+CHECK_NETLIST = $(STAGE_DIR)/$(CHECK_STAGE).v
+CHECK_SPEF ?= $(STAGE_DIR)/final.spef
+CHECK_JOBS := 3
+MACROS := fakeram7_256x256 fakeram7_256x32
+MACRO_MODELS = $(shell sed -e 's|//.*||' rtl/models.f)
+
+run_check = mkdir -p $(CHECK_DIR) && { $(2); } > $(CHECK_DIR)/$(1).txt 2>&1; \
+	status=$$?; cat $(CHECK_DIR)/$(1).txt; exit $$status
+
+# SCAN FLUSH
+CELL_MODELS = $(CHECK_DIR)/cell_models.v
+
+$(CELL_MODELS): scripts/cell_models.py
+	python3 scripts/cell_models.py --kit $(KIT_DIR)/verilog/stdcell -o $@
+
+check-scan: $(CELL_MODELS)
+	@$(call run_check,scan,python3 scripts/scan_flush.py --netlist $(CHECK_NETLIST) \
+		--chains $(STAGE_DIR)/scan_chains.txt --models $(CELL_MODELS) $(MACRO_MODELS) \
+		--bench tb/scan_flush_tb.sv --simulate tools/sim_netlist.sh --work $(CHECK_DIR)/scan_flush)
+
+# UTILIZATION
+# The full core is sized for 42% and only reported against it. The short outline may reach 48%.
+UTILIZATION_BOUND = $(if $(filter %_short,$(DESIGN)),--max-pct 48,--target-pct 42)
+
+check-utilization:
+	@$(call run_check,utilization,python3 scripts/utilization.py --def $(CHECK_DEF) \
+		--lef $(wildcard $(KIT_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef) $(foreach macro,$(MACROS),$(KIT_DIR)/lef/$(macro).lef) \
+		$(UTILIZATION_BOUND))
+
+# SLVT SHARE
+check-slvt:
+	@$(call run_check,slvt,python3 scripts/slvt_share.py --netlist $(CHECK_NETLIST) --max-pct 35)
+
+# CLOCK TREES
+check-clocks:
+	@$(call run_check,clocks,python3 scripts/clock_tree.py --netlist $(CHECK_NETLIST) --spef $(CHECK_SPEF) \
+		--liberty-dir $(KIT_DIR)/lib/NLDM --mode func=constraints/func.sdc --mode shift=constraints/shift.sdc \
+		--corners SS TT FF --slew-limit-ps 60 --jobs $(CHECK_JOBS) --work $(CHECK_DIR)/clock_tree)
+
+# PINS OF BOTH OUTLINES
+PIN_STAGE ?= final
+
+check-pins:
+	@$(call run_check,pins,python3 scripts/compare_pins.py --full $(BUILD)/tone_extractor/$(PIN_STAGE).def \
+		--short $(BUILD)/tone_extractor_short/$(PIN_STAGE).def)
+
+# BENCH FIGURES
+SIGNOFF_DIR ?= $(BUILD)/signoff/tone_extractor
+
+check-bench:
+	@$(call run_check,bench,python3 scripts/bench_figures.py --signoff-dir $(SIGNOFF_DIR))
+
+# ALL
+# Every check runs even after a miss. The short outline's utilization is judged from here too.
+CHECKS := scan utilization slvt clocks pins bench
+
+checks:
+	@status=0; \
+	for check in $(CHECKS); do \
+		echo "== $$check"; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check || status=1; \
+	done; \
+	echo "== utilization of tone_extractor_short"; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) DESIGN=tone_extractor_short check-utilization || status=1; \
+	exit $$status
+
+.PHONY: checks $(addprefix check-,$(CHECKS))

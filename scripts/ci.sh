@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# Runs every landing check in turn, goes on past a failure, and ends with a pass/fail count.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+BUILD=${BUILD:-build}
+CONFIG=signoff/tone_extractor.toml
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name: pass ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== $name: FAIL ($((SECONDS - start)) s)"
+    fi
+}
+
+verdict() {
+    local log=$1
+    tail -1 "$log"
+    grep -q '^SIGNOFF \(PARTIAL\|OPEN\|PASS\)' "$log"
+}
+
+function_checks() {
+    signoff run $CONFIG --only lock,design,bench,mutants -j 8 --out $BUILD/signoff/ci_function \
+        > $BUILD/ci_function.log 2>&1
+    grep -E '^(PASS|FAIL|ERROR|OPEN|N/A) ' $BUILD/ci_function.log
+    verdict $BUILD/ci_function.log
+}
+
+early_checks() {
+    signoff run $CONFIG --early $BUILD/tone_extractor/place.def -j 8 --out $BUILD/signoff/ci_early \
+        > $BUILD/ci_early.log 2>&1
+    grep -E '^(PASS|FAIL|ERROR|OPEN|N/A) ' $BUILD/ci_early.log
+    verdict $BUILD/ci_early.log
+}
+
+mkdir -p $BUILD
+step model python3 -m model check
+step function function_checks
+step flow make ci-flow
+step equivalence make equiv EQUIV_NETLIST=$BUILD/tone_extractor/place.v EQUIV_NAME=place
+step early early_checks
+
+echo "failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,183 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import subprocess
+import sys
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+FLAVOR_LIBRARIES = {"R": "RVT", "L": "LVT", "SL": "SLVT", "SRAM": "SRAM"}
+
+
+def netlist_cells(path):
+    text = Path(path).read_text()
+    flavors = set(re.findall(r"^\s*\w+_ASAP7_75t_(R|L|SL|SRAM)\s", text, re.M))
+    macros = set(re.findall(r"^\s*(fakeram\w+)\s", text, re.M))
+    return flavors, macros
+
+
+def liberty_files(folder, flavors, macros, corner):
+    files = []
+    for flavor in sorted(flavors):
+        found = sorted(p for p in Path(folder).glob(f"asap7sc7p5t_*_{FLAVOR_LIBRARIES[flavor]}_{corner}_nldm_*.lib*")
+                       if "FAKE" not in p.name)
+        if not found:
+            raise FileNotFoundError(f"no {flavor} Liberty for corner {corner} in {folder}")
+        files += found
+    # The memories' Liberty is in ns and the cells' in ps; the first file read sets the unit.
+    for macro in sorted(macros):
+        path = Path(folder) / f"{macro}.lib"
+        if not path.is_file():
+            raise FileNotFoundError(f"no Liberty for {macro} in {folder}")
+        files.append(path)
+    return files
+
+
+def sdc_sources(path, seen=None):
+    seen = seen if seen is not None else []
+    path = Path(path)
+    seen.append(path)
+    for match in re.finditer(r"^\s*source\s+(.+)$", path.read_text(), re.M):
+        name = re.search(r"([\w.]+\.sdc)", match.group(1))
+        if name and (path.parent / name.group(1)).is_file() and path.parent / name.group(1) not in seen:
+            sdc_sources(path.parent / name.group(1), seen)
+    return seen
+
+
+def limits_clock_slew(sdc_files):
+    for sdc in sdc_files:
+        for path in sdc_sources(sdc):
+            for line in path.read_text().splitlines():
+                line = line.split("#")[0]
+                if re.match(r"\s*set_max_transition\b", line) and "-data_path" not in line:
+                    return True
+    return False
+
+
+def run_session(arguments, mode, sdc_files, corner, libraries, work):
+    log = work / f"{mode}_{corner}.log"
+    environment = dict(os.environ,
+                       CLOCK_LIBERTY=" ".join(str(p) for p in libraries),
+                       CLOCK_NETLIST=str(Path(arguments.netlist).resolve()),
+                       CLOCK_SPEF=str(Path(arguments.spef).resolve()),
+                       CLOCK_SDC=" ".join(sdc_files),
+                       CLOCK_MODE=mode,
+                       CLOCK_TOP=arguments.top,
+                       CLOCK_SLEW_LIMIT=str(arguments.slew_limit_ps))
+    script = Path(__file__).with_name("clock_tree.tcl")
+    with open(log, "w") as output:
+        result = subprocess.run([*arguments.sta.split(), str(script)], env=environment, stdout=output,
+                                stderr=subprocess.STDOUT)
+    return mode, corner, result.returncode, log
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Clock latency, skew and tree slew of a routed layout.")
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--spef", required=True)
+    parser.add_argument("--liberty-dir", required=True)
+    parser.add_argument("--mode", action="append", required=True, metavar="NAME=SDC[,SDC]")
+    parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
+    parser.add_argument("--clocks", nargs="+", default=["rx_clk", "apb_pclk"])
+    parser.add_argument("--top", default="tone_extractor")
+    parser.add_argument("--slew-limit-ps", type=float, default=60.0)
+    parser.add_argument("--sta", default="sta -no_init -exit")
+    parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--work", required=True)
+    arguments = parser.parse_args()
+
+    modes = {}
+    for entry in arguments.mode:
+        name, _, files = entry.partition("=")
+        modes[name] = files.split(",")
+    needed = [arguments.netlist, arguments.spef, *[f for files in modes.values() for f in files]]
+    missing = [path for path in needed if not Path(path).is_file()]
+    if missing:
+        print(f"FAIL missing {', '.join(missing)}")
+        return 1
+
+    flavors, macros = netlist_cells(arguments.netlist)
+    try:
+        libraries = {corner: liberty_files(arguments.liberty_dir, flavors, macros, corner) for corner in arguments.corners}
+    except FileNotFoundError as error:
+        print(f"FAIL {error}")
+        return 1
+
+    work = Path(arguments.work)
+    work.mkdir(parents=True, exist_ok=True)
+    with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+        sessions = [pool.submit(run_session, arguments, mode, files, corner, libraries[corner], work)
+                    for mode, files in modes.items() for corner in arguments.corners]
+        results = [session.result() for session in sessions]
+
+    failures = []
+    over_limit = 0
+    for mode, corner, status, log in results:
+        text = log.read_text()
+        if status != 0 or "CLOCK TREE DONE" not in text:
+            failures.append(f"{mode} {corner}: the timer stopped ({status}); see {log}")
+            continue
+        tag = f"{mode}_{corner}"
+
+        measured = set(re.findall(r"^LATENCY (\S+) register \d+ ", text, re.M))
+        for clock in arguments.clocks:
+            if clock not in measured:
+                failures.append(f"{mode} {corner}: no latency of {clock}")
+
+        unannotated = int(re.search(r"^UNANNOTATED (\d+)", text, re.M).group(1))
+        print(f"FIGURE clock_unannotated_drivers_{tag} {unannotated}")
+        if unannotated:
+            failures.append(f"{mode} {corner}: {unannotated} drivers without parasitics")
+
+        for clock, count in re.findall(r"^UNCLOCKED (\S+) (\d+)", text, re.M):
+            if int(count):
+                failures.append(f"{mode} {corner}: {count} clock pins of {clock} get no clock")
+
+        for clock, kind, count, values in re.findall(r"^LATENCY (\S+) (\S+) (\d+)(.*)$", text, re.M):
+            prefix = f"clock_{clock}_{tag}" + ("_macro" if kind == "macro" else "")
+            if int(count) == 0:
+                if kind == "register":
+                    failures.append(f"{mode} {corner}: {clock} reaches no register")
+                continue
+            low, high, mean = (float(v) for v in values.split())
+            print(f"FIGURE {prefix}_latency_min_ps {low:.1f}")
+            print(f"FIGURE {prefix}_latency_max_ps {high:.1f}")
+            print(f"FIGURE {prefix}_latency_mean_ps {mean:.1f}")
+            if kind == "register":
+                print(f"FIGURE {prefix}_skew_ps {high - low:.1f}")
+
+        for clock, buffers in re.findall(r"^TREE (\S+) (\d+)$", text, re.M):
+            print(f"FIGURE clock_{clock}_{tag}_tree_cells {buffers}")
+            if int(buffers) == 0:
+                failures.append(f"{mode} {corner}: {clock} has no tree")
+        for clock, group, pins, over, worst, worst_pin in re.findall(
+                r"^SLEW (\S+) (tree|sinks) (\d+) (\d+) (\S+) ?(\S*)$", text, re.M):
+            label = "slew" if group == "tree" else "sink_slew"
+            print(f"FIGURE clock_{clock}_{tag}_{label}_max_ps {float(worst):.1f}")
+            print(f"FIGURE clock_{clock}_{tag}_{label}_over_limit {over}")
+            if int(over):
+                print(f"note: {mode} {corner} {clock}: {over} of {pins} {group} pins over "
+                      f"{arguments.slew_limit_ps:g} ps, the worst {float(worst):.1f} ps at {worst_pin}")
+            if group == "tree":
+                over_limit += int(over)
+        for clock, pin in re.findall(r"^STRAY (\S+) (\S+)", text, re.M):
+            failures.append(f"{mode} {corner}: {clock} reaches {pin}, which is no clock pin")
+
+    sdc_files = [f for files in modes.values() for f in files]
+    if over_limit and limits_clock_slew(sdc_files):
+        failures.append(f"{over_limit} clock tree pins over {arguments.slew_limit_ps:g} ps")
+    elif over_limit:
+        print(f"note: the SDC sets no clock slew limit, so {over_limit} pins over {arguments.slew_limit_ps:g} ps "
+              f"are reported and not judged")
+
+    for failure in failures:
+        print(f"FAIL {failure}")
+    if failures:
+        return 1
+    print(f"clock trees measured in {len(modes)} modes at {len(arguments.corners)} corners")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
