@@ -32,7 +32,6 @@ module alloc_build
   output logic [8:0]            entry_count,
   output logic [1:0]            entry_pattern,
   output logic [9:0]            entry_first,
-  output logic [8:0]            entry_jstart,
   output logic [5:0]            entry_user,
   output logic [3:0]            entry_gain,
   output logic                  link_we,
@@ -90,7 +89,7 @@ module alloc_build
   logic [5:0]           entry_next;
   logic [36:0]          part_used;
   logic [36:0]          part_follows;    // second or later part of a split RU
-  logic [LANES-1:0][9:0] load;           // lane load, then running count in the walk
+  logic [LANES-1:0][9:0] load;           // data tones per lane
   logic [1:0]           pick;
   logic [1:0]           least_loaded;
   logic [36:0]          look_match;
@@ -207,7 +206,6 @@ module alloc_build
   logic       walk_data;
   logic       part_begin;
   logic       part_end;
-  logic [9:0] walk_running;
   logic [7:0] walk_byte;
 
   always_comb begin
@@ -225,9 +223,6 @@ module alloc_build
     walk_data = walk_inside && !walk_pilot && !walk_gap;
     part_begin = walk_data && (hit_d || !started);
     part_end = walk_data && walk_left == 9'd1;
-    walk_running = '0;
-    for (int l = 0; l < LANES; l++)
-      if (walk_lane == 2'(l)) walk_running = load[l];
     if (walk_data) walk_byte = {2'd1, walk_entry};
     else if (walk_inside && walk_pilot) walk_byte = {2'd2, walk_entry};
     else walk_byte = '0;
@@ -393,7 +388,6 @@ module alloc_build
               lane_we[l] <= 1'b1;
               lane_count_wdata <= load[l];
               base_sum <= base_sum + 8'((load[l] + 10'd3) >> 2);
-              load[l] <= '0;
             end
           end
           lane_base_wdata <= base_sum;
@@ -418,12 +412,9 @@ module alloc_build
 
           if (valid_d) begin
             if (part_begin) begin
-              for (int l = 0; l < LANES; l++)
-                if (walk_lane == 2'(l)) load[l] <= walk_running + 10'(walk_left);
               entry_start_we <= 1'b1;
               entry_index <= walk_entry;
               entry_first <= tone_d;
-              entry_jstart <= walk_running[8:0];
               entry_user_we <= !source_trigger;
               entry_user <= hit_d ? tag : current_user;
               entry_gain <= hit_d ? tag_gain : current_gain;

@@ -16,7 +16,6 @@ module alloc_decoder #(
   input  logic                        frame_pulse,
   input  logic [1:0]                  set_in_use,
 
-  output logic [1:0]                  set_valid,
   output logic                        armed,
   output logic                        armed_set,
   output logic                        active_valid,
@@ -29,16 +28,16 @@ module alloc_decoder #(
   output logic [1:0][LANES-1:0][7:0]  lane_base,
   output logic [1:0][LANES-1:0][5:0]  lane_head,
 
-  input  logic [LANES-1:0]            desc_set,
-  input  logic [LANES-1:0][5:0]       desc_idx,
-  output logic [LANES-1:0][3:0]       desc_gain,
-  output logic [LANES-1:0][5:0]       desc_user,
-  output logic [LANES-1:0][8:0]       desc_count,
-  output logic [LANES-1:0][9:0]       desc_first,
-  output logic [LANES-1:0][1:0]       desc_pattern,
-  output logic [LANES-1:0][8:0]       desc_jstart,
-  output logic [LANES-1:0][5:0]       desc_next,
-  output logic [LANES-1:0]            desc_last,
+  input  logic                        desc_req,
+  input  logic                        desc_req_set,
+  input  logic [5:0]                  desc_req_index,
+  output logic [3:0]                  desc_gain,
+  output logic [5:0]                  desc_user,
+  output logic [8:0]                  desc_count,
+  output logic [9:0]                  desc_first,
+  output logic [1:0]                  desc_pattern,
+  output logic [5:0]                  desc_next,
+  output logic                        desc_last,
 
   output logic                        map_we,
   output logic                        map_wset,
@@ -88,6 +87,30 @@ module alloc_decoder #(
     .copy_gain   (copy_gain)
   );
 
+  // SIG-B INPUT REGISTER
+  // The ports arrive late in the cycle, so they are registered before any decoding.
+  logic       received_valid;
+  logic [7:0] received_code;
+  logic [1:0] received_band;
+  logic       received_centre;
+  logic       received_last;
+
+  always_ff @(posedge rx_clk) begin
+    if (rx_rst) begin
+      received_valid <= 1'b0;
+      received_last <= 1'b0;
+    end else begin
+      received_valid <= sigb_valid;
+      received_last <= sigb_last;
+    end
+  end
+
+  always_ff @(posedge rx_clk) begin
+    received_code <= sigb_ru_alloc;
+    received_band <= sigb_band;
+    received_centre <= sigb_center_26;
+  end
+
   // SIG-B SUBFIELDS
   logic [3:0][7:0] code;
   logic [3:0]      got;
@@ -104,17 +127,17 @@ module alloc_decoder #(
       sigb_center <= 1'b0;
     end else begin
       for (int c = 0; c < 4; c++) begin
-        if (sigb_valid && sigb_band == 2'(c)) begin
-          code[c] <= sigb_ru_alloc;
+        if (received_valid && received_band == 2'(c)) begin
+          code[c] <= received_code;
           got[c] <= 1'b1;
         end
       end
-      if (sigb_last) begin
+      if (received_last) begin
         got <= '0;
-        sigb_center <= sigb_center_26;
+        sigb_center <= received_centre;
         for (int c = 0; c < 4; c++) begin
-          sigb_code[c] <= sigb_valid && sigb_band == 2'(c) ? sigb_ru_alloc : code[c];
-          sigb_got[c] <= got[c] || (sigb_valid && sigb_band == 2'(c));
+          sigb_code[c] <= received_valid && received_band == 2'(c) ? received_code : code[c];
+          sigb_got[c] <= got[c] || (received_valid && received_band == 2'(c));
         end
       end
     end
@@ -141,7 +164,7 @@ module alloc_decoder #(
   end
 
   // The set-in-use flags may lag a PPDU switch by a cycle, so no build starts right after one.
-  // A sigb_last in the cycle of a start aborts that start, and the SIG-B build follows.
+  // A last subfield in the cycle of a start aborts that start, and the SIG-B build follows.
   assign start_ok = !build_busy && !copy_locked && !ppdu_switch && !switch_delayed
                     && !set_in_use[target_set];
   assign start_sigb = start_ok && sigb_pending;
@@ -156,7 +179,7 @@ module alloc_decoder #(
       switch_delayed <= 1'b0;
     end else begin
       switch_delayed <= ppdu_switch;
-      if (sigb_last) sigb_pending <= 1'b1;
+      if (received_last) sigb_pending <= 1'b1;
       else if (start_sigb) sigb_pending <= 1'b0;
 
       if (confirm) trigger_pending <= copy_build;
@@ -201,7 +224,6 @@ module alloc_decoder #(
       armed_trigger <= 1'b0;
       active_valid <= 1'b0;
       active_set <= 1'b0;
-      set_valid <= '0;
       rx_armed <= 1'b0;
       rx_active <= 1'b0;
     end else begin
@@ -210,9 +232,6 @@ module alloc_decoder #(
       if (build_done) armed_trigger <= build_trigger;
       active_valid <= active_valid_next;
       active_set <= active_set_next;
-      for (int s = 0; s < 2; s++)
-        set_valid[s] <= (armed_next && armed_set_next == 1'(s))
-                        || (active_valid_next && active_set_next == 1'(s));
       rx_armed <= armed && !trigger_pending;
       rx_active <= active_valid;
     end
@@ -227,7 +246,6 @@ module alloc_decoder #(
   logic [8:0]            entry_count;
   logic [1:0]            entry_pattern;
   logic [9:0]            entry_first;
-  logic [8:0]            entry_jstart;
   logic [5:0]            entry_user;
   logic [3:0]            entry_gain;
   logic                  link_we;
@@ -252,7 +270,7 @@ module alloc_decoder #(
     .rx_rst          (rx_rst),
     .start           (start_sigb || start_trigger),
     .start_trigger   (start_trigger),
-    .abort           (sigb_last && (build_busy || start_sigb || start_trigger)),
+    .abort           (received_last && (build_busy || start_sigb || start_trigger)),
     .busy            (build_busy),
     .done            (build_done),
     .reject          (build_reject),
@@ -270,7 +288,6 @@ module alloc_decoder #(
     .entry_count     (entry_count),
     .entry_pattern   (entry_pattern),
     .entry_first     (entry_first),
-    .entry_jstart    (entry_jstart),
     .entry_user      (entry_user),
     .entry_gain      (entry_gain),
     .link_we         (link_we),
@@ -308,7 +325,6 @@ module alloc_decoder #(
     .entry_count     (entry_count),
     .entry_pattern   (entry_pattern),
     .entry_first     (entry_first),
-    .entry_jstart    (entry_jstart),
     .entry_user      (entry_user),
     .entry_gain      (entry_gain),
     .link_we         (link_we),
@@ -332,14 +348,14 @@ module alloc_decoder #(
     .lane_count      (lane_count),
     .lane_base       (lane_base),
     .lane_head       (lane_head),
-    .desc_set        (desc_set),
-    .desc_idx        (desc_idx),
+    .desc_req        (desc_req),
+    .desc_req_set    (desc_req_set),
+    .desc_req_index  (desc_req_index),
     .desc_gain       (desc_gain),
     .desc_user       (desc_user),
     .desc_count      (desc_count),
     .desc_first      (desc_first),
     .desc_pattern    (desc_pattern),
-    .desc_jstart     (desc_jstart),
     .desc_next       (desc_next),
     .desc_last       (desc_last)
   );

@@ -14,7 +14,6 @@ module alloc_tables #(
   input  logic [8:0]                  entry_count,
   input  logic [1:0]                  entry_pattern,
   input  logic [9:0]                  entry_first,
-  input  logic [8:0]                  entry_jstart,
   input  logic [5:0]                  entry_user,
   input  logic [3:0]                  entry_gain,
   input  logic                        link_we,
@@ -43,23 +42,22 @@ module alloc_tables #(
   output logic [1:0][LANES-1:0][7:0]  lane_base,
   output logic [1:0][LANES-1:0][5:0]  lane_head,
 
-  input  logic [LANES-1:0]            desc_set,
-  input  logic [LANES-1:0][5:0]       desc_idx,
-  output logic [LANES-1:0][3:0]       desc_gain,
-  output logic [LANES-1:0][5:0]       desc_user,
-  output logic [LANES-1:0][8:0]       desc_count,
-  output logic [LANES-1:0][9:0]       desc_first,
-  output logic [LANES-1:0][1:0]       desc_pattern,
-  output logic [LANES-1:0][8:0]       desc_jstart,
-  output logic [LANES-1:0][5:0]       desc_next,
-  output logic [LANES-1:0]            desc_last
+  input  logic                        desc_req,
+  input  logic                        desc_req_set,
+  input  logic [5:0]                  desc_req_index,
+  output logic [3:0]                  desc_gain,
+  output logic [5:0]                  desc_user,
+  output logic [8:0]                  desc_count,
+  output logic [9:0]                  desc_first,
+  output logic [1:0]                  desc_pattern,
+  output logic [5:0]                  desc_next,
+  output logic                        desc_last
 );
 
   logic [1:0][36:0][3:0] gain;
   logic [1:0][36:0][8:0] count;
   logic [1:0][36:0][9:0] first;
   logic [1:0][36:0][1:0] pattern;
-  logic [1:0][36:0][8:0] jstart;
   logic [1:0][36:0][5:0] next;
   logic [1:0][36:0]      last;
 
@@ -73,10 +71,7 @@ module alloc_tables #(
           pattern[write_set][e] <= entry_pattern;
         end
         if (entry_assign_we || entry_start_we) first[write_set][e] <= entry_first;
-        if (entry_start_we) begin
-          jstart[write_set][e] <= entry_jstart;
-          last[write_set][e] <= 1'b1;
-        end
+        if (entry_start_we) last[write_set][e] <= 1'b1;
         if (entry_user_we) begin
           ru_user[write_set][e] <= entry_user;
           gain[write_set][e] <= entry_gain;
@@ -107,17 +102,17 @@ module alloc_tables #(
   assign build_count = count[write_set][build_index];
   assign build_pattern = pattern[write_set][build_index];
 
-  // SEGMENT READ PORTS
-  always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      desc_gain[l] = gain[desc_set[l]][desc_idx[l]];
-      desc_user[l] = ru_user[desc_set[l]][desc_idx[l]];
-      desc_count[l] = count[desc_set[l]][desc_idx[l]];
-      desc_first[l] = first[desc_set[l]][desc_idx[l]];
-      desc_pattern[l] = pattern[desc_set[l]][desc_idx[l]];
-      desc_jstart[l] = jstart[desc_set[l]][desc_idx[l]];
-      desc_next[l] = next[desc_set[l]][desc_idx[l]];
-      desc_last[l] = last[desc_set[l]][desc_idx[l]];
+  // SEGMENT READ PORT
+  // The descriptor is registered and holds between requests.
+  always_ff @(posedge rx_clk) begin
+    if (desc_req) begin
+      desc_gain <= gain[desc_req_set][desc_req_index];
+      desc_user <= ru_user[desc_req_set][desc_req_index];
+      desc_count <= count[desc_req_set][desc_req_index];
+      desc_first <= first[desc_req_set][desc_req_index];
+      desc_pattern <= pattern[desc_req_set][desc_req_index];
+      desc_next <= next[desc_req_set][desc_req_index];
+      desc_last <= last[desc_req_set][desc_req_index];
     end
   end
 

@@ -58,21 +58,34 @@ module apb_regs #(
   sync_bit u_alloc_sync (.clk(apb_pclk), .d(tgl_alloc), .q(alloc_sync));
 
   // ACCESS DECODE
-  logic [9:0] word;
-  logic       access;
-  logic       busy;
-  logic       table_address;
-  logic       write;
-  logic       read;
+  logic [9:0]  word;
+  logic        setup;
+  logic        access;
+  logic        busy;
+  logic        table_address;
+  logic        write;
+  logic [31:0] read_data;
 
   assign word = apb_paddr[11:2];
+  assign setup = apb_psel && !apb_penable;
   assign access = apb_psel && apb_penable && !apb_rst;
   assign table_address = word == 10'h004 || word == 10'h005 || (word >= 10'h008 && word <= 10'h00c)
                          || (word >= 10'h040 && word <= 10'h064);
   assign apb_pready = !apb_rst;
-  assign apb_pslverr = access && apb_pwrite && busy && table_address;
   assign write = access && apb_pwrite && !apb_pslverr;
-  assign read = access && !apb_pwrite;
+
+  // RESPONSE
+  // The response is decoded in the setup phase and shows for the one access phase that follows,
+  // because every access completes in its first access phase.
+  always_ff @(posedge apb_pclk) begin
+    if (apb_rst || !setup) begin
+      apb_prdata <= '0;
+      apb_pslverr <= 1'b0;
+    end else begin
+      apb_prdata <= apb_pwrite ? 32'd0 : read_data;
+      apb_pslverr <= apb_pwrite && busy && table_address;
+    end
+  end
 
   // TABLES
   always_ff @(posedge apb_pclk) begin
@@ -162,23 +175,21 @@ module apb_regs #(
 
   // READ DATA
   always_comb begin
-    apb_prdata = '0;
-    if (read) begin
-      case (word)
-        10'h000: apb_prdata = ID_VALUE;
-        10'h001: apb_prdata = {29'd0, active_sync, busy, armed_sync};
-        10'h002: apb_prdata = {27'd0, irq_status};
-        10'h003: apb_prdata = {27'd0, irq_enable};
-        10'h005: apb_prdata = {26'd0, tbl_count};
-        default: begin
-          for (int g = 0; g < 5; g++)
-            if (word == 10'(8 + g)) apb_prdata = tbl_gain[8 * g +: 8];
-          for (int n = 0; n < 37; n++)
-            if (word == 10'(64 + n))
-              apb_prdata = {12'd0, tbl_user[n][16:13], 2'd0, tbl_user[n][12:7], 1'b0, tbl_user[n][6:0]};
-        end
-      endcase
-    end
+    read_data = '0;
+    case (word)
+      10'h000: read_data = ID_VALUE;
+      10'h001: read_data = {29'd0, active_sync, busy, armed_sync};
+      10'h002: read_data = {27'd0, irq_status};
+      10'h003: read_data = {27'd0, irq_enable};
+      10'h005: read_data = {26'd0, tbl_count};
+      default: begin
+        for (int g = 0; g < 5; g++)
+          if (word == 10'(8 + g)) read_data = tbl_gain[8 * g +: 8];
+        for (int n = 0; n < 37; n++)
+          if (word == 10'(64 + n))
+            read_data = {12'd0, tbl_user[n][16:13], 2'd0, tbl_user[n][12:7], 1'b0, tbl_user[n][6:0]};
+      end
+    endcase
   end
 
 endmodule

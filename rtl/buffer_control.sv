@@ -5,6 +5,8 @@ module buffer_control #(
   input  logic                       clk,
   input  logic                       rst,
 
+  input  logic                       tone_last,
+  input  logic                       tone_set,
   input  logic                       done,
   input  logic                       done_buffer,
   input  logic                       done_set,
@@ -15,14 +17,16 @@ module buffer_control #(
   input  logic [1:0][LANES-1:0][7:0] lane_base,
   input  logic [1:0][LANES-1:0][5:0] lane_head,
 
-  output logic [LANES-1:0]           desc_set,
-  output logic [LANES-1:0][5:0]      desc_idx,
-  input  logic [LANES-1:0][3:0]      desc_gain,
-  input  logic [LANES-1:0][5:0]      desc_user,
-  input  logic [LANES-1:0][8:0]      desc_count,
-  input  logic [LANES-1:0][9:0]      desc_first,
-  input  logic [LANES-1:0][1:0]      desc_pattern,
-  input  logic [LANES-1:0][5:0]      desc_next,
+  output logic                       desc_req,
+  output logic                       desc_req_set,
+  output logic [5:0]                 desc_req_index,
+  input  logic [3:0]                 desc_gain,
+  input  logic [5:0]                 desc_user,
+  input  logic [8:0]                 desc_count,
+  input  logic [9:0]                 desc_first,
+  input  logic [1:0]                 desc_pattern,
+  input  logic [5:0]                 desc_next,
+  input  logic                       desc_last,
 
   output logic [1:0][3:0]            read_en,
   output logic [3:0][7:0]            read_row,
@@ -192,53 +196,114 @@ module buffer_control #(
     assign take_bank[l] = 2'(l) + take_phase;
   end
 
-  // SEGMENT DESCRIPTORS
+  // SEGMENT FETCH
+  // Heads are asked for from tone_last, a cycle ahead of done. With the lowest lane served first,
+  // the last lane's head then arrives in the cycle of its first take.
+  logic [LANES-1:0]      has_tones;
+  logic [LANES-1:0]      want;
+  logic [LANES-1:0][5:0] want_index;
+  logic                  grant_valid;
+  logic [1:0]            grant;
+  logic [5:0]            grant_index;
+  logic [LANES-1:0]      pending;
+  logic [LANES-1:0][5:0] fetch_index;
+  logic                  fetch_set;
+  logic [1:0]            request_lane;
+  logic                  reply_valid;
+  logic [1:0]            reply_lane;
+  logic [LANES-1:0]      segment_start;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      has_tones[l] = lane_count[tone_set][l] != 10'd0;
+      want[l] = tone_last ? has_tones[l] : pending[l];
+      want_index[l] = tone_last ? lane_head[tone_set][l] : fetch_index[l];
+    end
+    grant_valid = |want;
+    grant = '0;
+    grant_index = '0;
+    for (int l = LANES - 1; l >= 0; l--) begin
+      if (want[l]) begin
+        grant = 2'(l);
+        grant_index = want_index[l];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      desc_req <= 1'b0;
+      reply_valid <= 1'b0;
+    end else begin
+      desc_req <= grant_valid;
+      reply_valid <= desc_req;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    desc_req_set <= tone_last ? tone_set : fetch_set;
+    desc_req_index <= grant_index;
+    request_lane <= grant;
+    reply_lane <= request_lane;
+    if (tone_last) fetch_set <= tone_set;
+  end
+
+  // PREFETCHED SEGMENTS
+  // A segment starts straight from the port when its descriptor arrives in that cycle.
   logic [LANES-1:0][3:0] next_gain;
   logic [LANES-1:0][5:0] next_user;
   logic [LANES-1:0][8:0] next_count;
   logic [LANES-1:0][9:0] next_first;
   logic [LANES-1:0][1:0] next_pattern;
   logic [LANES-1:0][5:0] next_entry;
+  logic [LANES-1:0]      next_last;
+  logic [LANES-1:0]      arriving;
+  logic [LANES-1:0][3:0] start_gain;
+  logic [LANES-1:0][5:0] start_user;
+  logic [LANES-1:0][8:0] start_count;
+  logic [LANES-1:0][9:0] start_first;
+  logic [LANES-1:0][1:0] start_pattern;
+  logic [LANES-1:0][5:0] start_entry;
+  logic [LANES-1:0]      start_last;
 
-  assign desc_set = {LANES{read_set}};
-
-  always_ff @(posedge clk) begin
-    next_gain <= desc_gain;
-    next_user <= desc_user;
-    next_count <= desc_count;
-    next_first <= desc_first;
-    next_pattern <= desc_pattern;
-    next_entry <= desc_next;
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      arriving[l] = reply_valid & (reply_lane == 2'(l));
+      start_gain[l] = arriving[l] ? desc_gain : next_gain[l];
+      start_user[l] = arriving[l] ? desc_user : next_user[l];
+      start_count[l] = arriving[l] ? desc_count : next_count[l];
+      start_first[l] = arriving[l] ? desc_first : next_first[l];
+      start_pattern[l] = arriving[l] ? desc_pattern : next_pattern[l];
+      start_entry[l] = arriving[l] ? desc_next : next_entry[l];
+      start_last[l] = arriving[l] ? desc_last : next_last[l];
+    end
   end
 
-  // TAG STEPPING
-  logic [LANES-1:0][1:0] pattern;
-  logic [LANES-1:0][8:0] segment_left;
-  logic [LANES-1:0]      segment_end;
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (arriving[l]) begin
+        next_gain[l] <= desc_gain;
+        next_user[l] <= desc_user;
+        next_count[l] <= desc_count;
+        next_first[l] <= desc_first;
+        next_pattern[l] <= desc_pattern;
+        next_entry[l] <= desc_next;
+        next_last[l] <= desc_last;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      tag_valid <= '0;
-      tag_first <= '0;
-      tag_last <= '0;
-      desc_idx <= '0;
-      segment_left <= '0;
-      segment_end <= '0;
+      pending <= '0;
     end else begin
-      tag_valid <= take;
-      tag_first <= take & {LANES{take_first}};
-      tag_last <= take & take_last;
       for (int l = 0; l < LANES; l++) begin
-        if (take[l] & (take_first | segment_end[l])) begin
-          desc_idx[l] <= next_entry[l];
-          segment_left[l] <= next_count[l] - 9'd1;
-          segment_end[l] <= (next_count[l] == 9'd1);
-        end else if (take[l]) begin
-          segment_left[l] <= segment_left[l] - 9'd1;
-          segment_end[l] <= (segment_left[l] == 9'd1);
-        end
-        if (done) begin
-          desc_idx[l] <= lane_head[done_set][l];
+        if (tone_last) begin
+          pending[l] <= has_tones[l] & ~(grant_valid & (grant == 2'(l)));
+        end else if (segment_start[l]) begin
+          pending[l] <= ~start_last[l];
+        end else if (grant_valid & (grant == 2'(l))) begin
+          pending[l] <= 1'b0;
         end
       end
     end
@@ -246,11 +311,51 @@ module buffer_control #(
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
-      if (take[l] & (take_first | segment_end[l])) begin
-        tag_tone[l] <= next_first[l];
-        tag_user[l] <= next_user[l];
-        tag_gain[l] <= next_gain[l];
-        pattern[l] <= next_pattern[l];
+      if (tone_last) begin
+        fetch_index[l] <= lane_head[tone_set][l];
+      end else if (segment_start[l]) begin
+        fetch_index[l] <= start_entry[l];
+      end
+    end
+  end
+
+  // TAG STEPPING
+  logic [LANES-1:0][1:0] pattern;
+  logic [LANES-1:0][8:0] segment_left;
+  logic [LANES-1:0]      segment_end;
+
+  assign segment_start = take & ({LANES{take_first}} | segment_end);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tag_valid <= '0;
+      tag_first <= '0;
+      tag_last <= '0;
+      segment_left <= '0;
+      segment_end <= '0;
+    end else begin
+      tag_valid <= take;
+      tag_first <= take & {LANES{take_first}};
+      tag_last <= take & take_last;
+      for (int l = 0; l < LANES; l++) begin
+        if (segment_start[l]) begin
+          segment_left[l] <= start_count[l] - 9'd1;
+          segment_end[l] <= (start_count[l] == 9'd1);
+        end else if (take[l]) begin
+          segment_left[l] <= segment_left[l] - 9'd1;
+          segment_end[l] <= (segment_left[l] == 9'd1);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (segment_start[l]) begin
+        tag_tone[l] <= start_first[l];
+        tag_user[l] <= start_user[l];
+        tag_gain[l] <= start_gain[l];
+        pattern[l] <= start_pattern[l];
       end else if (take[l]) begin
         tag_tone[l] <= step(tag_tone[l], pattern[l]);
       end
@@ -258,9 +363,29 @@ module buffer_control #(
   end
 
   // SETS IN USE
-  logic reading;
+  // The read flag is computed a cycle ahead into a register, because it starts a long path in the
+  // decoder. It is set while any lane has a tone in the read pipeline.
+  logic             reading;
+  logic [LANES-1:0] counted;
+  logic [LANES-1:0] remaining;
+  logic [LANES-1:0] several;
 
-  assign reading = (|left) | (|address_valid) | (|data_valid) | (|take);
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      counted[l] = lane_count[done_set][l] != 10'd0;
+      remaining[l] = left[l] != 10'd0;
+      several[l] = left[l] > 10'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reading <= 1'b0;
+    end else begin
+      reading <= (done ? |counted : |several) | (|remaining) | (|address_valid) | (|data_valid);
+    end
+  end
+
   assign set_in_use[0] = class_use[0] | (done & ~done_set) | (reading & ~read_set);
   assign set_in_use[1] = class_use[1] | (done & done_set) | (reading & read_set);
 

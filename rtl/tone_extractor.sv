@@ -1,6 +1,6 @@
 // Uplink OFDMA tone extractor of an 80 MHz, eight-chain 802.11ax receiver.
 module tone_extractor #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic                 rx_clk,
   input  logic                 rx_rst_n,
@@ -42,7 +42,9 @@ module tone_extractor #(
 
   input  logic                 scan_en,
   input  logic                 test_mode,
-  input  logic [15:0]          scan_in,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [15:0]          scan_in,      // reaches the chains once they are stitched
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [15:0]          scan_out
 );
 
@@ -78,14 +80,16 @@ module tone_extractor #(
   logic [1:0][LANES-1:0][9:0] lane_count;
   logic [1:0][LANES-1:0][7:0] lane_base;
   logic [1:0][LANES-1:0][5:0] lane_head;
-  logic [LANES-1:0]           desc_set;
-  logic [LANES-1:0][5:0]      desc_idx;
-  logic [LANES-1:0][3:0]      desc_gain;
-  logic [LANES-1:0][5:0]      desc_user;
-  logic [LANES-1:0][8:0]      desc_count;
-  logic [LANES-1:0][9:0]      desc_first;
-  logic [LANES-1:0][1:0]      desc_pattern;
-  logic [LANES-1:0][5:0]      desc_next;
+  logic                       desc_req;
+  logic                       desc_req_set;
+  logic [5:0]                 desc_req_index;
+  logic [3:0]                 desc_gain;
+  logic [5:0]                 desc_user;
+  logic [8:0]                 desc_count;
+  logic [9:0]                 desc_first;
+  logic [1:0]                 desc_pattern;
+  logic [5:0]                 desc_next;
+  logic                       desc_last;
   logic                       map_we;
   logic                       map_wset;
   logic [7:0]                 map_waddr;
@@ -123,7 +127,6 @@ module tone_extractor #(
     .nomap_pulse    (nomap_pulse),
     .frame_pulse    (frame_pulse),
     .set_in_use     (set_in_use),
-    .set_valid      (),
     .armed          (armed),
     .armed_set      (armed_set),
     .active_valid   (active_valid),
@@ -134,16 +137,16 @@ module tone_extractor #(
     .lane_count     (lane_count),
     .lane_base      (lane_base),
     .lane_head      (lane_head),
-    .desc_set       (desc_set),
-    .desc_idx       (desc_idx),
+    .desc_req       (desc_req),
+    .desc_req_set   (desc_req_set),
+    .desc_req_index (desc_req_index),
     .desc_gain      (desc_gain),
     .desc_user      (desc_user),
     .desc_count     (desc_count),
     .desc_first     (desc_first),
     .desc_pattern   (desc_pattern),
-    .desc_jstart    (),
     .desc_next      (desc_next),
-    .desc_last      (),
+    .desc_last      (desc_last),
     .map_we         (map_we),
     .map_wset       (map_wset),
     .map_waddr      (map_waddr),
@@ -362,36 +365,40 @@ module tone_extractor #(
   buffer_control #(
     .LANES (LANES)
   ) u_buffer_control (
-    .clk          (rx_clk),
-    .rst          (rx_rst),
-    .done         (done),
-    .done_buffer  (done_buffer),
-    .done_set     (done_set),
-    .class_use    (class_use),
-    .set_in_use   (set_in_use),
-    .lane_count   (lane_count),
-    .lane_base    (lane_base),
-    .lane_head    (lane_head),
-    .desc_set     (desc_set),
-    .desc_idx     (desc_idx),
-    .desc_gain    (desc_gain),
-    .desc_user    (desc_user),
-    .desc_count   (desc_count),
-    .desc_first   (desc_first),
-    .desc_pattern (desc_pattern),
-    .desc_next    (desc_next),
-    .read_en      (read_en),
-    .read_row     (read_row),
-    .capture      (capture),
-    .take         (take),
-    .take_buffer  (take_buffer),
-    .take_bank    (take_bank),
-    .tag_valid    (tag_valid),
-    .tag_first    (tag_first),
-    .tag_last     (tag_last),
-    .tag_user     (tag_user),
-    .tag_tone     (tag_tone),
-    .tag_gain     (tag_gain)
+    .clk            (rx_clk),
+    .rst            (rx_rst),
+    .tone_last      (tone_last),
+    .tone_set       (tone_set),
+    .done           (done),
+    .done_buffer    (done_buffer),
+    .done_set       (done_set),
+    .class_use      (class_use),
+    .set_in_use     (set_in_use),
+    .lane_count     (lane_count),
+    .lane_base      (lane_base),
+    .lane_head      (lane_head),
+    .desc_req       (desc_req),
+    .desc_req_set   (desc_req_set),
+    .desc_req_index (desc_req_index),
+    .desc_gain      (desc_gain),
+    .desc_user      (desc_user),
+    .desc_count     (desc_count),
+    .desc_first     (desc_first),
+    .desc_pattern   (desc_pattern),
+    .desc_next      (desc_next),
+    .desc_last      (desc_last),
+    .read_en        (read_en),
+    .read_row       (read_row),
+    .capture        (capture),
+    .take           (take),
+    .take_buffer    (take_buffer),
+    .take_bank      (take_bank),
+    .tag_valid      (tag_valid),
+    .tag_first      (tag_first),
+    .tag_last       (tag_last),
+    .tag_user       (tag_user),
+    .tag_tone       (tag_tone),
+    .tag_gain       (tag_gain)
   );
 
   // LANES
