@@ -3,7 +3,7 @@ Interface
 
 The tone extractor has two clock domains, rx_clk (1.12 GHz) and apb_pclk (100 MHz), which are asynchronous.
 Every port below is sampled or driven on the rising edge of the clock in its row.
-``LANES`` is 4 in the delivered design, and lane buses are packed with lane 0 in the low bits.
+``LANES`` is 3 in the delivered design, and lane buses are packed with lane 0 in the low bits.
 
 Ports
 -----
@@ -242,7 +242,7 @@ A lane with no tones in the allocation stays idle.
 Outside a tone, ``lane_valid`` is 0 and the lane's tag and data outputs hold their last values.
 
 The first tone of every lane with tones appears at most 11 rx_clk cycles after the cycle in which the symbol's last beat is on the ports; the delivered design takes 10.
-A balanced allocation (the 996-tone RU) drains in 245 cycles with four lanes.
+A balanced allocation (the 996-tone RU) drains in 327 cycles with three lanes.
 
 The scaler multiplies every 16-bit component by 2 to the power g, where g is the user's signed 4-bit gain shift (-8 to +7).
 For g > 0 the result saturates to -32768 and 32767.
@@ -326,7 +326,7 @@ All registers are 32 bits on apb_pclk. Unlisted bits read 0 and ignore writes; u
    * - 0x000
      - ``ID``
      - RO
-     - 0x5458_0104: block code 0x5458, LANES in [3:0], version 1 in [11:8]
+     - 0x5458_0103: block code 0x5458, LANES in [3:0], version 1 in [11:8]
    * - 0x004
      - ``STATUS``
      - RO

@@ -1,7 +1,7 @@
 Tone extractor specification
 ============================
 
-The tone extractor takes the FFT output of an 80 MHz, eight-chain 802.11ax receiver, two tones of all chains per cycle, and hands each user's data tones to one of four equalizer lanes, with the pilots on a separate stream.
+The tone extractor takes the FFT output of an 80 MHz, eight-chain 802.11ax receiver, two tones of all chains per cycle, and hands each user's data tones to one of three equalizer lanes, with the pilots on a separate stream.
 It is one flat block, ``tone_extractor``, in ASAP7 at 1.12 GHz with ten SRAM macros.
 A second outline, ``tone_extractor_short``, is built from the frozen netlist of the first and gives up the south 4% of the height.
 The ports, registers and the behaviour seen at them are in the interface description; this document covers how the block is built.
@@ -171,14 +171,14 @@ An allocation has at most 37 entries, because the 37 26-tone RUs are the most th
    * - pilot pattern
      - 2
      - 0 for 26 and 52-tone RUs, 1 for 106, 242 and 484, 2 for 996
-   * - lane start
-     - 9
-     - lane index j of the part's first tone
    * - next
      - 6
      - next entry on the same lane in tone order, with a last flag
 
 Each set also holds, per lane, the head entry, the tone count n_L and the row base base_L, and a copy of map word 0.
+
+The read side fetches descriptors through one registered port shared by the lanes.
+Each lane asks for its next segment when it starts the current one, and the lowest lane that asks is served first, so a request waits at most LANES - 1 cycles against the 24 cycles of the shortest segment.
 
 Pilot positions of the 80 MHz tone plan (subcarriers, both signs):
 
@@ -197,7 +197,7 @@ A build runs in four steps, all in the rx domain.
 1. Collect the RU list, at most 37 RUs of (RU index, user tag, gain), from the SIG-B subfields or from the rx copy of the user list.
 2. Check it: reserved codes, missing subchannels, overlapping RUs. Each RU covers a set of the 37 26-tone positions (the 996-tone RU all of them, the 484-tone RUs 1 to 18 and 20 to 37), and two RUs overlap when their sets meet.
 3. Split and assign: walk the sizes from 996 down to 26, and within a size the RU indices in ascending order. Each part takes the next RU table entry and goes to the least-loaded lane.
-4. Write the map, one word per step in ascending order, filling the RU table's first tone, lane start and next fields from the lanes' running counts as each part's first data tone is passed. Then compute base_L and arm the set.
+4. Write the map, one tone per step in ascending order, filling the RU table's first tone and next fields as each part's first data tone is passed. Then compute base_L and arm the set.
 
 The build is sequential and takes at most 1,400 cycles, which the interface description allows for.
 
@@ -234,4 +234,23 @@ Clock gates sit one per symbol buffer and one per lane, with ``scan_en`` on thei
 Sizing
 ------
 
-``LANES`` (2 to 4) sets the size most. It is chosen at the first synthesis to come nearest 50,000 instances.
+``LANES`` (2 to 4) sets the size most. It was chosen at the first synthesis to come nearest 50,000 instances.
+
+.. list-table:: Synthesized size at the SS corner, before scan and layout
+   :header-rows: 1
+
+   * - LANES
+     - instances (10 macros)
+     - cell area (um2)
+   * - 2
+     - 44,842
+     - 6,755
+   * - 3
+     - 49,993
+     - 7,489
+   * - 4
+     - 54,984
+     - 8,199
+
+LANES = 3 is the delivered size. A balanced symbol then drains in 327 cycles, and the east edge carries 1,098 pins.
+The figures come from synthesis runs of the RTL with the shared descriptor port, made with the project's synthesis script and LANES set as a parameter.
