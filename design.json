@@ -71,7 +71,8 @@
    "+test=resets +seed=8 +verilator+rand+reset+2",
    "+test=handshake +seed=9",
    "+test=reset_access +seed=10 +verilator+rand+reset+2",
-   "+test=reset_access +seed=11"
+   "+test=reset_access +seed=11",
+   "+test=sigb +seed=12"
   ]
  },
  "spec": "doc/specification.rst",

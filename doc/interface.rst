@@ -239,7 +239,8 @@ Symbol k is read out after its last beat has been written.
 For each lane with data tones in the allocation, the lane carries the lane's tones of the symbol on consecutive cycles, all lanes starting in the same cycle.
 ``lane_first`` is set on the lane's first tone and ``lane_last`` on its last; both are set for a lane with one tone.
 A lane with no tones in the allocation stays idle.
-Outside a tone, ``lane_valid`` is 0 and the lane's tag and data outputs hold their last values.
+Outside a tone, ``lane_valid``, ``lane_first`` and ``lane_last`` are 0 and the lane's tag and data outputs hold their last values.
+Likewise the pilot tag and data outputs hold while ``pilot_valid`` is 0.
 
 The first tone of every lane with tones appears at most 11 rx_clk cycles after the cycle in which the symbol's last beat is on the ports; the delivered design takes 10.
 A balanced allocation (the 996-tone RU) drains in 327 cycles with three lanes.
@@ -387,7 +388,7 @@ While a domain is in reset, every clock gate in that domain is enabled, so that 
    * - ``rx_rst_n`` alone
      - the symbol in flight and both symbol buffers are dropped, lanes and pilots go idle, both allocation sets become invalid, a pending rebuild is dropped, the rx copy of the user list and of ``SIGB_GAIN`` is cleared (a SIG-B build uses gain 0 until the next commit), and ``IRQ_STATUS.RXRST`` is set once the reset ends; APB registers keep their values, and ``STATUS.ARMED`` and ``STATUS.ACTIVE`` fall
    * - ``apb_presetn`` alone
-     - all APB registers return to their reset values and ``irq`` falls; a commit whose copy the rx domain has not yet taken is cancelled, a copy already taken is built; the running PPDU goes on with its allocation set
+     - all APB registers return to their reset values and ``irq`` falls; a commit whose copy the rx domain has not yet confirmed, three rx cycles after taking it, is cancelled, and a confirmed copy is built; the running PPDU goes on with its allocation set
    * - both
      - every register returns to its reset value, and ``IRQ_STATUS.RXRST`` stays 0 because the APB domain was in reset when the rx reset was seen
 
