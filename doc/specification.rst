@@ -254,3 +254,36 @@ Sizing
 
 LANES = 3 is the delivered size. A balanced symbol then drains in 327 cycles, and the east edge carries 1,098 pins.
 The figures come from synthesis runs of the RTL with the shared descriptor port, made with the project's synthesis script and LANES set as a parameter.
+
+Floorplan
+---------
+
+The core is square and sized at 42% utilization, counting cells and macros over the core as the sign-off figure does.
+At LANES = 3 synthesis gives 8,470 um2 of cells (flip-flops counted at the size of their scan twins) beside 23,046 um2 of macros, so the core is 276.5 um on a side, rounded up to the 2.16 um step that rows, sites and the M1, M3 and M4 tracks share.
+
+From north to south the core holds a north band, a row of four banks, a spine, a second row of four banks and a south band.
+The 108.5 um left beside the two 84 um macro rows is shared 26 : 46 : 35 between the bands and the spine, which gives a 26.4 um north band, a 46.6 um spine and a 35.5 um south band in the full outline.
+The short outline keeps every macro and every north, west and east pin at its offset from the north-west corner and gives up 11.3 um of the south band (4.1% of the height).
+
+* Bank k of buffer 0 sits west of a 20 um channel and bank k of buffer 1 east of it, both with their pins in the channel, so the channel holds their bank output registers and the port selection.
+  The north row carries banks 0 and 1 (orientations MY and R0), the south row banks 2 and 3 (R180 and MX), so that read outputs, which lie in the lower half of a bank, face the spine. No macro is turned by 90 degrees, which keeps its pins on M4's preferred direction.
+* The two map macros sit in the west band beside the input registers, the classifier and the steering.
+* Write buses leave the west band along the north and south bands and enter each channel from its outer end. Read buses leave each channel at its inner end and run east along the spine to the crossbar, scalers and output registers in the east band.
+* FFT pins are on the west edge and lane and pilot pins on the east edge, both between 7.5% and 88.8% of the full core height below the north edge, which is the middle 85% of both outlines' edges. SIG-B, APB and the interrupt are on the north edge. Clock, resets, scan and test pins are on the south edge.
+* Signals route on M2 to M7, with M1 for pin access only.
+
+Power grid
+----------
+
+Rails on M1 and M2 follow the rows. Straps run on M5 (0.12 um, 5.4 um pitch) and M6 (0.288 um, 5.4 um pitch) over cells and macros, and the SRAM supply pins on M4 meet the M5 straps.
+Narrow M7 straps carry the stack to the M8 and M9 mesh (1.6 um straps, 10.8 um pitch), which forms the block's supply pins.
+Static drop is judged at the SS corner with 4 mW for each 256x256 macro and 0.6 mW for each 256x32 macro, fed at assumed bump sites on a 50 um grid for each rail, the VSS grid offset by 25 um from the VDD grid. A bump is taken as 16 um wide and feeds every M9 strap of its rail beneath it.
+
+Clock tree
+----------
+
+``rx_clk`` enters at the middle of the south edge.
+The tree is built over the registers first, with its estimate on M5 and a bound on skew.
+Each macro clock pin then hangs on that tree through a leaf buffer of its own, sized for 48 ps of slew at SS so that the 60 ps limit at TT holds with margin and the macros are clocked neither early nor late against their registers.
+The constraints are read again once the tree is built, so the port budgets count from the mean clock arrival at the registers.
+LVT is the main flavour, for flip-flops and clock buffers, and SLVT is used only where repair needs it.
