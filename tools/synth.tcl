@@ -55,11 +55,16 @@ set_keep_registers
 set_design_rules -same_polarity
 set_thread_count $threads
 
+# The reset synchronisers keep their border, so that the test-mode bypass stays a gate of its own
+# and the raw reset pin reaches nothing beyond the synchroniser in functional mode.
+set_keep_hierarchy reset_sync
+
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
 # Clock gates stay even where synthesis could prove them open.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+
 
 # SYNTHESIS
 synthesize -stages $out/stages
