@@ -24,14 +24,19 @@ endif
 export DESIGN PLATFORM_DIR NETLIST
 export BUILD_DIR = $(STAGE_DIR)
 
+# The clock tree's skew bound is an option of the router alone, so its hook lies with the tools.
+export CTS_HOOK = tools/cts_hook.tcl
+
+SHIFT_SDC = constraints/shift.sdc
+
 # STAGE INPUTS
 # Each stage is redone only when the content of one of its inputs changes, not its date.
 COMMON_INPUTS = flow/setup.tcl $(SETTINGS) $(FUNC_SDC)
 floorplan_INPUTS = $(NETLIST) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl
 place_INPUTS = $(STAGE_DIR)/floorplan.odb flow/place.tcl flow/scan.tcl
-cts_INPUTS = $(STAGE_DIR)/place.odb flow/cts.tcl
-route_INPUTS = $(STAGE_DIR)/cts.odb flow/route.tcl
-final_INPUTS = $(STAGE_DIR)/route.odb flow/final.tcl
+cts_INPUTS = $(STAGE_DIR)/place.odb flow/cts.tcl $(CTS_HOOK)
+route_INPUTS = $(STAGE_DIR)/cts.odb flow/route.tcl $(SHIFT_SDC)
+final_INPUTS = $(STAGE_DIR)/route.odb flow/final.tcl $(SHIFT_SDC)
 
 $(STAGE_DIR)/%.sha256: FORCE
 	@mkdir -p $(@D)
@@ -50,6 +55,18 @@ $(STAGE_DIR)/%.odb: $(STAGE_DIR)/%.sha256
 	$(PNR) flow/$*.tcl > $(STAGE_DIR)/$*.log 2>&1 || { tail -30 $(STAGE_DIR)/$*.log; exit 1; }
 
 $(STAGES): %: $(STAGE_DIR)/%.odb
+final: $(STAGE_DIR)/final.gds
+
+# GDS
+# The kit's cell layouts are merged into the final DEF. The memories ship no GDS and stay empty.
+$(STAGE_DIR)/final.gds: $(STAGE_DIR)/final.odb flow/stream.py
+	STREAM_DEF=$(STAGE_DIR)/final.def STREAM_GDS=$@ klayout -zz -r flow/stream.py > $(STAGE_DIR)/stream.log 2>&1 \
+		|| { tail -20 $(STAGE_DIR)/stream.log; exit 1; }
+
+# BUMP SITES
+# The sign-off feed points follow the die, so they are written again after each floorplan.
+bumps: $(STAGE_DIR)/floorplan.odb
+	tclsh flow/bumps.tcl $(STAGE_DIR)/floorplan.def signoff/$(DESIGN).toml
 
 # CI FLOW
 # Through placement, then the constraint, macro and supply checks and the floorplan targets.
@@ -72,5 +89,40 @@ picture: $(STAGE_DIR)/$(PICTURE_STAGE).odb
 short-%:
 	$(MAKE) DESIGN=tone_extractor_short $*
 
-.PHONY: $(STAGES) ci-flow picture
+.PHONY: $(STAGES) ci-flow picture bumps
 .SECONDARY:
+
+# HAND-OFF VIEWS
+# Each timing view is written in a session of its own, with only its corner loaded.
+VIEW_DIR = $(STAGE_DIR)/views
+VIEW_CORNERS := SS TT FF
+views: $(STAGE_DIR)/final.gds
+	mkdir -p $(VIEW_DIR)
+	for corner in $(VIEW_CORNERS); do \
+		VIEW_CORNER=$$corner $(PNR) flow/views.tcl > $(VIEW_DIR)/views_$$corner.log 2>&1 \
+			|| { tail -20 $(VIEW_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(STAGE_DIR)/final.gds $(VIEW_DIR)/$(DESIGN).gds
+	cp $(STAGE_DIR)/final.v $(VIEW_DIR)/$(DESIGN).v
+	cp $(STAGE_DIR)/final.spef $(VIEW_DIR)/$(DESIGN).spef
+	cp constraints/func.sdc constraints/shift.sdc constraints/common.sdc $(VIEW_DIR)/
+	python3 scripts/pin_order.py $(STAGE_DIR)/final.def $(VIEW_DIR)/$(DESIGN).pins
+
+# REFERENCE MODEL
+model:
+	python3 -m model check
+
+# SIGN-OFF
+# The full outline from a clean build, then the project's own checks.
+include scripts/checks.mk
+
+signoff:
+	$(MAKE) DESIGN=tone_extractor final views
+	signoff run signoff/tone_extractor.toml
+	$(MAKE) checks
+
+# CONTINUOUS INTEGRATION
+ci:
+	bash scripts/ci.sh
+
+.PHONY: views model signoff ci

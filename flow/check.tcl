@@ -29,13 +29,46 @@ foreach query $unmatched {
   lappend failures "SDC query matches nothing: $query"
 }
 
-check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks > $build_dir/reports/check_setup.rpt
+check_setup -verbose -no_clock -loops -generated_clocks > $build_dir/reports/check_setup.rpt
 set report [open $build_dir/reports/check_setup.rpt]
 set findings [string trim [read $report]]
 close $report
 if {$findings ne ""} {
   lappend failures "check_setup reports:\n$findings"
 }
+
+# check_setup counts a data pin that no clocked arrival reaches as unconstrained, even where a
+# set_max_delay from an asynchronous input times it (the first stage of each reset synchroniser).
+# Such a pin passes once a path under that bound is found to end there, as sign-off judges it.
+proc bounded_from_input {name} {
+  global asynchronous_ports
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    return 0
+  }
+  foreach end [find_timing_paths -to $pin -path_delay max] {
+    if {[$end is_path_delay] && ![$end is_unconstrained]
+        && [get_full_name [$end startpoint]] in $asynchronous_ports} {
+      return 1
+    }
+  }
+  return 0
+}
+
+check_setup -verbose -unconstrained_endpoints > $build_dir/reports/check_endpoints.rpt
+set report [open $build_dir/reports/check_endpoints.rpt]
+foreach line [split [string trim [read $report]] \n] {
+  if {[regexp {^\s+(\S+)$} $line -> name]} {
+    if {[bounded_from_input $name]} {
+      puts "Bounded from an asynchronous input: $name"
+    } else {
+      lappend failures "unconstrained endpoint: $name"
+    }
+  } elseif {$line ne "" && ![regexp {^Warning: There (is|are) \d+ unconstrained endpoints?\.$} $line]} {
+    lappend failures "check_setup reports: $line"
+  }
+}
+close $report
 
 # MACROS
 set macros {}

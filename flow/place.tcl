@@ -10,6 +10,33 @@ global_placement -timing_driven -density $place_density
 # SCAN CHAINS
 scan_stitch_chains $block $scan_chain_count $scan_enable_port $build_dir/scan_chains.txt
 
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own. buffer_ports leaves out the ports that the
+# functional constraints hold constant, the scan and test pins among them, which switch in the
+# shift mode, so these get theirs by insert_buffer. Timing repair removes a buffer that feeds only
+# scan inputs, untimed in that mode, so those are kept by dont_touch. The others stay free, since
+# repair_design does not buffer the net behind a dont_touch cell.
+buffer_ports -inputs -outputs
+set port_buffer [lindex [get_lib_cells */BUFx4_ASAP7_75t_L] 0]
+set clock_ports [lmap clock [all_clocks] {get_full_name [lindex [get_property $clock sources] 0]}]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set masters [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+  if {[llength $masters] == 1 && [regexp {^BUF} [lindex $masters 0]] || [lsearch -regexp $masters {^TIE}] >= 0} {
+    continue
+  }
+  set pins [lsort -unique [lmap iterm [$net getITerms] {[$iterm getMTerm] getName}]]
+  set name [string map {\\ "" [ _ ] ""} [$bterm getName]]
+  set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer \
+    -buffer_name port_buffer_$name -net_name port_net_$name]
+  if {$pins eq "SI"} {
+    set_dont_touch $buffer
+  }
+}
+
 # DESIGN REPAIR
 estimate_parasitics -placement
 repair_design

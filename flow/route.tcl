@@ -8,7 +8,10 @@ set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_report_file $build_dir/reports/route_congestion.rpt -allow_congestion
 
 # TIMING ON GLOBAL ROUTES
+# Routed wires run longer than placement foretold, which left the scan enable's far loads over the
+# slew limit, so the design is repaired once more on them.
 estimate_parasitics -global_routing
+repair_design
 repair_timing -setup
 repair_timing -hold
 detailed_placement
@@ -24,7 +27,21 @@ detailed_route -output_drc $build_dir/reports/route_drc.rpt -bottom_routing_laye
 # nets are then routed afresh, which takes under a minute here and leaves no patched wires.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/route.spef
-read_spef $build_dir/route.spef
+foreach corner $corner_names {
+  read_spef -corner $corner $build_dir/route.spef
+}
+repair_timing -hold
+detailed_placement
+check_placement -verbose
+
+# SHIFT MODE HOLD
+# The functional constraints hold the scan inputs constant, so the first flop of each chain is
+# timed for hold only in the shift mode. Its constraints take the place of the functional ones
+# for one more hold repair, and the next stage reads the functional ones again.
+foreach sdc $shift_sdc_files {
+  read_sdc -mode shift $root_dir/$sdc
+}
+set_propagated_clock [all_clocks]
 repair_timing -hold
 detailed_placement
 check_placement -verbose

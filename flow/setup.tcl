@@ -77,3 +77,28 @@ set_wire_rc -clock -layer M5
 if {$previous_stage ne ""} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
+
+# CLOCK ARRIVALS
+# Register arrivals as sign-off counts them (clock gates and SRAMs left out), then each SRAM clock pin.
+proc report_clock_arrivals {file} {
+  set report [open $file w]
+  foreach clock [all_clocks] {
+    dict for {corner arrivals} [::clock_arrival::sinks [get_name $clock]] {
+      set values [dict values $arrivals]
+      set low [tcl::mathfunc::min {*}$values]
+      set high [tcl::mathfunc::max {*}$values]
+      puts $report [format "%-9s %-3s registers %5d  min %6.1f  mean %6.1f  max %6.1f  skew %5.1f ps" [get_name $clock] $corner \
+        [llength $values] $low [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] $high [expr {$high - $low}]]
+    }
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/clk]
+    set driver [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+    puts $report [format "%-55s %-20s arrival %6.1f  slew %5.1f ps" [get_full_name $pin] [[$driver getMaster] getName] \
+      [get_property $pin arrival_max_rise] [get_property $pin slew_max]]
+  }
+  close $report
+}

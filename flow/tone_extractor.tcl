@@ -1,6 +1,7 @@
 # DESIGN
 set top_module tone_extractor
 set sdc_files {constraints/func.sdc}
+set shift_sdc_files {constraints/shift.sdc}
 set vt_flavors {L SL}
 set macro_masters {fakeram7_256x256 fakeram7_256x32}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*}
@@ -26,6 +27,10 @@ set scan_enable_port scan_en
 
 # PLACEMENT
 set place_density 0.60
+
+# CLOCK TREE
+set macro_leaf_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set macro_clock_slew 48        ;# ps at SS, four fifths of the 60 ps limit at TT
 
 # ROUTING
 set signal_layers M2-M7        ;# M1 only for pin access

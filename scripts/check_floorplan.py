@@ -303,6 +303,9 @@ def check_scan(checker, design, chains):
             previous = pin_net.get((flop, "QN"))
         out_net = next((net for net, port in port_nets.items() if port == chain["out"]), None)
         gate = drivers.get(out_net)
+        # Each scan output has a port buffer after its gate.
+        while gate is not None and components[gate][0].startswith("BUF"):
+            gate = drivers.get(pin_net.get((gate, "A")))
         if gate is None or previous is None or not reach(previous) & {pin_net.get((gate, "A")), pin_net.get((gate, "B"))}:
             broken.append(f"{index}:{chain['out']}")
         roots = {clock_root(pin_net.get((flop, "CLK")), drivers, clock_inputs, port_nets) for flop in flops}

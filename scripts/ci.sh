@@ -31,7 +31,7 @@ verdict() {
 }
 
 function_checks() {
-    signoff run $CONFIG --only lock,design,bench,mutants -j 8 --out $BUILD/signoff/ci_function \
+    signoff run $CONFIG --only lock,design,bench,coverage,mutants -j 8 --out $BUILD/signoff/ci_function \
         > $BUILD/ci_function.log 2>&1
     grep -E '^(PASS|FAIL|ERROR|OPEN|N/A) ' $BUILD/ci_function.log
     verdict $BUILD/ci_function.log
