@@ -85,6 +85,12 @@ picture: $(STAGE_DIR)/$(PICTURE_STAGE).odb
 		$(filter-out -gui,$(PICTURE)) flow/picture.tcl > $(STAGE_DIR)/picture.log 2>&1
 	@echo $(STAGE_DIR)/$(PICTURE_STAGE).png
 
+# README PICTURE
+# The small picture of the routed layout that the README shows.
+doc/layout.png: $(STAGE_DIR)/final.odb flow/picture.tcl
+	PICTURE_DEF=$(STAGE_DIR)/final.def PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=480 \
+		$(filter-out -gui,$(PICTURE)) flow/picture.tcl > $(STAGE_DIR)/picture.log 2>&1
+
 # SHORT OUTLINE
 short-%:
 	$(MAKE) DESIGN=tone_extractor_short $*

@@ -253,6 +253,7 @@ Sizing
      - 8,199
 
 LANES = 3 is the delivered size. A balanced symbol then drains in 327 cycles, and the east edge carries 1,098 pins.
+The delivered netlist has 49,142 instances, because synthesis later kept the reset synchronisers as modules of their own, which stops it folding their test-mode bypass into the logic behind them.
 The figures come from synthesis runs of the RTL with the shared descriptor port, made with the project's synthesis script and LANES set as a parameter.
 
 Floorplan

@@ -11,6 +11,7 @@ read_def $::env(PICTURE_DEF)
 # Rails and straps would hide the cells, so metal is drawn only once the design is routed.
 # save_image needs a drawn window, which gui::show opens and closes again.
 set routed [[ord::get_db_block] designIsRouted 0]
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1200}]
 set view {
   if {!$routed} {
     gui::set_display_controls "Layers/*" visible false
@@ -19,6 +20,6 @@ set view {
     gui::set_display_controls "Layers/$layer" visible false
   }
   gui::set_display_controls "Instances/Physical/*" visible false
-  save_image -width 1200 $::env(PICTURE_PNG)
+  save_image -width $width $::env(PICTURE_PNG)
 }
 gui::show $view false
