@@ -13,3 +13,5 @@ final-6,final,49993,115.0,0.0,6.0,0,3,32933,uncommitted,signoff_1.rst
 final-7,final (final-5 rebuilt),49993,102.7,0.0,5.2,0,0,32937,uncommitted,signoff_1.rst
 short-1,final (short outline),49993,146.7,0.0,6.3,0,0,33038,uncommitted,signoff_1.rst
 back-config-1,sign-off (structure and crossings of final-5),49993,,,,,,,uncommitted,signoff_1.rst
+final-8,final (reset synchronisers kept as modules),49142,118.8,0.0,7.9,0,0,32977,229d869,signoff_2.rst
+signoff-2,whole sign-off of final-8 with --record,49142,140.2,0.0,6.9,0,2,,5233a6a,signoff_2.rst
