@@ -5,7 +5,7 @@ include tools/tools.mk
 
 STAGE_DIR = $(BUILD)/$(DESIGN)
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-STAGES := floorplan place cts route final
+STAGES := floorplan place cts route eco final
 
 # NETLIST
 # The short outline is laid out from the frozen netlist of the full one.
@@ -36,7 +36,8 @@ floorplan_INPUTS = $(NETLIST) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow
 place_INPUTS = $(STAGE_DIR)/floorplan.odb flow/place.tcl flow/scan.tcl
 cts_INPUTS = $(STAGE_DIR)/place.odb flow/cts.tcl $(CTS_HOOK)
 route_INPUTS = $(STAGE_DIR)/cts.odb flow/route.tcl $(SHIFT_SDC)
-final_INPUTS = $(STAGE_DIR)/route.odb flow/final.tcl $(SHIFT_SDC)
+eco_INPUTS = $(STAGE_DIR)/route.odb flow/eco.tcl
+final_INPUTS = $(STAGE_DIR)/eco.odb flow/final.tcl $(SHIFT_SDC)
 
 $(STAGE_DIR)/%.sha256: FORCE
 	@mkdir -p $(@D)
@@ -48,7 +49,8 @@ $(STAGE_DIR)/floorplan.sha256: $(NETLIST)
 $(STAGE_DIR)/place.sha256: $(STAGE_DIR)/floorplan.odb
 $(STAGE_DIR)/cts.sha256: $(STAGE_DIR)/place.odb
 $(STAGE_DIR)/route.sha256: $(STAGE_DIR)/cts.odb
-$(STAGE_DIR)/final.sha256: $(STAGE_DIR)/route.odb
+$(STAGE_DIR)/eco.sha256: $(STAGE_DIR)/route.odb
+$(STAGE_DIR)/final.sha256: $(STAGE_DIR)/eco.odb
 
 # STAGES
 $(STAGE_DIR)/%.odb: $(STAGE_DIR)/%.sha256

@@ -1,4 +1,4 @@
-set previous_stage route
+set previous_stage eco
 source [file join [file dirname [info script]] setup.tcl]
 set_propagated_clock [all_clocks]
 

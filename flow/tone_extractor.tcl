@@ -35,3 +35,8 @@ set macro_clock_slew 48        ;# ps at SS, four fifths of the 60 ps limit at TT
 # ROUTING
 set signal_layers M2-M7        ;# M1 only for pin access
 set clock_layers M4-M7
+
+# ECO
+# Markers of rule V0.M1.AUX.3 that sign-off run signoff-2 found on the routed layout, in um. The
+# router does not know that rule, so the cells beneath move and their nets are routed again.
+set eco_drc_points {235.95 134.05 40.47 118.12}
