@@ -288,3 +288,10 @@ The tree is built over the registers first, with its estimate on M5 and a bound 
 Each macro clock pin then hangs on that tree through a leaf buffer of its own, sized for 48 ps of slew at SS so that the 60 ps limit at TT holds with margin and the macros are clocked neither early nor late against their registers.
 The constraints are read again once the tree is built, so the port budgets count from the mean clock arrival at the registers.
 LVT is the main flavour, for flip-flops and clock buffers, and SLVT is used only where repair needs it.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit ``66adeb1``, the last change to ``rtl/``, with LANES = 3.
+The full outline's core is 276.48 x 276.48 um inside a die of 280.80 x 280.80 um, as 42% utilization gives from the synthesized area.
+From then on an RTL change needs a reason from a report, a review or a failing test, and the frozen netlist stays buildable for the short outline.
