@@ -22,3 +22,6 @@ The short outline runs the same stage with no marker listed, and its pins still 
 
 Run signoff-3 judged the layout after eco-2 (run final-9): the drc check found no marker beyond the stock rules, and every other check passed as in signoff-2.
 Its verdict was still SIGNOFF FAIL, only because the pending row of the two markers stood with nothing failing under it; the row was removed and the whole run repeated as signoff-4.
+
+Run signoff-4, on the same layout with an empty pending list, ended in SIGNOFF PASS: 28 checks passed and six were not applicable (frozen, antenna, rebuilt, levels, faults, record).
+Setup slack is +140.2 ps at SS and hold slack +6.9 ps at FF, the drop 2.23%, and drc found no marker beyond the stock rules on the 169 windows it drew.

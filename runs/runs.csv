@@ -16,5 +16,6 @@ back-config-1,sign-off (structure and crossings of final-5),49993,,,,,,,uncommit
 final-8,final (reset synchronisers kept as modules),49142,118.8,0.0,7.9,0,0,32977,229d869,signoff_2.rst
 signoff-2,whole sign-off of final-8 with --record,49142,140.2,0.0,6.9,0,2,,5233a6a,signoff_2.rst
 eco-1,eco (incremental reroute of 8 nets),49142,,,,,3 opens,,uncommitted,eco_1.rst
-final-9,final after eco-2 (2 cells moved and rerouted),49142,118.8,0.0,7.9,0,0,32977,uncommitted,eco_1.rst
-signoff-3,whole sign-off of final-9 with --record,49142,140.2,0.0,6.9,0,0,,uncommitted,eco_1.rst
+final-9,final after eco-2 (2 cells moved and rerouted),49142,118.8,0.0,7.9,0,0,32977,320ec9a,eco_1.rst
+signoff-3,whole sign-off of final-9 with --record (FAIL on a stale pending row only),49142,140.2,0.0,6.9,0,0,,320ec9a,eco_1.rst
+signoff-4,whole sign-off of final-9 with --record: SIGNOFF PASS,49142,140.2,0.0,6.9,0,0,,320ec9a,eco_1.rst
