@@ -1,5 +1,6 @@
 #!/bin/bash
 # Four-state reset simulation in Poppy. Usage: tools/sim_reset.sh [FILES.f] [SEED]
+# A netlist's file list brings the cell models, clock gate included: set RESET_CELL_MODELS=1 then.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -9,6 +10,9 @@ work=$(mktemp -d /tmp/sim_reset.XXXXXX)
 trap 'rm -rf "$work"' EXIT
 
 # The ASAP7 kit model has no ICGx1_ASAP7_75t_L, so a behavioural one stands in.
+if [ "${RESET_CELL_MODELS:-0}" = 1 ]; then
+  : > "$work/icg_model.sv"
+else
 cat > "$work/icg_model.sv" <<'MODEL'
 module ICGx1_ASAP7_75t_L (output logic GCLK, input logic ENA, input logic SE, input logic CLK);
   logic enable_latched;
@@ -16,6 +20,7 @@ module ICGx1_ASAP7_75t_L (output logic GCLK, input logic ENA, input logic SE, in
   assign GCLK = CLK & enable_latched;
 endmodule
 MODEL
+fi
 
 cd "$root"
 status=0
