@@ -91,3 +91,7 @@ max = 11
 [[goal]]
 figure = "bench_symbol_cycles"
 max = 512
+
+[[goal]]
+figure = "die_area_um2"
+max = 78849
