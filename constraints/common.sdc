@@ -9,6 +9,11 @@ set_timing_derate -late 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_*]
 
+# CLOCK TREE
+# Every pin of both trees, buffers, gates and clock pins alike, is held to the clock pin limit of
+# sign-off at every corner, the slow one included.
+set_max_transition -clock_path 60 [all_clocks]
+
 # PORT ELECTRICAL
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]

@@ -79,3 +79,13 @@ Bench runs are named by their ``+test`` plusarg in ``design.json``.
      - medium
      - ``STATUS.BUSY`` covers the copy, and table writes and commits answer with ``apb_pslverr`` until it falls.
      - bench ``errors`` and ``review`` (writes during BUSY rejected)
+   * - 14
+     - The leaf buffers of the south-east banks hung on feeds up to 150 um away, and their inputs saw 89.7 ps at SS. The constraints set no transition limit on clock paths, so nothing judged pins inside the tree.
+     - medium
+     - Both modes hold every clock-tree pin to 60 ps. A leaf buffer takes the feed nearest its macro, through a repeater where none is near, and its size is chosen with the slew at its input and on the feed's other pins.
+     - the project's clock tree script on both outlines, every corner and mode (``make check-clocks``); sign-off ``electrical``
+   * - 15
+     - Rounding the short outline's trim to the nearest row pair gave 10.8 um, a die 270.0 um tall against the 269.568 um that the chip's floorplan leaves.
+     - medium
+     - The trim is rounded up to whole row pairs of the die height, 11.34 um, for a die of 280.80 x 269.46 um.
+     - the floorplan check of the short outline (die width equal to the full outline's, height at most 96% of it); sign-off goal ``die_area_um2`` of the short outline

@@ -264,7 +264,8 @@ At LANES = 3 synthesis gives 8,470 um2 of cells (flip-flops counted at the size 
 
 From north to south the core holds a north band, a row of four banks, a spine, a second row of four banks and a south band.
 The 108.5 um left beside the two 84 um macro rows is shared 26 : 46 : 35 between the bands and the spine, which gives a 26.4 um north band, a 46.6 um spine and a 35.5 um south band in the full outline.
-The short outline keeps every macro and every north, west and east pin at its offset from the north-west corner and gives up 11.3 um of the south band (4.1% of the height).
+The short outline keeps every macro and every north, west and east pin at its offset from the north-west corner and gives up 11.34 um of the south band.
+The chip's floorplan leaves the block 96% of the full die height, 269.568 um, so the trim is 4% of the 280.80 um die rounded up to whole row pairs of 0.54 um, and the short die is 280.80 x 269.46 um.
 
 * Bank k of buffer 0 sits west of a 20 um channel and bank k of buffer 1 east of it, both with their pins in the channel, so the channel holds their bank output registers and the port selection.
   The north row carries banks 0 and 1 (orientations MY and R0), the south row banks 2 and 3 (R180 and MX), so that read outputs, which lie in the lower half of a bank, face the spine. No macro is turned by 90 degrees, which keeps its pins on M4's preferred direction.
@@ -285,7 +286,15 @@ Clock tree
 
 ``rx_clk`` enters at the middle of the south edge.
 The tree is built over the registers first, with its estimate on M5 and a bound on skew.
-Each macro clock pin then hangs on that tree through a leaf buffer of its own, sized for 48 ps of slew at SS so that the 60 ps limit at TT holds with margin and the macros are clocked neither early nor late against their registers.
+Each macro clock pin then hangs on that tree through a leaf buffer of its own at the pin.
+The leaf buffer is fed from the net nearest the pin among those that feed the registers' leaf buffers, so that the macro sits at the registers' depth in the tree.
+Of the sizes that keep 48 ps of slew at SS on the macro pin, on the leaf buffer's input and on the feed's other pins, the one that clocks the macro nearest the mean register arrival is taken.
+Where no feed is near enough (the south-east banks lie about 100 um from the nearest one), a repeater is placed part of the way along, and its feed may then be one level further up, so that the macro is not clocked a whole stage late.
+
+Every pin of both trees is held to a transition of 60 ps at every corner (``set_max_transition -clock_path`` in both modes).
+Sign-off holds the register clock pins to 60 ps at TT, and the same figure applied to buffers, gates and leaf buffers at SS keeps a pin at TT near 45 ps, since ASAP7 slews at SS run about 1.3 times those at TT.
+A looser limit inside the tree would let a slow edge at a buffer input add insertion delay that varies with the corner, which is skew the registers below it see.
+The leaf aim of 48 ps is four fifths of the limit, which leaves room for routing over the placement estimate.
 The constraints are read again once the tree is built, so the port budgets count from the mean clock arrival at the registers.
 LVT is the main flavour, for flip-flops and clock buffers, and SLVT is used only where repair needs it.
 

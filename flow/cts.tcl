@@ -29,10 +29,11 @@ clock_tree_synthesis \
   {*}$tree_options
 
 # MACRO LEAF BUFFERS
-# Each SRAM clock pin (25 fF) gets a leaf buffer of its own at the pin, driven from the net that
-# feeds the leaf buffer of the nearest register under the clock net that the pin left. A feed one
-# level further up brought the SRAMs nearer the mean, but its long stub pulled the registers
-# below that feed 75 ps apart.
+# Each SRAM clock pin (25 fF) gets a leaf buffer of its own at the pin, driven from one of the nets
+# that feed the registers' leaf buffers, so that it sits at the registers' depth in the tree. A feed
+# one level further up brought the SRAMs nearer the mean, but its long stub pulled the registers
+# below that feed 75 ps apart. The feed is the one whose driver is nearest the pin: the feed of
+# the nearest register was up to 150 um away, and its stub took the leaf buffer's input to 90 ps.
 proc tree_below {net} {
   set nets [list $net]
   set index 0
@@ -59,67 +60,194 @@ proc feeding_net {net} {
   return ""
 }
 
+proc register_feeds {root} {
+  set feeds [dict create]
+  foreach net [tree_below $root] {
+    foreach sink [$net getITerms] {
+      if {[$sink isClocked] && ![[[$sink getInst] getMaster] isBlock]} {
+        set feed [feeding_net $net]
+        if {$feed ne ""} {
+          dict set feeds [$feed getName] $feed
+        }
+        break
+      }
+    }
+  }
+  return [dict values $feeds]
+}
+
+proc feeds_by_distance {feeds x y} {
+  set ranked {}
+  foreach feed $feeds {
+    lassign [[$feed getFirstOutput] getAvgXY] - driver_x driver_y
+    lappend ranked [list [expr {abs($driver_x - $x) + abs($driver_y - $y)}] $feed]
+  }
+  return [lmap entry [lsort -integer -index 0 $ranked] {lindex $entry 1}]
+}
+
 set leaf_master [$db findMaster [lindex $macro_leaf_buffers 0]]
 set macro_buffers {}
 set count 0
 foreach {pin root} $macro_clocks {
   lassign [$pin getAvgXY] - pin_x pin_y
-  set best ""
-  foreach net [tree_below $root] {
-    foreach sink [$net getITerms] {
-      if {![$sink isClocked] || [[[$sink getInst] getMaster] isBlock]} {
-        continue
-      }
-      lassign [$sink getAvgXY] - x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$best eq "" || $distance < $best} {
-        set best $distance
-        set leaf $net
-      }
-    }
-  }
-  set feed [feeding_net $leaf]
-  if {$feed eq ""} {
-    set feed $leaf
+  if {![info exists feeds_of([$root getName])]} {
+    set feeds_of([$root getName]) [register_feeds $root]
   }
   set buffer [odb::dbInst_create $block $leaf_master macro_clock_buffer_$count]
   set net [odb::dbNet_create $block macro_clock_$count]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   $pin connect $net
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
-  lappend macro_buffers $buffer $pin
+  lappend macro_buffers $buffer $pin $feeds_of([$root getName])
   incr count
 }
 global_connect
 detailed_placement
 
-# Of the sizes whose slew at the SRAM pin stays within the share of the clock slew limit that the
-# tree's own leaves aim at, at the slow corner, each buffer takes the one that brings the SRAM
-# nearest the mean arrival of the registers there.
+# Each buffer takes the nearest feed and, of the sizes for which the slew stays within the share
+# of the clock slew limit that the tree's own leaves aim at, at the slow corner, the one that brings
+# the SRAM nearest the mean arrival of the registers there. The slew is read on the SRAM pin, on
+# every buffer input on the way and on the feed's other pins, which may not grow where the tree
+# left them over the aim. A feed where no size fits gives way to the next nearest. SRAMs with no
+# feed near enough get one repeater, or two where one leaves the SRAM far from the mean, between
+# the feed's driver and the pin, at the shares of the way below. A repeater's net then serves as a
+# feed for the SRAMs after it. One at half the way saw 50 ps at its own input, and one at a
+# quarter 67 ps at the leaf buffer's.
+set repeater_masters {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set macro_clock_gap 25         ;# ps from the register mean, beyond which one more repeater is tried
+set repeater_places {{{}} {{0.3} {0.35} {0.4} {0.45}} {{0.25 0.6} {0.3 0.65}}}
+set feed_choices 3
+
+proc pin_slews {pins} {
+  set slews {}
+  foreach pin $pins {
+    lappend slews [get_property $pin slew_max]
+  }
+  return $slews
+}
+
+proc fits_slew {feed_pins feed_before path_pins aim} {
+  foreach slew [pin_slews $path_pins] {
+    if {$slew > $aim} {
+      return 0
+    }
+  }
+  foreach slew [pin_slews $feed_pins] before $feed_before {
+    if {$slew > max($aim, $before + 1.0)} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Connects the leaf buffer to the feed through repeaters at the given shares of the way, and returns them.
+proc hang_leaf {buffer feed places} {
+  global block db repeater_masters
+  set input [$buffer findITerm A]
+  lassign [[$feed getFirstOutput] getAvgXY] - from_x from_y
+  lassign [$input getAvgXY] - to_x to_y
+  set cells {}
+  set net $feed
+  set step 0
+  foreach share $places {
+    set name [$buffer getName]_repeater_[incr step]
+    set cell [odb::dbInst_create $block [$db findMaster [lindex $repeater_masters 0]] $name]
+    [$cell findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$cell findITerm Y] connect $net
+    $cell setLocation [expr {round($from_x + $share * ($to_x - $from_x))}] [expr {round($from_y + $share * ($to_y - $from_y))}]
+    $cell setPlacementStatus PLACED
+    lappend cells $cell
+  }
+  $input connect $net
+  return $cells
+}
+
+proc unhang_leaf {buffer cells} {
+  [$buffer findITerm A] disconnect
+  foreach cell $cells {
+    set net [[$cell findITerm Y] getNet]
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $net
+  }
+}
+
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-foreach {buffer pin} $macro_buffers {
+set repeater_feeds {}
+foreach {buffer pin feeds} $macro_buffers {
   set macro_pin [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
-  set clock [get_name [lindex [get_property $macro_pin clocks] 0]]
-  if {![info exists mean_arrival($clock)]} {
-    set mean_arrival($clock) [mean_clock_arrival $clock SS]
-  }
+  lassign [$pin getAvgXY] - pin_x pin_y
+  set feeds [feeds_by_distance [concat $feeds $repeater_feeds] $pin_x $pin_y]
   set choice ""
-  foreach master $macro_leaf_buffers {
-    replace_cell [get_cells [$buffer getName]] [lindex [get_lib_cells */$master] 0]
-    set gap [expr {abs([get_property $macro_pin arrival_max_rise] - $mean_arrival($clock))}]
-    if {[get_property $macro_pin slew_max] <= $macro_clock_slew && ($choice eq "" || $gap < [lindex $choice 0])} {
-      set choice [list $gap $master]
+  foreach options $repeater_places {
+    if {$choice ne "" && [lindex $choice 0] <= $macro_clock_gap} {
+      break
+    }
+    set repeaters [llength [lindex $options 0]]
+    # Behind a repeater the feed may also be one level up, which keeps the SRAM near the mean.
+    set candidates [lrange $feeds 0 [expr {$feed_choices - 1}]]
+    if {$repeaters > 0} {
+      foreach feed [lrange $candidates 0 end] {
+        set parent [feeding_net $feed]
+        if {$parent ne "" && $parent ni $candidates} {
+          lappend candidates $parent
+        }
+      }
+    }
+    foreach feed $candidates {
+      foreach places $options {
+        set feed_pins [get_pins -of_objects [get_nets [$feed getName]] -filter "direction == input"]
+        set feed_before [pin_slews $feed_pins]
+        set cells [hang_leaf $buffer $feed $places]
+        global_connect
+        detailed_placement
+        estimate_parasitics -placement
+        set clock [get_name [lindex [get_property $macro_pin clocks] 0]]
+        if {![info exists mean_arrival($clock)]} {
+          set mean_arrival($clock) [mean_clock_arrival $clock SS]
+        }
+        set path_pins [list $macro_pin [get_pins [$buffer getName]/A]]
+        foreach cell $cells {
+          lappend path_pins [get_pins [$cell getName]/A]
+        }
+        foreach repeater_master [expr {$repeaters ? $repeater_masters : {{}}}] {
+          foreach cell $cells {
+            replace_cell [get_cells [$cell getName]] [lindex [get_lib_cells */$repeater_master] 0]
+          }
+          foreach master $macro_leaf_buffers {
+            replace_cell [get_cells [$buffer getName]] [lindex [get_lib_cells */$master] 0]
+            set gap [expr {abs([get_property $macro_pin arrival_max_rise] - $mean_arrival($clock))}]
+            if {[fits_slew $feed_pins $feed_before $path_pins $macro_clock_slew] && ($choice eq "" || $gap < [lindex $choice 0])} {
+              set choice [list $gap $feed $master $repeater_master $places]
+            }
+          }
+        }
+        unhang_leaf $buffer $cells
+      }
     }
   }
   if {$choice eq ""} {
-    error "no leaf buffer keeps the slew at [get_full_name $macro_pin] within $macro_clock_slew ps"
+    error "no feed, leaf buffer and repeaters keep the slew at [get_full_name $macro_pin] within $macro_clock_slew ps"
   }
-  replace_cell [get_cells [$buffer getName]] [lindex [get_lib_cells */[lindex $choice 1]] 0]
+  lassign $choice gap feed master repeater_master places
+  set cells [hang_leaf $buffer $feed $places]
+  replace_cell [get_cells [$buffer getName]] [lindex [get_lib_cells */$master] 0]
+  foreach cell $cells {
+    replace_cell [get_cells [$cell getName]] [lindex [get_lib_cells */$repeater_master] 0]
+  }
+  if {[llength $cells]} {
+    lappend repeater_feeds [[[lindex $cells end] findITerm Y] getNet]
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  puts [format "%s: %s from %s through %d repeaters %s, %.1f ps from the register mean" [$buffer getName] $master \
+    [$feed getName] [llength $cells] $repeater_master $gap]
 }
 estimate_parasitics -placement
 detailed_placement

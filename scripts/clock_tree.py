@@ -45,17 +45,21 @@ def sdc_sources(path, seen=None):
     return seen
 
 
-def limits_clock_slew(sdc_files):
+def clock_path_limit(sdc_files):
+    limits = []
     for sdc in sdc_files:
         for path in sdc_sources(sdc):
             for line in path.read_text().splitlines():
                 line = line.split("#")[0]
-                if re.match(r"\s*set_max_transition\b", line) and "-data_path" not in line:
-                    return True
-    return False
+                if re.match(r"\s*set_max_transition\b", line) and "-clock_path" in line:
+                    value = re.search(r"-clock_path\s+([\d.]+)", line) or re.search(r"\s([\d.]+)\s", line)
+                    if not value:
+                        raise ValueError(f"{path}: no value in '{line.strip()}'")
+                    limits.append(float(value.group(1)))
+    return min(limits) if limits else None
 
 
-def run_session(arguments, mode, sdc_files, corner, libraries, work):
+def run_session(arguments, mode, sdc_files, limit, corner, libraries, work):
     log = work / f"{mode}_{corner}.log"
     environment = dict(os.environ,
                        CLOCK_LIBERTY=" ".join(str(p) for p in libraries),
@@ -64,7 +68,7 @@ def run_session(arguments, mode, sdc_files, corner, libraries, work):
                        CLOCK_SDC=" ".join(sdc_files),
                        CLOCK_MODE=mode,
                        CLOCK_TOP=arguments.top,
-                       CLOCK_SLEW_LIMIT=str(arguments.slew_limit_ps))
+                       CLOCK_SLEW_LIMIT=str(limit))
     script = Path(__file__).with_name("clock_tree.tcl")
     with open(log, "w") as output:
         result = subprocess.run([*arguments.sta.split(), str(script)], env=environment, stdout=output,
@@ -97,6 +101,20 @@ def main():
         print(f"FAIL missing {', '.join(missing)}")
         return 1
 
+    # Every tree pin is judged against the constraints' clock-path transition, or the given limit
+    # where that is tighter.
+    limits = {}
+    for name, files in modes.items():
+        try:
+            limits[name] = clock_path_limit(files)
+        except ValueError as error:
+            print(f"FAIL {error}")
+            return 1
+        if limits[name] is None:
+            print(f"FAIL the {name} constraints set no clock-path transition limit")
+            return 1
+        limits[name] = min(limits[name], arguments.slew_limit_ps)
+
     flavors, macros = netlist_cells(arguments.netlist)
     try:
         libraries = {corner: liberty_files(arguments.liberty_dir, flavors, macros, corner) for corner in arguments.corners}
@@ -107,12 +125,11 @@ def main():
     work = Path(arguments.work)
     work.mkdir(parents=True, exist_ok=True)
     with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        sessions = [pool.submit(run_session, arguments, mode, files, corner, libraries[corner], work)
+        sessions = [pool.submit(run_session, arguments, mode, files, limits[mode], corner, libraries[corner], work)
                     for mode, files in modes.items() for corner in arguments.corners]
         results = [session.result() for session in sessions]
 
     failures = []
-    over_limit = 0
     for mode, corner, status, log in results:
         text = log.read_text()
         if status != 0 or "CLOCK TREE DONE" not in text:
@@ -156,20 +173,11 @@ def main():
             label = "slew" if group == "tree" else "sink_slew"
             print(f"FIGURE clock_{clock}_{tag}_{label}_max_ps {float(worst):.1f}")
             print(f"FIGURE clock_{clock}_{tag}_{label}_over_limit {over}")
-            if int(over):
-                print(f"note: {mode} {corner} {clock}: {over} of {pins} {group} pins over "
-                      f"{arguments.slew_limit_ps:g} ps, the worst {float(worst):.1f} ps at {worst_pin}")
-            if group == "tree":
-                over_limit += int(over)
+            if int(over) and group == "tree":
+                failures.append(f"{mode} {corner} {clock}: {over} of {pins} tree pins over {limits[mode]:g} ps, "
+                                f"the worst {float(worst):.1f} ps at {worst_pin}")
         for clock, pin in re.findall(r"^STRAY (\S+) (\S+)", text, re.M):
             failures.append(f"{mode} {corner}: {clock} reaches {pin}, which is no clock pin")
-
-    sdc_files = [f for files in modes.values() for f in files]
-    if over_limit and limits_clock_slew(sdc_files):
-        failures.append(f"{over_limit} clock tree pins over {arguments.slew_limit_ps:g} ps")
-    elif over_limit:
-        print(f"note: the SDC sets no clock slew limit, so {over_limit} pins over {arguments.slew_limit_ps:g} ps "
-              f"are reported and not judged")
 
     for failure in failures:
         print(f"FAIL {failure}")
