@@ -45,14 +45,20 @@ if {[dict size $touched] == 0 && [llength $eco_drc_points] > 0} {
 }
 
 # REROUTE
-global_route -start_incremental
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+# With no marker listed the routed layout passes through unchanged.
+if {[dict size $touched] > 0} {
+  global_route -start_incremental
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7
+  if {[file size $build_dir/reports/eco_drc.rpt] > 0} {
+    error "the router left violations after the ECO; see $build_dir/reports/eco_drc.rpt"
   }
 }
-global_route -end_incremental
-detailed_route -output_drc $build_dir/reports/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7
 
 write_db $build_dir/eco.odb
 write_def $build_dir/eco.def

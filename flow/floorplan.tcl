@@ -35,7 +35,10 @@ set side [expr {sqrt(($cell_area + $macro_area) / $core_utilization)}]
 set side [expr {max($side, $stack_minimum)}]
 set core_width [expr {ceil($side / $grid) * $grid}]
 set full_height $core_width
-set trim [expr {round($south_trim * $full_height / 0.54) * 0.54}]   ;# whole row pairs, so the rails keep their order
+# The trim is a share of the full die height, rounded up to whole row pairs so that the rails keep
+# their order and the die stays within the height that the chip's floorplan leaves.
+set full_die_height [expr {$full_height + 2 * $core_margin}]
+set trim [expr {ceil($south_trim * $full_die_height / 0.54 - 1e-9) * 0.54}]
 set core_height [expr {$full_height - $trim}]
 puts [format "Core sizing: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um (full height %.2f)" \
   $cell_area $macro_area $core_width $core_height $full_height]

@@ -15,7 +15,7 @@ scan_stitch_chains $block $scan_chain_count $scan_enable_port $build_dir/scan_ch
 # functional constraints hold constant, the scan and test pins among them, which switch in the
 # shift mode, so these get theirs by insert_buffer. Timing repair removes a buffer that feeds only
 # scan inputs, untimed in that mode, so those are kept by dont_touch. The others stay free, since
-# repair_design does not buffer the net behind a dont_touch cell.
+# repair_design does not buffer the net behind a dont_touch cell. An unread port gets none.
 buffer_ports -inputs -outputs
 set port_buffer [lindex [get_lib_cells */BUFx4_ASAP7_75t_L] 0]
 set clock_ports [lmap clock [all_clocks] {get_full_name [lindex [get_property $clock sources] 0]}]
@@ -25,6 +25,9 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set masters [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+  if {[llength $masters] == 0} {
+    continue
+  }
   if {[llength $masters] == 1 && [regexp {^BUF} [lindex $masters 0]] || [lsearch -regexp $masters {^TIE}] >= 0} {
     continue
   }

@@ -37,6 +37,7 @@ set signal_layers M2-M7        ;# M1 only for pin access
 set clock_layers M4-M7
 
 # ECO
-# Markers of rule V0.M1.AUX.3 that sign-off run signoff-2 found on the routed layout, in um. The
-# router does not know that rule, so the cells beneath move and their nets are routed again.
-set eco_drc_points {235.95 134.05 40.47 118.12}
+# Markers of sign-off DRC on the routed layout, in um, as x y pairs. The router does not know every
+# rule of the kit's deck, so the cells beneath move and their nets are routed again. The list
+# belongs to one routed layout and is emptied when the layout before it changes.
+set eco_drc_points {}

@@ -232,6 +232,28 @@ def check_pins(checker, design, settings):
                    f"{len(outside_window)} west or east pins outside {low * 100}% to {high * 100}% of the full core height")
 
 
+def check_outline(checker, design, settings, full):
+    die_left, die_bottom, die_right, die_top = design["die"]
+    width, height = die_right - die_left, die_top - die_bottom
+    trim = float(settings.get("south_trim", ["0"])[0])
+    if full is None:
+        checker.report("outline", trim == 0 and abs(width - height) < 0.001,
+                       f"die {width:.3f} x {height:.3f} um, square with no south trim")
+        return
+    full_left, full_bottom, full_right, full_top = full["die"]
+    full_width, full_height = full_right - full_left, full_top - full_bottom
+    checker.report("outline width", abs(width - full_width) < 0.001,
+                   f"die {width:.3f} um wide, the full outline {full_width:.3f} um")
+    # The trim takes the south share of the full die height, rounded up to whole row pairs.
+    pair = 0.54
+    ceiling = (1 - trim) * full_height
+    pairs = (full_height - height) / pair
+    fits = height <= ceiling + 0.0005 and height > ceiling - pair + 0.0005 and abs(pairs - round(pairs)) < 0.001
+    checker.report("outline height", fits,
+                   f"die {height:.3f} um tall, at most {ceiling:.3f} um ({(1 - trim) * 100:g}% of {full_height:.3f}) "
+                   f"and {full_height - height:.3f} um below it in whole row pairs of {pair} um")
+
+
 def clock_root(net, drivers, inputs, port_nets, limit=64):
     for _ in range(limit):
         if net in port_nets:
@@ -336,6 +358,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--lef-dir", required=True)
+    parser.add_argument("--full-def", help="the full outline's placed DEF, which a trimmed outline is held to")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -343,8 +366,13 @@ def main():
     design = read_def(args.def_file)
     chains = read_chains(args.chains)
     short = float(settings.get("south_trim", ["0"])[0]) > 0
+    if short and not args.full_def:
+        print("FAIL outline: a trimmed outline needs the full outline's DEF (--full-def)")
+        return 1
+    full = read_def(args.full_def) if short else None
 
     checker = Checker()
+    check_outline(checker, design, settings, full)
     check_utilization(checker, design, sizes, short)
     check_macros(checker, design, sizes, settings)
     check_pins(checker, design, settings)
