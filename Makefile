@@ -13,9 +13,13 @@ FROZEN_NETLIST ?= $(BUILD)/tone_extractor/synth/tone_extractor.v
 ifeq ($(DESIGN),tone_extractor_short)
 NETLIST = $(FROZEN_NETLIST)
 SETTINGS = flow/tone_extractor.tcl flow/tone_extractor_short.tcl
+FROZEN_CHAINS = $(BUILD)/tone_extractor/scan_chains.txt
 
 $(FROZEN_NETLIST):
 	$(MAKE) DESIGN=tone_extractor synth
+
+$(FROZEN_CHAINS):
+	$(MAKE) DESIGN=tone_extractor place
 else
 NETLIST = $(SYNTH_NETLIST)
 SETTINGS = flow/$(DESIGN).tcl
@@ -27,13 +31,16 @@ export BUILD_DIR = $(STAGE_DIR)
 # The clock tree's skew bound is an option of the router alone, so its hook lies with the tools.
 export CTS_HOOK = tools/cts_hook.tcl
 
+# The repair's limits on a frozen netlist are options of the router alone, so their hook lies there too.
+export REPAIR_HOOK = tools/repair_hook.tcl
+
 SHIFT_SDC = constraints/shift.sdc
 
 # STAGE INPUTS
 # Each stage is redone only when the content of one of its inputs changes, not its date.
-COMMON_INPUTS = flow/setup.tcl $(SETTINGS) $(FUNC_SDC)
+COMMON_INPUTS = flow/setup.tcl $(SETTINGS) $(FUNC_SDC) $(REPAIR_HOOK)
 floorplan_INPUTS = $(NETLIST) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl
-place_INPUTS = $(STAGE_DIR)/floorplan.odb flow/place.tcl flow/scan.tcl
+place_INPUTS = $(STAGE_DIR)/floorplan.odb flow/place.tcl flow/scan.tcl $(FROZEN_CHAINS)
 cts_INPUTS = $(STAGE_DIR)/place.odb flow/cts.tcl $(CTS_HOOK)
 route_INPUTS = $(STAGE_DIR)/cts.odb flow/route.tcl $(SHIFT_SDC)
 eco_INPUTS = $(STAGE_DIR)/route.odb flow/eco.tcl
@@ -46,7 +53,7 @@ $(STAGE_DIR)/%.sha256: FORCE
 
 # A stamp hashes the database before it, which is therefore built first.
 $(STAGE_DIR)/floorplan.sha256: $(NETLIST)
-$(STAGE_DIR)/place.sha256: $(STAGE_DIR)/floorplan.odb
+$(STAGE_DIR)/place.sha256: $(STAGE_DIR)/floorplan.odb $(FROZEN_CHAINS)
 $(STAGE_DIR)/cts.sha256: $(STAGE_DIR)/place.odb
 $(STAGE_DIR)/route.sha256: $(STAGE_DIR)/cts.odb
 $(STAGE_DIR)/eco.sha256: $(STAGE_DIR)/route.odb
@@ -71,12 +78,15 @@ bumps: $(STAGE_DIR)/floorplan.odb
 	tclsh flow/bumps.tcl $(STAGE_DIR)/floorplan.def signoff/$(DESIGN).toml
 
 # CI FLOW
-# Through placement, then the constraint, macro and supply checks and the floorplan targets.
+# Through placement, then the constraint, macro and supply checks and the floorplan targets. The
+# short outline's die is held to the full outline's.
+FULL_OUTLINE = $(if $(filter %_short,$(DESIGN)),--full-def $(BUILD)/tone_extractor/place.def)
+
 ci-flow: $(STAGE_DIR)/place.odb
 	status=0; \
 	$(PNR) flow/check.tcl > $(STAGE_DIR)/check.log 2>&1 || { tail -40 $(STAGE_DIR)/check.log; status=1; }; \
 	python3 scripts/check_floorplan.py --def $(STAGE_DIR)/place.def --settings $(lastword $(SETTINGS)) \
-		--chains $(STAGE_DIR)/scan_chains.txt --lef-dir $(PLATFORM_DIR)/lef || status=1; \
+		--chains $(STAGE_DIR)/scan_chains.txt --lef-dir $(PLATFORM_DIR)/lef $(FULL_OUTLINE) || status=1; \
 	exit $$status
 
 # PICTURE
@@ -101,36 +111,36 @@ short-%:
 .SECONDARY:
 
 # HAND-OFF VIEWS
-# Each timing view is written in a session of its own, with only its corner loaded.
-VIEW_DIR = $(STAGE_DIR)/views
-VIEW_CORNERS := SS TT FF
-views: $(STAGE_DIR)/final.gds
-	mkdir -p $(VIEW_DIR)
-	for corner in $(VIEW_CORNERS); do \
-		VIEW_CORNER=$$corner $(PNR) flow/views.tcl > $(VIEW_DIR)/views_$$corner.log 2>&1 \
-			|| { tail -20 $(VIEW_DIR)/views_$$corner.log; exit 1; }; \
-	done
-	cp $(STAGE_DIR)/final.gds $(VIEW_DIR)/$(DESIGN).gds
-	cp $(STAGE_DIR)/final.v $(VIEW_DIR)/$(DESIGN).v
-	cp $(STAGE_DIR)/final.spef $(VIEW_DIR)/$(DESIGN).spef
-	cp constraints/func.sdc constraints/shift.sdc constraints/common.sdc $(VIEW_DIR)/
-	python3 scripts/pin_order.py $(STAGE_DIR)/final.def $(VIEW_DIR)/$(DESIGN).pins
+include scripts/views.mk
 
 # REFERENCE MODEL
 model:
 	python3 -m model check
 
 # SIGN-OFF
-# The full outline from a clean build, then the project's own checks.
+# Both outlines from a clean build to GDS, ECO stages included, with their views, then the sign-off
+# run of each and the project's own checks on each. Every step runs after a miss, so one call shows
+# every open item, and the target fails at the end.
 include scripts/checks.mk
 
+OUTLINES := tone_extractor tone_extractor_short
+
 signoff:
-	$(MAKE) DESIGN=tone_extractor final views
-	signoff run signoff/tone_extractor.toml
-	$(MAKE) checks
+	status=0; \
+	for outline in $(OUTLINES); do \
+		$(MAKE) DESIGN=$$outline final views || status=1; \
+	done; \
+	for outline in $(OUTLINES); do \
+		signoff run signoff/$$outline.toml --record || status=1; \
+	done; \
+	for outline in $(OUTLINES); do \
+		echo "== project checks of $$outline"; \
+		$(MAKE) DESIGN=$$outline checks || status=1; \
+	done; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 ci:
 	bash scripts/ci.sh
 
-.PHONY: views model signoff ci
+.PHONY: model signoff ci

@@ -27,6 +27,15 @@ check-scan: $(CELL_MODELS)
 		--chains $(STAGE_DIR)/scan_chains.txt --models $(CELL_MODELS) $(MACRO_MODELS) \
 		--bench tb/scan_flush_tb.sv --simulate tools/sim_netlist.sh --work $(CHECK_DIR)/scan_flush)
 
+# FOUR-STATE RESET
+# The RTL and the final netlist each come out of reset with no control output unknown.
+RESET_FILES = $(CHECK_DIR)/reset_files.f
+
+check-reset: $(CELL_MODELS)
+	@$(call run_check,reset,printf '%s\n' $(abspath $(CELL_MODELS)) $(abspath $(CHECK_NETLIST)) > $(RESET_FILES) \
+		&& echo "== RTL" && bash tools/sim_reset.sh rtl/files.f \
+		&& echo "== $(CHECK_STAGE) netlist" && RESET_CELL_MODELS=1 bash tools/sim_reset.sh $(RESET_FILES))
+
 # UTILIZATION
 # The full core is sized for 42% and only reported against it. The short outline may reach 48%.
 UTILIZATION_BOUND = $(if $(filter %_short,$(DESIGN)),--max-pct 48,--target-pct 42)
@@ -54,22 +63,23 @@ check-pins:
 		--short $(BUILD)/tone_extractor_short/$(PIN_STAGE).def)
 
 # BENCH FIGURES
-SIGNOFF_DIR ?= $(BUILD)/signoff/tone_extractor
+# The RTL's figures come from the full outline's sign-off run, and each outline's netlist figures
+# from its own.
+BENCH_RUNS ?= tone_extractor tone_extractor_short
 
 check-bench:
-	@$(call run_check,bench,python3 scripts/bench_figures.py --signoff-dir $(SIGNOFF_DIR))
+	@$(call run_check,bench,python3 scripts/bench_figures.py \
+		$(foreach run,$(BENCH_RUNS),--signoff-dir $(run)=$(BUILD)/signoff/$(run)))
 
 # ALL
-# Every check runs even after a miss. The short outline's utilization is judged from here too.
-CHECKS := scan utilization slvt clocks pins bench
+# Every check runs even after a miss.
+CHECKS := scan reset utilization slvt clocks pins bench views
 
 checks:
 	@status=0; \
 	for check in $(CHECKS); do \
 		echo "== $$check"; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check || status=1; \
 	done; \
-	echo "== utilization of tone_extractor_short"; \
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) DESIGN=tone_extractor_short check-utilization || status=1; \
 	exit $$status
 
 .PHONY: checks $(addprefix check-,$(CHECKS))
