@@ -304,3 +304,22 @@ RTL freeze
 The RTL was frozen at commit ``66adeb1``, the last change to ``rtl/``, with LANES = 3.
 The full outline's core is 276.48 x 276.48 um inside a die of 280.80 x 280.80 um, as 42% utilization gives from the synthesized area.
 From then on an RTL change needs a reason from a report, a review or a failing test, and the frozen netlist stays buildable for the short outline.
+
+Short outline
+-------------
+
+The short outline is laid out from the frozen netlist, the synthesized netlist of the frozen RTL, with the full outline's settings and the south trim.
+Macros and the north, west and east pins keep their offsets from the north-west corner, and the south pins keep their order on the new south edge.
+Only sizing, buffering and the clock tree may differ from the full outline.
+
+Sign-off compares the short outline with the full outline's final layout (``[frozen]``, keeping ``logic`` and ``pin_order``).
+That layout is the reference because the logic is then compared against a netlist with the same scan flip-flops and chains, and because the pin order can only be compared with a layout.
+The synthesized netlist has neither.
+
+The frozen-logic check counts a scan flip-flop whose scan input comes from another flip-flop as changed logic.
+With its chains stitched on its own placement, the short outline showed 13,174 such registers (run short-frozen-1).
+The short outline therefore keeps the full outline's chains, with the same flip-flops in the same order, so one set of test patterns serves both outlines.
+The scan reordering that the specification allows is not used.
+
+The router's repair also rebuilds cones of logic unless told otherwise, and the two outlines' repairs rebuilt different cones, which left 655 registers with changed logic (run short-frozen-3).
+Repair in both outlines therefore sizes and buffers only, and both keep the frozen netlist's logic gate for gate.

@@ -8,7 +8,12 @@ file mkdir $build_dir/reports
 global_placement -timing_driven -density $place_density
 
 # SCAN CHAINS
-scan_stitch_chains $block $scan_chain_count $scan_enable_port $build_dir/scan_chains.txt
+# An outline that keeps another's chains stitches the same flops in the same order.
+set scan_order ""
+if {$scan_chains_of ne ""} {
+  set scan_order [file dirname $build_dir]/$scan_chains_of/scan_chains.txt
+}
+scan_stitch_chains $block $scan_chain_count $scan_enable_port $build_dir/scan_chains.txt $scan_order
 
 # PORT BUFFERS
 # Every port that switches gets a buffer of its own. buffer_ports leaves out the ports that the

@@ -78,7 +78,39 @@ proc scan_crossing_capture {inst} {
   return 0
 }
 
-proc scan_stitch_chains {block chain_count enable_port report_file} {
+# Chains as a chain report lists them, each flop in the same place, with the chains' mean x.
+proc scan_chains_from_report {block flops order_file} {
+  global scan_clock_of
+  set chains {}
+  set listed 0
+  set file [open $order_file]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^chain \d+ clock (\S+) } $line -> clock]} {
+      lappend chains [list 0 $clock {}]
+    } elseif {[string trim $line] ne ""} {
+      set inst [$block findInst [string trim $line]]
+      if {$inst eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} {
+        error "Scan: [string trim $line] of $order_file is no scan flop here"
+      }
+      if {[dict get $scan_clock_of [$inst getName] clock] ne [lindex $chains end 1]} {
+        error "Scan: [$inst getName] is not on the clock of its chain in $order_file"
+      }
+      lset chains end 2 [concat [lindex $chains end 2] [list $inst]]
+      incr listed
+    }
+  }
+  close $file
+  set total 0
+  dict for {clock members} $flops {
+    incr total [llength $members]
+  }
+  if {$listed != $total} {
+    error "Scan: $order_file lists $listed flops, the design has $total"
+  }
+  return $chains
+}
+
+proc scan_stitch_chains {block chain_count enable_port report_file {order_file ""}} {
   global scan_clock_of
   set db [ord::get_db]
 
@@ -107,6 +139,16 @@ proc scan_stitch_chains {block chain_count enable_port report_file} {
     error "Scan: $unclocked scan flops have no clock"
   }
 
+  if {$order_file ne ""} {
+    set chains [scan_chains_from_report $block $flops $order_file]
+  } else {
+    set chains [scan_order_by_location $flops $chain_count]
+  }
+  scan_stitch $block $chains $enable_port $report_file
+  puts "Scan: [llength $chains] chains, [llength [concat {*}[lmap chain $chains {lindex $chain 2}]]] flops"
+}
+
+proc scan_order_by_location {flops chain_count} {
   # CHAINS PER DOMAIN
   # Chains are shared in proportion to the flops, and every domain keeps at least one.
   set total 0
@@ -156,7 +198,11 @@ proc scan_stitch_chains {block chain_count enable_port report_file} {
       lappend chains [list [expr {$x_sum / [llength $insts]}] $clock $insts]
     }
   }
-  set chains [lsort -integer -index 0 $chains]
+  return [lsort -integer -index 0 $chains]
+}
+
+proc scan_stitch {block chains enable_port report_file} {
+  set db [ord::get_db]
 
   # STITCH
   set and_master [$db findMaster AND2x2_ASAP7_75t_L]
@@ -216,8 +262,4 @@ proc scan_stitch_chains {block chain_count enable_port report_file} {
   }
   close $report
   global_connect
-
-  dict for {clock count} $chains_of {
-    puts "Scan: $count chains on $clock, [llength [dict get $flops $clock]] flops"
-  }
 }

@@ -48,6 +48,12 @@ foreach sdc $sdc_files {
 }
 set_dont_use $dont_use_cells
 
+# REPAIR LIMITS
+# Which moves the repair may make on a frozen netlist is an option of the router alone, given by a hook.
+if {[info exists ::env(REPAIR_HOOK)]} {
+  source $root_dir/$::env(REPAIR_HOOK)
+}
+
 # WIRE RC
 foreach {layer resistance capacitance} {
   M1 7.04175e-02 1e-10

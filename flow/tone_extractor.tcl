@@ -24,6 +24,12 @@ set asynchronous_ports {rx_rst_n apb_presetn}
 # SCAN
 set scan_chain_count 16
 set scan_enable_port scan_en
+set scan_chains_of ""           ;# outline whose chain order is kept, or none to order by location
+
+# REPAIR
+# Repair only sizes and buffers, so both outlines keep the frozen netlist's logic and the short
+# outline differs from the full one only where the specification allows.
+set keep_logic 1
 
 # PLACEMENT
 set place_density 0.60
