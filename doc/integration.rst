@@ -1,55 +1,395 @@
 Integration notes
 =================
 
-The tone extractor is delivered as a hard block in two outlines, ``tone_extractor`` and ``tone_extractor_short``, built from one netlist.
-Both have the same ports, the same pins on the west, east and north edges measured from the north-west corner, and the same timing targets.
-The short outline gives up the south 4% of the core height, so its south pins sit 11.3 um further north.
+The tone extractor is a flat hard block in ASAP7 with ten SRAM macros, eight ``fakeram7_256x256`` and two ``fakeram7_256x32``.
+We deliver it in two outlines laid out from one frozen netlist, ``tone_extractor`` and ``tone_extractor_short``.
+Both have the same ports, modes and port budgets.
+The short outline keeps the width and gives up the south 11.34 um of the die.
+Its west, east and north pins keep their offsets from the north-west corner.
+Its south pins keep their order and their offsets from the south-west corner, which puts them 11.34 um further north, closer to the north edge than in the full outline.
 
-Hand-off views
---------------
-
-``make views`` (and ``make short-views``) writes the views of a routed outline into ``build/<outline>/views/``.
+Outlines
+--------
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - file
-   * - layout
-     - ``<outline>.gds`` (the kit's cells merged; the fakeram macros are abstracts)
-   * - abstract
-     - ``<outline>.lef``
-   * - timing
-     - ``<outline>_SS.lib``, ``<outline>_TT.lib``, ``<outline>_FF.lib``, each written in a session with only that corner loaded
-   * - netlist
-     - ``<outline>.v``, without fill, tap and decap cells
-   * - parasitics
-     - ``<outline>.spef``
-   * - constraints
-     - ``constraints/func.sdc`` and ``constraints/shift.sdc`` with ``constraints/common.sdc``
-   * - pin order
-     - ``<outline>.pins``, one line per pin with its edge, layer and offset
+   * - outline
+     - die (um)
+     - core (um)
+   * - ``tone_extractor``
+     - 280.80 x 280.80
+     - 276.48 x 276.48
+   * - ``tone_extractor_short``
+     - 280.80 x 269.46
+     - 276.48 x 265.14
 
-The timing views leave out the driving cell of the input ports, because the integrator's own drivers take its place.
-The budgets in the constraints count from the mean clock arrival at the block's registers, so the top level must balance its clock to that arrival.
+The core sits 2.16 um inside the die on every side.
+The specification derives both sizes in its floorplan section.
 
-Clocks and resets
------------------
+Pins
+----
 
-* ``rx_clk`` enters at the middle of the south edge and runs at 0.8928 ns. ``apb_pclk`` enters on the north edge with the APB port and runs at 10 ns. The two are asynchronous.
-* ``rx_rst_n`` and ``apb_presetn`` are asynchronous at the pins. Each must be held low for at least 80 ns with both clocks running.
-* In functional mode ``scan_en`` and ``test_mode`` must be tied low.
+Every signal pin is on the die edge.
+Offsets are of pin centres, measured from the north-west corner along the west, east and north edges and from the south-west corner along the south edge.
+They are the same in both outlines, as ``scripts/compare_pins.py`` confirms for all 1,746 pins.
+A bus runs from bit 0, starting at the north end of the west and east edges and at the west end of the north and south edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 8 14 18
+
+   * - edge
+     - ports, in order
+     - pins
+     - layers
+     - span (um)
+   * - north
+     - ``sigb_band``, ``sigb_center_26``, ``sigb_last``, ``sigb_ru_alloc``, ``sigb_valid``
+     - 13
+     - M5, M7 alternating
+     - 30.40 to 44.22
+   * - north
+     - ``apb_paddr``, ``apb_pclk``, ``apb_penable``, ``apb_prdata``, ``apb_pready``, ``apb_psel``, ``apb_pslverr``, ``apb_pwdata``, ``apb_pwrite``, ``irq``
+     - 83
+     - M5, M7 alternating
+     - 45.39 to 139.86
+   * - west
+     - ``fft_data``, ``fft_ppdu_start``, ``fft_sym_start``, ``fft_valid``
+     - 515
+     - M4, M6 alternating
+     - 23.12 to 247.48
+   * - east
+     - ``pilot_data``, ``pilot_tone``, ``pilot_user``, ``pilot_valid``
+     - 273
+     - M4, M6 alternating
+     - 22.98 to 78.66
+   * - east
+     - lane 0
+     - 275
+     - M4, M6 alternating
+     - 78.86 to 134.99
+   * - east
+     - lane 1
+     - 275
+     - M4, M6 alternating
+     - 135.20 to 191.27
+   * - east
+     - lane 2
+     - 275
+     - M4, M6 alternating
+     - 191.50 to 247.57
+   * - south
+     - ``scan_in[n]`` and ``scan_out[n]`` for n = 0 to 7
+     - 16
+     - ``scan_in`` M5, ``scan_out`` M7
+     - 10.28 to 132.24
+   * - south
+     - ``rx_rst_n``, ``apb_presetn``, ``rx_clk``, ``scan_en``, ``test_mode``
+     - 5
+     - M5, M7, M5, M5, M7
+     - 135.90 to 144.91
+   * - south
+     - ``scan_in[n]`` and ``scan_out[n]`` for n = 8 to 15
+     - 16
+     - ``scan_in`` M5, ``scan_out`` M7
+     - 148.52 to 270.48
+
+Lane L carries ``lane_valid``, ``lane_first`` and ``lane_last`` bit L, then its 6 bits of ``lane_user``, 10 bits of ``lane_tone`` and 256 bits of ``lane_data``.
+The scan pins of chain n sit about 1 um apart, centred near 10.78 + 17.28 n um, with ``scan_in[n]`` to the west.
+The north edge carries 96 pins, the west 515, the east 1,098 and the south 37.
+The pin order file of each outline (``<outline>.pins``) is among the hand-off views and gives every pin with its edge, layer and offset.
 
 Power
 -----
 
-The supply pins are the M8 and M9 mesh of ``VDD`` and ``VSS``.
-The static drop inside the block is judged with feed points at assumed bump sites on a 50 um grid for each rail, so the chip's own bump plan must offer at least that density over the block.
-The top level's drop adds to the block's, and the 3% budget of the specification is shared between the two levels.
+The supply pins are the ``VDD`` and ``VSS`` straps of the M8 and M9 mesh over the core.
+M8 straps run horizontally and M9 straps vertically, with 1.6 um straps at a pitch of 10.8 um for each rail and the two rails alternating 5.4 um apart.
 
-Scan
-----
+We judge the block's static drop with the grid fed at assumed bump sites.
+Each rail has its bumps on a 50 um grid centred on the die, with the ``VSS`` grid 25 um off the ``VDD`` grid in both directions.
+A bump is taken as 16 um wide and feeds every M9 strap of its rail beneath it.
+The short outline's grid follows its own die centre.
+The sites are the ``[power] sources`` of ``signoff/tone_extractor.toml`` and ``signoff/tone_extractor_short.toml``, which ``flow/bumps.tcl`` writes from each floorplan.
+Coordinates below are from the south-west corner of each die.
 
-The 16 chains are stitched by location after placement.
-The chain report ``build/<outline>/scan_chains.txt`` gives, for each chain, its clock, its length and its ports.
-Scan outputs are gated by ``scan_en``, so they are constant in functional mode.
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - ``tone_extractor``
+     - ``tone_extractor_short``
+   * - die centre (um)
+     - (140.40, 140.40)
+     - (140.40, 134.73)
+   * - ``VDD`` bumps, 5 x 5 (um)
+     - x = 40.40 + 50 i, y = 40.40 + 50 j
+     - x = 40.40 + 50 i, y = 34.73 + 50 j
+   * - ``VSS`` bumps, 6 x 6 (um)
+     - x = 15.40 + 50 i, y = 15.40 + 50 j
+     - x = 15.40 + 50 i, y = 9.73 + 50 j
+   * - M9 feed points, ``VDD`` / ``VSS``
+     - 35 / 54
+     - 35 / 54
+   * - M8 straps, ``VDD`` / ``VSS``
+     - 25 / 26
+     - 24 / 25
+   * - M9 straps, ``VDD`` / ``VSS``
+     - 25 / 26
+     - 25 / 26
+
+These sites are assumed by the block and are not part of any chip bump plan.
+The chip's bump plan must offer at least the same density over the block, one bump of each rail per 50 x 50 um, or the block's drop below no longer holds.
+
+The specification allows a static drop of at most 3% on each rail.
+Because the drop inside the block adds to the drop of the chip's grid above it, the 3% is shared between the two levels.
+The block takes the share it measured at sign-off, and the top level may use the rest of the 3% on each rail.
+
+.. list-table:: Static drop inside the block, SS corner
+   :header-rows: 1
+
+   * - outline
+     - block's share of the 3%
+   * - ``tone_extractor``
+     - @IR_FULL@
+   * - ``tone_extractor_short``
+     - @IR_SHORT@
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - func
+     - shift
+   * - ``rx_clk``
+     - south edge at 140.41 um, M5
+     - 0.8928 ns (1.12 GHz)
+     - 10 ns
+   * - ``apb_pclk``
+     - north edge at 59.22 um, M7
+     - 10 ns
+     - 10 ns
+
+The two clocks are asynchronous.
+Every crossing between them ends inside the block in a two-flop synchroniser or in a table that is loaded after a synchronised request.
+The top therefore has no path between the clocks to constrain.
+
+The port budgets count from the mean clock arrival at the block's registers, with macros and clock gates left out.
+The top must balance its own clock to that arrival, not to the clock pin.
+The clock tree insertion from the pin to the mean register arrival at SS, TT and FF is @LATENCY@.
+
+Resets
+------
+
+``rx_rst_n`` and ``apb_presetn`` are active low and asynchronous at their pins.
+Each passes a two-flop reset synchroniser in its own domain, which delays both edges, and the registers reset synchronously.
+The interface description sets the minimum length:
+
+   "Both clocks must run while either reset is asserted, and each reset must be held for at least 8 cycles of apb_pclk (80 ns), which also covers 80 cycles of rx_clk."
+
+While a domain is in reset, every clock gate of that domain is enabled, so that gated registers take their reset values.
+With ``test_mode`` at 1 both synchronisers are bypassed and the reset pins act directly.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - clocks
+     - constraints
+   * - func
+     - 0
+     - 0
+     - ``rx_clk`` 0.8928 ns, ``apb_pclk`` 10 ns
+     - ``constraints/func.sdc``
+   * - shift
+     - 1
+     - 1
+     - both 10 ns (100 MHz)
+     - ``constraints/shift.sdc``
+
+Both modes read ``constraints/common.sdc`` for the uncertainty, derates, port drive and load.
+The block is timed in these two modes only.
+In func mode ``scan_in`` is unused and timed as constant, and ``scan_out`` stays at 0 because it is gated by ``scan_en``.
+
+Port budgets
+------------
+
+The chip must meet the budgets below for both outlines.
+They are the locked limits of sign-off (``signoff/tone_extractor.limits.toml``) as ``constraints/func.sdc`` and ``constraints/shift.sdc`` apply them.
+Input and output delays count from the mean clock arrival at the block's registers.
+An input delay is when the input reaches the pin after that edge, at the latest (max) and at the earliest (min).
+An output delay is the part of the period that the top keeps after the pin, including its register's setup (max), and the hold time it needs after the edge (min).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 8 16 10 18
+
+   * - ports
+     - clock
+     - dir
+     - func max
+     - func min
+     - shift max / min
+   * - ``fft_valid``, ``fft_sym_start``, ``fft_ppdu_start``, ``fft_data``
+     - ``rx_clk``
+     - in
+     - 360 ps
+     - 0
+     - 4 ns / 0
+   * - ``sigb_valid``, ``sigb_ru_alloc``, ``sigb_band``, ``sigb_center_26``, ``sigb_last``
+     - ``rx_clk``
+     - in
+     - 490 ps
+     - 0
+     - 4 ns / 0
+   * - ``lane_*``
+     - ``rx_clk``
+     - out
+     - 400 ps
+     - 0
+     - 4 ns / 0
+   * - ``pilot_*``
+     - ``rx_clk``
+     - out
+     - 450 ps
+     - 0
+     - 4 ns / 0
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``
+     - ``apb_pclk``
+     - in
+     - 5 ns
+     - 0
+     - 4 ns / 0
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``, ``irq``
+     - ``apb_pclk``
+     - out
+     - 5 ns
+     - 0
+     - 4 ns / 0
+   * - ``rx_rst_n``
+     - ``rx_clk``
+     - in
+     - 892.8 ps max delay
+     - not checked
+     - 4 ns / 0
+   * - ``apb_presetn``
+     - ``apb_pclk``
+     - in
+     - 10 ns max delay
+     - not checked
+     - 4 ns / 0
+   * - ``scan_in``, ``scan_out``
+     - the chain's clock
+     - in, out
+     - constant
+     -
+     - 4 ns / 0
+   * - ``scan_en``, ``test_mode``
+     -
+     - in
+     - constant 0
+     -
+     - constant 1
+
+In func mode each reset pin reaches only the first stage of its synchroniser.
+Its wire inside the block is bounded to one period of that clock, measured from the pin without clock latency, so that a release is sampled within a cycle.
+In shift mode the resets bypass the synchronisers and are timed as ordinary inputs.
+
+The block was timed under the conditions below in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - value
+   * - driving cell on every input
+     - ``BUFx4_ASAP7_75t_L``, pin Y
+   * - load on every output
+     - 5 fF
+   * - clock uncertainty, every clock
+     - 27 ps setup, 8 ps hold
+   * - on-chip variation derate
+     - 5% (0.95 early, 1.05 late)
+   * - SRAM cell delay derate
+     - 10% (0.90 early, 1.10 late)
+
+Scan and test
+-------------
+
+The block has full scan in 16 chains, stitched by location after placement of the full outline.
+The short outline keeps the same chains, each with the same flip-flops in the same order, so one set of test patterns serves both outlines.
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]`` on one clock, and shifts at 100 MHz in shift mode.
+``test_mode`` holds the chip enables of all ten macros low and bypasses both reset synchronisers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain on ``apb_pclk``
+     - chains on ``rx_clk``
+     - flip-flops
+   * - 4 (863 flip-flops)
+     - 0 to 3 and 5 to 15 (840 in chains 0 and 8, 841 in the others)
+     - 13,476
+
+The chain report ``build/<outline>/scan_chains.txt`` gives each chain's clock, length and ports, followed by its flip-flops.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the full outline into ``build/tone_extractor/views/``, and ``make short-views`` those of the short outline into ``build/tone_extractor_short/views/``.
+Each comes from the final layout of its outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - view
+     - file
+     - contents
+   * - layout
+     - ``<outline>.gds``
+     - the routed layout with the kit's cells merged, in which the SRAMs are black boxes because the kit ships no GDS for them (their layout must be merged in before the chip's DRC and LVS)
+   * - netlist
+     - ``<outline>.v``
+     - the final netlist with scan and clock tree, without fill, tap and decap cells
+   * - LVS netlist
+     - ``<outline>_lvs.v``
+     - a copy of the netlist with the ``VDD`` and ``VSS`` connections, for LVS of the chip
+   * - parasitics
+     - ``<outline>_SS.spef``, ``<outline>_TT.spef``, ``<outline>_FF.spef``
+     - one SPEF for each corner
+   * - constraints
+     - ``<outline>_func.sdc``, ``<outline>_shift.sdc``
+     - each mode's constraints as the integrator reads them, flattened and without the sign-off helper that the source constraints call
+   * - abstract
+     - ``<outline>.lef``
+     - the signal pins, obstructions on the layers the block uses, and the ``VDD`` and ``VSS`` pins on the M8 and M9 mesh
+   * - timing
+     - ``<outline>_SS.lib``, ``<outline>_TT.lib``, ``<outline>_FF.lib``
+     - each written in a session with only that corner loaded, and without the driving cell of the inputs
+   * - pin order
+     - ``<outline>.pins``
+     - every pin with its edge, layer and offset
+
+In the flat constraints each port budget names, as its reference pin, the register clock pin nearest the mean arrival.
+The timing views leave out the input driving cell because the top's own drivers take its place.
+A session with several corners loaded would give the fast view the slow corner's clock to output, which hides hold misses at the top.
+
+Estimates
+---------
+
+Some figures rest on assumptions rather than on views of the real parts:
+
+* The SRAM views are the kit's fakeram models, which have a typical corner only. SRAM timing at SS and FF is the typical view under the 10% derate.
+* Macro power is the specification's figure, 4 mW for each ``fakeram7_256x256`` and 0.6 mW for each ``fakeram7_256x32``.
+* The block's power and static drop rest on that macro power and on the typical SRAM views.
+* The bump sites are assumed, as described under Power.

@@ -38,10 +38,11 @@ function_checks() {
 }
 
 early_checks() {
-    signoff run $CONFIG --early $BUILD/tone_extractor/place.def -j 8 --out $BUILD/signoff/ci_early \
-        > $BUILD/ci_early.log 2>&1
-    grep -E '^(PASS|FAIL|ERROR|OPEN|N/A) ' $BUILD/ci_early.log
-    verdict $BUILD/ci_early.log
+    local outline=$1
+    signoff run signoff/$outline.toml --early $BUILD/$outline/place.def -j 8 --out $BUILD/signoff/ci_early_$outline \
+        > $BUILD/ci_early_$outline.log 2>&1
+    grep -E '^(PASS|FAIL|ERROR|OPEN|N/A) ' $BUILD/ci_early_$outline.log
+    verdict $BUILD/ci_early_$outline.log
 }
 
 mkdir -p $BUILD
@@ -49,7 +50,9 @@ step model python3 -m model check
 step function function_checks
 step flow make ci-flow
 step equivalence make equiv EQUIV_NETLIST=$BUILD/tone_extractor/place.v EQUIV_NAME=place
-step early early_checks
+step early early_checks tone_extractor
+step short-flow make short-ci-flow
+step short-early early_checks tone_extractor_short
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
