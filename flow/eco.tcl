@@ -32,11 +32,12 @@ foreach {x y} $eco_drc_points {
 puts "ECO nets: [dict keys $touched]"
 
 # MOVE
-# The cells move by two sites, which gives the router other access points to their pins.
+# The cells move along their row by the settings' number of sites (east where positive), which
+# gives the router other access points to their pins.
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 foreach inst $moved {
   lassign [$inst getLocation] x y
-  $inst setLocation [expr {$x + 2 * $site_width}] $y
+  $inst setLocation [expr {$x + $eco_shift_sites * $site_width}] $y
 }
 detailed_placement
 check_placement -verbose

@@ -46,4 +46,7 @@ set clock_layers M4-M7
 # Markers of sign-off DRC on the routed layout, in um, as x y pairs. The router does not know every
 # rule of the kit's deck, so the cells beneath move and their nets are routed again. The list
 # belongs to one routed layout and is emptied when the layout before it changes.
-set eco_drc_points {}
+# Run signoff-6 found one marker of rule V0.M1.AUX.3 on final-10. Moved by 2 to 4 sites either way,
+# or 1 site west, the cells left opens at their M1 pins; 1 site east routes clean.
+set eco_drc_points {238.44 133.79}
+set eco_shift_sites 1
