@@ -30,4 +30,27 @@ The stage was tried on the routed database of final-10 with each shift below, in
      - 0 violations
 
 The stage now fails where the router leaves any violation, so a shift that leaves opens can't reach the GDS.
-The short outline lists no marker, and with none listed the stage passes the routed layout through unchanged.
+
+Short outline
+-------------
+
+Run signoff-short-1 judged the short outline (short-final-2) and also failed on markers of the same rule only, two of them::
+
+    fail rule/V0.M1.AUX.3: 2 of 'V0 must exactly be the same width as M1 along the direction perpendicular to the M1 length' at (132.87, 115.16) in tone_extractor, (256.04, 123.25) in tone_extractor; stock blocks have none
+
+Every other check passed, the frozen logic and pin order against the full outline and the die area goal among them.
+The nine nets of the cells under both markers were routed again after each shift below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - shift (sites)
+     - router result
+   * - +1
+     - 3,896 violations, nearly all metal spacing
+   * - -1, -2, -3
+     - 7 opens each
+   * - +2, +3
+     - 0 violations
+
+The short outline takes +2.
