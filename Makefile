@@ -38,7 +38,7 @@ SHIFT_SDC = constraints/shift.sdc
 
 # STAGE INPUTS
 # Each stage is redone only when the content of one of its inputs changes, not its date.
-COMMON_INPUTS = flow/setup.tcl $(SETTINGS) $(FUNC_SDC) $(REPAIR_HOOK)
+COMMON_INPUTS = flow/setup.tcl flow/layer_rc.tcl $(SETTINGS) $(FUNC_SDC) $(REPAIR_HOOK)
 floorplan_INPUTS = $(NETLIST) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl
 place_INPUTS = $(STAGE_DIR)/floorplan.odb flow/place.tcl flow/scan.tcl $(FROZEN_CHAINS)
 cts_INPUTS = $(STAGE_DIR)/place.odb flow/cts.tcl $(CTS_HOOK)

@@ -55,22 +55,14 @@ if {[info exists ::env(REPAIR_HOOK)]} {
 }
 
 # WIRE RC
-foreach {layer resistance capacitance} {
-  M1 7.04175e-02 1e-10
-  M2 4.62311e-02 1.84542e-01
-  M3 3.63251e-02 1.53955e-01
-  M4 2.03083e-02 1.89434e-01
-  M5 1.93005e-02 1.71593e-01
-  M6 1.18619e-02 1.76146e-01
-  M7 1.25311e-02 1.47030e-01
-} {
+source $flow_dir/layer_rc.tcl
+foreach {layer resistance capacitance} $wire_rc {
   set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
 }
-
-# The kit gives M8 and M9 no resistance, which stops drop analysis of the mesh.
-set_layer_rc -layer M8 -resistance 8.4e-03
-set_layer_rc -layer M9 -resistance 8.9e-03
-foreach {via resistance} {V1 1.72e-02 V2 1.72e-02 V3 1.72e-02 V4 1.18e-02 V5 1.18e-02 V6 8.2e-03 V7 8.2e-03 V8 6.3e-03} {
+foreach {layer resistance} $mesh_resistance {
+  set_layer_rc -layer $layer -resistance $resistance
+}
+foreach {via resistance} $via_resistance {
   set_layer_rc -via $via -resistance $resistance
 }
 set_wire_rc -signal -resistance 3.23151e-02 -capacitance 1.73323e-01

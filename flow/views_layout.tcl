@@ -15,12 +15,3 @@ write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
 # Fillers hold no device and only carry the rails on, so they are left out. Taps and decaps hold
 # diffusion on the supplies and stay.
 write_verilog -include_pwr_gnd -remove_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*} $view_dir/${design}_lvs.v
-
-# PARASITICS
-# The kit's rules hold one model, so every corner gets the same extraction under its own name.
-# Extraction drops the router's patches, so it comes after everything else that reads the wires.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-foreach corner $::env(VIEW_CORNERS) {
-  write_spef $view_dir/${design}_$corner.spef
-}

@@ -26,12 +26,10 @@ SAMPLES = 2
 ARC_TOLERANCE = 2.0
 ARC_REASON = ("the views come from the same timer, libraries, parasitics and constraints as the session, "
               "so only the interpolation of their tables at the SDC's load should part them, by well under 2 ps")
-SIGNOFF_TOLERANCE = 10.0
-SIGNOFF_REASON = ("with sign-off's own SPEF the same session gives sign-off's per-port slack within 10 ps at every corner, "
-                  "and within 0.5 ps on all but a few APB ports, so a wider gap comes from the parasitics that the views carry")
 VIEWS_SHARE = 0.02
-VIEWS_REASON = ("the views carry the layout tool's extraction and sign-off its own, which give different wire capacitance, "
-                "and sign-off's own record takes a slack within 2% of the period as the same figure")
+VIEWS_REASON = ("the session and sign-off are different timers, which resolve the port budgets' reference pins and "
+                "their clock arrival apart by up to 10 ps on APB ports, and sign-off's own record takes a slack within "
+                "2% of the period as the same figure")
 ORDER_REASON = "a slower corner must give later arcs, which catches a view that took another corner's clock-to-output"
 
 SDC_COMMANDS = {
@@ -764,12 +762,16 @@ def check_signoff(args, report, context):
             slacks = session_slacks(rows, inputs_so, outputs_so, constraints)
             missing = expected - len(slacks)
             if source != "views":
-                gap = {key: mine - theirs for key, (mine, theirs) in slacks.items()}
-                worst = max(gap, key=lambda key: abs(gap[key]))
+                gap = {key: mine - theirs for key, (mine, theirs) in slacks.items()
+                       if key[0] == "output" or key[1] in constraints["inputs"]}
+                allowed = {key: VIEWS_SHARE * port_period(constraints, key) for key in gap}
+                worst = max(gap, key=lambda key: abs(gap[key]) / allowed[key])
+                outside = sum(1 for key in gap if abs(gap[key]) > allowed[key])
                 close = sum(1 for value in gap.values() if abs(value) <= 0.5)
-                report.check(not missing and abs(gap[worst]) <= SIGNOFF_TOLERANCE,
-                             f"{corner} with {source}: {len(gap)} of {expected} port slacks within {SIGNOFF_TOLERANCE:g} ps "
-                             f"of sign-off ({close} within 0.5 ps), worst {worst[1]} {gap[worst]:+.2f} ps")
+                report.check(not missing and not outside,
+                             f"{corner} with {source}: {len(gap) - outside} of {len(gap)} port slacks within "
+                             f"{VIEWS_SHARE:.0%} of their clock's period of sign-off ({close} within 0.5 ps), "
+                             f"worst {worst[1]} {gap[worst]:+.2f} ps against {allowed[worst]:.1f} ps")
                 continue
             report.check(not missing, f"{corner}: {len(inputs_so)} inputs and {len(outputs_so)} outputs with sign-off "
                          f"figures timed with the views' SPEF" + (f"; {missing} not" if missing else ""))
@@ -916,10 +918,8 @@ def main():
             report.check(False, f"{section.__name__[6:]}: no result")
 
     if args.signoff_dir:
-        report.lines.insert(3, f"Tolerance, views against sign-off: {VIEWS_SHARE:.0%} of the port's clock period, "
-                               f"because {VIEWS_REASON}.")
-        report.lines.insert(4, f"Tolerance, this session on sign-off's SPEF against sign-off: {SIGNOFF_TOLERANCE:g} ps, "
-                               f"because {SIGNOFF_REASON}.")
+        report.lines.insert(3, f"Tolerance, port slack of a session against sign-off: {VIEWS_SHARE:.0%} of the port's "
+                               f"clock period, because {VIEWS_REASON}.")
     verdict = "FAIL" if report.failed else "PASS"
     tail = "" if args.signoff_dir or report.failed else ", sign-off figures not compared"
     report.lines.append("")

@@ -10,6 +10,9 @@ export VIEW_CORNERS
 
 view_session = $(PNR) $(2) > $(VIEW_DIR)/$(1).log 2>&1 || { tail -20 $(VIEW_DIR)/$(1).log; exit 1; }
 
+# The parasitics are extracted by the open OpenROAD from the final DEF, as sign-off extracts them.
+EXTRACT = openroad -no_init -no_splash -threads 4 -exit
+
 VIEW_CHECK = python3 scripts/check_views.py --design $(DESIGN) --stage-dir $(STAGE_DIR) --view-dir $(VIEW_DIR) \
 	--pnr "$(PNR)" --corners $(VIEW_CORNERS) --modes $(VIEW_MODES)
 
@@ -18,6 +21,7 @@ views: $(STAGE_DIR)/final.gds
 	mkdir -p $(VIEW_DIR)
 	sha256sum $(VIEW_SOURCES) > $(VIEW_DIR)/sources.sha256
 	$(call view_session,layout,flow/views_layout.tcl)
+	$(EXTRACT) flow/views_extract.tcl > $(VIEW_DIR)/extract.log 2>&1 || { tail -20 $(VIEW_DIR)/extract.log; exit 1; }
 	for corner in $(VIEW_CORNERS); do \
 		VIEW_CORNER=$$corner $(call view_session,timing_$$corner,flow/views.tcl); \
 	done
@@ -52,13 +56,14 @@ $(DESIGN).v is the final netlist with scan and clock tree, without fill, tap and
 $(DESIGN)_lvs.v adds the VDD and VSS connections of every cell and SRAM, for LVS of the chip. Only the filler cells (FILLER and FILLERxp5) are left out, because they hold no device and only carry the rails on. Tap cells (well and substrate ties) and decap cells (transistors on the supplies) stay, because the layout holds their devices.
 
 Parasitics
-$(DESIGN)_<corner>.spef come from one extraction of the final layout by the layout tool. The kit's extraction rules (rcx_patterns.rules) hold a single RC model, so the files of all corners carry the same values and only the cells' Liberty differs between corners. No RC variation between corners is modelled. Sign-off extracts the layout again with its own engine, which gives less wire capacitance, and check.txt shows how far the port slacks of the two differ.
+$(DESIGN)_<corner>.spef come from one extraction of the final DEF by the open OpenROAD, as sign-off extracts the layout; the layout tool's own extraction read 8% more wire capacitance. The kit's extraction rules (rcx_patterns.rules) hold a single RC model, so the files of all corners carry the same values and only the cells' Liberty differs between corners. No RC variation between corners is modelled. check.txt shows how far the port slacks of the views and of sign-off differ.
 
 Constraints
 $(DESIGN)_<mode>.sdc hold each mode's constraints, read on the final layout with the clock tree built and written flat. They source nothing. The port budgets count from the mean clock arrival at the block's registers, so each delay names the register clock pin nearest that mean over all corners as its -reference_pin. set_driving_cell names no library, so the buffer of any corner serves.
 
 Timing views
 $(DESIGN)_<corner>.lib are each written in a session with only that corner and its SPEF loaded, in functional mode. They leave out the driving cells of the inputs and the clock uncertainty, which the top level sets for itself. The setup and hold constraints include the block's derates (5% early and late, 10% on the SRAMs). The clock-to-output arcs are nominal, so the top level's set_timing_derate applies to them as to any cell.
+The SRAMs have a typical view only, which every corner reads under a 10% derate, so every arc whose path passes an SRAM, and the SRAM part of the power behind the drop figures, is an estimate.
 
 Abstract
 $(DESIGN).lef has every signal pin, the VDD and VSS pins on the M8 and M9 mesh, and obstructions over the whole die on every layer the block uses, M8 and M9 included.
