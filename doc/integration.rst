@@ -151,9 +151,12 @@ The block takes the share it measured at sign-off, and the top level may use the
    * - outline
      - block's share of the 3%
    * - ``tone_extractor``
-     - @IR_FULL@
+     - 2.22% (14.0 mV of 630 mV)
    * - ``tone_extractor_short``
-     - @IR_SHORT@
+     - 2.62% (16.5 mV of 630 mV)
+
+This leaves the chip's grid 0.78% over the full outline and 0.38% over the short one.
+Both figures come from the release sign-off runs of each outline, at the workload's power with the specification's macro power, so they are estimates.
 
 Clocks
 ------
@@ -180,7 +183,20 @@ The top therefore has no path between the clocks to constrain.
 
 The port budgets count from the mean clock arrival at the block's registers, with macros and clock gates left out.
 The top must balance its own clock to that arrival, not to the clock pin.
-The clock tree insertion from the pin to the mean register arrival at SS, TT and FF is @LATENCY@.
+The clock tree insertion from the pin to the mean register arrival, as the project's clock tree script measures it on the final layouts, is below.
+
+.. list-table:: Mean register clock arrival (ps), SS / TT / FF
+   :header-rows: 1
+
+   * - clock
+     - ``tone_extractor``
+     - ``tone_extractor_short``
+   * - ``rx_clk``
+     - 304.8 / 224.9 / 179.5
+     - 314.9 / 232.4 / 185.2
+   * - ``apb_pclk``
+     - 113.2 / 83.4 / 66.1
+     - 122.8 / 89.6 / 70.5
 
 Resets
 ------

@@ -19,3 +19,18 @@ eco-1,eco (incremental reroute of 8 nets),49142,,,,,3 opens,,uncommitted,eco_1.r
 final-9,final after eco-2 (2 cells moved and rerouted),49142,118.8,0.0,7.9,0,0,32977,320ec9a,eco_1.rst
 signoff-3,whole sign-off of final-9 with --record (FAIL on a stale pending row only),49142,140.2,0.0,6.9,0,0,,320ec9a,eco_1.rst
 signoff-4,whole sign-off of final-9 with --record: SIGNOFF PASS,49142,140.2,0.0,6.9,0,0,,320ec9a,eco_1.rst
+cts-c,cts (SRAM leaves on the nearest feed with repeaters; trial),49142,129.8,0.0,2.4,,,32641,uncommitted,clock_tree_2.rst
+final-9b,final with the clock-path limit and the new SRAM leaves,49142,119.6,0.0,7.4,0,0,32880,uncommitted,clock_tree_2.rst
+signoff-5,whole sign-off of final-9b (stopped in drc; layout superseded),49142,,,,,,,uncommitted,short_outline_1.rst
+short-final-1,final (short outline; own chains; logic rebuilt),49142,126.8,0.0,5.8,0,0,32813,uncommitted,short_outline_1.rst
+short-frozen-1,sign-off frozen of short-final-1 (13174 changes),49142,,,,,,,uncommitted,short_outline_1.rst
+short-frozen-2,sign-off frozen (full outline's chains; 726 changes),49142,,,,,,,uncommitted,short_outline_1.rst
+short-frozen-3,sign-off frozen (logic kept in the short outline only; 655 changes),49142,94.4,0.0,8.0,0,0,32880,uncommitted,short_outline_1.rst
+final-10,final (logic kept in both outlines),49142,141.1,0.0,8.1,0,0,32887,63bf90d,short_outline_1.rst
+short-final-2,final (short outline; full outline's chains; logic kept),49142,87.7,0.0,8.8,0,0,32941,63bf90d,short_outline_1.rst
+short-frozen-4,sign-off frozen of short-final-2: pass,49142,,,,,,,63bf90d,short_outline_1.rst
+signoff-6,whole sign-off of final-10 with --record (FAIL on 1 DRC marker),49142,149.0,0.0,5.1,0,1,,63bf90d,eco_2.rst
+signoff-short-1,whole sign-off of short-final-2 with --record (FAIL on 2 DRC markers),49142,106.5,0.0,7.0,0,2,,63bf90d,eco_2.rst
+eco-3,eco trials on final-10 (shifts -4 to +4 sites; only +1 clean),49142,,,,,0 at +1,,uncommitted,eco_2.rst
+final-11,final after eco-3 (1 site east),49142,141.1,0.0,8.1,0,0,32887,ff1ce1b,eco_2.rst
+eco-short-1,eco trials on short-final-2 (shifts -3 to +3 sites; +2 and +3 clean),49142,,,,,0 at +2,,uncommitted,eco_2.rst
