@@ -1,16 +1,31 @@
 name,figure,value
 tone_extractor,bench_latency_cycles,10
 tone_extractor,bench_symbol_cycles,512
-tone_extractor,cell_area_um2,9625.96
+tone_extractor,cell_area_um2,9536.02
 tone_extractor,core_area_um2,76441.2
 tone_extractor,die_area_um2,78848.6
 tone_extractor,excepted_endpoints,3224
 tone_extractor,exceptions,13
-tone_extractor,hold_slack_ns,0.006866
+tone_extractor,hold_slack_ns,0.005101
 tone_extractor,max_delays_ns,10.8928
 tone_extractor,period_ns,0.8928
-tone_extractor,power_mw,100.43
-tone_extractor,setup_slack_ns,0.140232
+tone_extractor,power_mw,99.9993
+tone_extractor,setup_slack_ns,0.14903
 tone_extractor,synth_cells,49132
 tone_extractor,timed_endpoints,60594
-tone_extractor,wire_length_um,854105
+tone_extractor,wire_length_um,882465
+tone_extractor_short,bench_latency_cycles,10
+tone_extractor_short,bench_symbol_cycles,512
+tone_extractor_short,cell_area_um2,9599.63
+tone_extractor_short,core_area_um2,73305.9
+tone_extractor_short,die_area_um2,75664.4
+tone_extractor_short,excepted_endpoints,3224
+tone_extractor_short,exceptions,13
+tone_extractor_short,hold_slack_ns,0.007588
+tone_extractor_short,max_delays_ns,10.8928
+tone_extractor_short,period_ns,0.8928
+tone_extractor_short,power_mw,102.018
+tone_extractor_short,setup_slack_ns,0.106606
+tone_extractor_short,synth_cells,49132
+tone_extractor_short,timed_endpoints,60594
+tone_extractor_short,wire_length_um,1.02649e+06
