@@ -34,3 +34,10 @@ signoff-short-1,whole sign-off of short-final-2 with --record (FAIL on 2 DRC mar
 eco-3,eco trials on final-10 (shifts -4 to +4 sites; only +1 clean),49142,,,,,0 at +1,,uncommitted,eco_2.rst
 final-11,final after eco-3 (1 site east),49142,141.1,0.0,8.1,0,0,32887,ff1ce1b,eco_2.rst
 eco-short-1,eco trials on short-final-2 (shifts -3 to +3 sites; +2 and +3 clean),49142,,,,,0 at +2,,uncommitted,eco_2.rst
+final-12,final of both outlines after the short ECO (clean make signoff),49142,141.1,0.0,8.1,0,0,32887,a5dbea1,release_1.rst
+signoff-7,whole sign-off of final-12 (full) with --record: SIGNOFF PASS,49142,149.0,0.0,5.1,0,0,,a5dbea1,release_1.rst
+signoff-short-2,whole sign-off of the short outline with --record: SIGNOFF PASS,49142,106.6,0.0,7.6,0,0,,a5dbea1,release_1.rst
+release-1,signoff --release of the full outline (layout of signoff-7): SIGNOFF PASS,49142,149.0,0.0,5.1,0,0,,a5dbea1,release_1.rst
+release-short-1,signoff --release of the short outline (layout of signoff-short-2): SIGNOFF PASS,49142,106.6,0.0,7.6,0,0,,a5dbea1,release_1.rst
+signoff-8,whole sign-off of the full outline in the clean make signoff: SIGNOFF PASS,49142,149.0,0.0,5.1,0,0,,df306f7,release_1.rst
+signoff-short-3,whole sign-off of the short outline in the clean make signoff: SIGNOFF PASS,49142,106.6,0.0,7.6,0,0,,df306f7,release_1.rst
