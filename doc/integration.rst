@@ -385,7 +385,7 @@ Each comes from the final layout of its outline.
      - one SPEF for each corner
    * - constraints
      - ``<outline>_func.sdc``, ``<outline>_shift.sdc``
-     - each mode's constraints as the integrator reads them, flattened and without the sign-off helper that the source constraints call
+     - each mode's constraints as the integrator reads them, flattened and without the sign-off procedures that the source constraints call
    * - abstract
      - ``<outline>.lef``
      - the signal pins, obstructions on the layers the block uses, and the ``VDD`` and ``VSS`` pins on the M8 and M9 mesh

@@ -23,7 +23,7 @@ What is compared
      - one model in the kit's rules, the three files identical, every driver with a load annotated
      - none
    * - SDC of func and shift
-     - no ``source`` line or helper left, every kind of constraint of the sources kept, read back into a fresh session on the final netlist without a warning
+     - no ``source`` line or sign-off procedure left, every kind of constraint of the sources kept, read back into a fresh session on the final netlist without a warning
      - none
    * - LEF
      - macro size and all 1,748 pins (direction, use, layer, rectangle) against the DEF's die and pins, supply pins and obstructions present

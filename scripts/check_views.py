@@ -583,10 +583,10 @@ def check_sdc(args, report, context):
         lines = sdc_lines(path)
         sourcing = [line for line in lines if re.match(r"^source\b", line)]
         report.check(not sourcing, f"{path.name}: no source line" + (f"; found: {sourcing[0]}" if sourcing else ""))
-        helpers = [line for line in lines if not line.startswith("#")
-                   and re.search(r"at_mean_arrival|clock_tree_built|/opt/signoff|\$", re.sub(r"\{[^{}]*\}", "", line))]
-        report.check(not helpers, f"{path.name}: no variable and no helper of the project's SDC"
-                     + (f"; found: {helpers[0][:80]}" if helpers else ""))
+        leftovers = [line for line in lines if not line.startswith("#")
+                     and re.search(r"at_mean_arrival|clock_tree_built|/opt/signoff|\$", re.sub(r"\{[^{}]*\}", "", line))]
+        report.check(not leftovers, f"{path.name}: no variable and no procedure of the project's SDC"
+                     + (f"; found: {leftovers[0][:80]}" if leftovers else ""))
         written = Counter(line.split()[0] for line in lines if line.split() and line.split()[0] in SDC_COMMANDS)
         sources = source_commands(ROOT / "constraints" / f"{mode}.sdc")
         lost = sorted(set(sources) - set(written))
