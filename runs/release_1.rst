@@ -100,6 +100,16 @@ In the clean ``make signoff`` of ``df306f7`` (``make checks`` on each outline), 
 
 CI (``make ci``) passed on a clean clone of ``df306f7``: 7 steps passed and none failed, in 13.5 minutes while the clean ``make signoff`` shared the cores.
 
+Checks seen to fail
+-------------------
+
+The own checks that changed for this release were each seen to fail once on a bad input:
+
+* ``scripts/bench_figures.py``, before the short outline had a sign-off run: ``FAIL tone_extractor_short: missing build/signoff/tone_extractor_short/report.json``.
+* The four-state reset simulation of a netlist, on a copy of the full outline's final netlist with ``lane_valid[0]`` left undriven: ``rx control output unknown: lane_valid 000z ...`` and ``RESET X FAIL: 455 unknown samples``.
+* ``scripts/clock_tree.py`` and the floorplan check's outline items: ``runs/clock_tree_2.rst`` and ``runs/short_outline_1.rst``.
+* ``scripts/check_views.py``: ``runs/views_1.rst``.
+
 What was not run
 ----------------
 
