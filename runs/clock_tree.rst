@@ -1,5 +1,5 @@
 Clock tree skew bound and SRAM leaf buffers
-==========================================
+===========================================
 
 The rx_clk tree of the tone extractor drives about 13,500 registers, the clock gates of the symbol buffers and lanes, and ten SRAM clock pins of 25 fF each.
 The SRAM pins leave the clock net before the tree is built and are hung on the register tree afterwards, so that they are not clocked ahead of their registers.

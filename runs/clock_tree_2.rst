@@ -1,5 +1,5 @@
 Clock-tree transition limit and SRAM leaf feeds
-==============================================
+===============================================
 
 Sign-off run signoff-4 passed on final-9 (commit ``320ec9a``) with every register and macro clock pin under 35 ps at SS, but the project's clock tree script found four pins inside the rx_clk tree over 60 ps.
 The constraints set no transition limit on clock paths, so nothing judged them::

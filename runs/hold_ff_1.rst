@@ -1,5 +1,5 @@
 Hold at FF after the clock-tree change
-=====================================
+======================================
 
 The worst hold paths were read again from sign-off run signoff-6 (full outline, final-10, the layout after the clock-tree change and before its ECO), ``timing/func/FF/hold.rpt`` and the same report of every corner and mode.
 The ECO that followed moves two cells under a DRC marker and does not touch these paths.

@@ -1,5 +1,5 @@
 Short outline: trim, frozen logic and scan chains
-================================================
+=================================================
 
 The short outline gives up the south of the die for the channel estimator, and its sign-off configuration compares it with the full outline's final layout (``[frozen]``, keeping ``logic`` and ``pin_order``).
 Four runs of the frozen check alone (``signoff run signoff/tone_extractor_short.toml --only frozen``) decided how it is built.

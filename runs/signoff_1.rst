@@ -1,5 +1,5 @@
 First whole sign-off of the full outline
-=======================================
+========================================
 
 The full outline of the tone extractor (three lanes, 49,993 instances, die 280.80 x 280.80 um) was laid out to GDS as run final-5 and judged by one whole run::
 

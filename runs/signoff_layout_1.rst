@@ -1,5 +1,5 @@
 First layout sign-off: port buffers and shift hold
-=================================================
+==================================================
 
 The first routed layout with the bounded clock tree (final-2, 57,880 instances) was judged by the layout and timing checks of sign-off alone (run signoff-layout-1)::
 
