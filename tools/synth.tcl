@@ -31,8 +31,13 @@ set_dont_use {DFFHQx4_* DFFASRHQN* DFFL* DHL* DLL* SDF* ICG* *x1p*_ASAP7* *xp*_A
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
 # RTL
+# The file list is rtl/files.f, or the one that make names in RTL_LIST (a patched copy).
 set sources {}
-set list [open rtl/files.f]
+set list_file rtl/files.f
+if {[info exists ::env(RTL_LIST)] && $::env(RTL_LIST) ne ""} {
+    set list_file $::env(RTL_LIST)
+}
+set list [open $list_file]
 foreach line [split [read $list] \n] {
     set line [string trim [regsub {//.*|#.*} $line {}]]
     if {$line ne ""} {

@@ -30,7 +30,7 @@ $(SYNTH_DIR)/inputs.sha256: FORCE
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_STAGES) $@
-	gatesyn tools/synth.tcl $(DESIGN) $(SYNTH_DIR) $(SYNTH_THREADS) $(SYNTH_PARAMETERS) \
+	RTL_LIST=$(RTL_LIST) gatesyn tools/synth.tcl $(DESIGN) $(SYNTH_DIR) $(SYNTH_THREADS) $(SYNTH_PARAMETERS) \
 		> $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -h 'FLOW-04[02]]' $(SYNTH_DIR)/synth.log || true
 
