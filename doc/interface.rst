@@ -327,7 +327,7 @@ All registers are 32 bits on apb_pclk. Unlisted bits read 0 and ignore writes; u
    * - 0x000
      - ``ID``
      - RO
-     - 0x5458_0103: block code 0x5458, LANES in [3:0], version 1 in [11:8]
+     - 0x5458_0203: block code 0x5458, LANES in [3:0], version 2 in [11:8] (1 in release 1.0)
    * - 0x004
      - ``STATUS``
      - RO
@@ -358,8 +358,29 @@ All registers are 32 bits on apb_pclk. Unlisted bits read 0 and ignore writes; u
      - [6:0] RU index; [13:8] user tag; [19:16] gain shift
 
 ``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``, registered on apb_pclk.
-An rx-domain cause is carried to apb_pclk as a toggle through a two-flop synchroniser and sets its bit there.
 A W1C write in the same cycle as a new event leaves the bit set.
+
+Interrupt events
+~~~~~~~~~~~~~~~~
+
+DONE and RXRST arise in the APB domain. NOMAP, FRAME and ALLOC arise in the rx domain, and each crosses to apb_pclk on its own, as a toggle that the APB side samples through a two-flop synchroniser and returns to the rx domain through another.
+The rx domain changes a cause's toggle only when the returned copy equals it, that is once the APB side has seen the previous change.
+An event that comes while a change is in flight waits in the cause's pending flag and is sent when the copy has come back; all events that wait together go as one change.
+
+* Every event sets its ``IRQ_STATUS`` bit, and ``irq`` where the bit is enabled, however closely events follow one another, even in consecutive rx_clk cycles.
+* A lone event sets its bit within five apb_pclk cycles. One that waits behind another sets it within nine apb_pclk cycles of the event.
+* Events of one cause that come within one round trip of each other, about three apb_pclk cycles and three rx_clk cycles, may merge: the bit is set once for them, and ``IRQ_STATUS`` counts no events.
+* An event that comes after the APB side has seen the previous change goes on its own, so a bit that software has cleared is set again by any later event.
+* A W1C write in the same cycle as the setting of a bit leaves the bit set.
+* The three causes are independent of each other.
+
+Resets and events:
+
+* ``rx_rst_n``: the pending flags and toggles clear, and the APB side ignores the rx causes while its copy of the rx domain's alive flag is low, so an event in flight when the reset reaches the rx domain may be lost, and no event is reported for the clearing. ``IRQ_STATUS.RXRST`` is set when the reset ends. The returned copies have settled by then, since the reset lasts at least eight apb_pclk cycles, and an event in the first rx_clk cycle after the reset is sent normally.
+* ``apb_presetn``: the synchronisers and copies on the APB side have no reset and follow the toggles, so the returned copies keep coming back and no cause stalls. A change that the APB side sees while it is in reset sets no bit; one that it sees from the first cycle after the reset on sets its bit.
+* Both: every toggle, flag and bit returns to its reset value, and nothing is reported.
+
+Release 1.0 sent each event as a change of its toggle at once, so two events of one cause between two samples of apb_pclk cancelled and set no bit.
 
 Commit handshake
 ~~~~~~~~~~~~~~~~
