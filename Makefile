@@ -56,7 +56,9 @@ $(STAGE_DIR)/floorplan.sha256: $(NETLIST)
 $(STAGE_DIR)/place.sha256: $(STAGE_DIR)/floorplan.odb $(FROZEN_CHAINS)
 $(STAGE_DIR)/cts.sha256: $(STAGE_DIR)/place.odb
 $(STAGE_DIR)/route.sha256: $(STAGE_DIR)/cts.odb
+ifneq ($(DESIGN),tone_extractor_eco)
 $(STAGE_DIR)/eco.sha256: $(STAGE_DIR)/route.odb
+endif
 $(STAGE_DIR)/final.sha256: $(STAGE_DIR)/eco.odb
 
 # STAGES
@@ -122,6 +124,9 @@ model:
 # run of each and the project's own checks on each. Every step runs after a miss, so one call shows
 # every open item, and the target fails at the end.
 include scripts/checks.mk
+
+# RELEASE 1.1
+include scripts/eco.mk
 
 OUTLINES := tone_extractor tone_extractor_short
 

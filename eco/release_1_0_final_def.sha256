@@ -1,0 +1,1 @@
+8894eb28c313b9af43d790453a0721885fe9d14d60f050321a1591bf3ea0ed2b
