@@ -84,8 +84,15 @@ BENCH_FILES ?= -f rtl/models.f tb/$(BENCH_TOP).sv
 SIM_SEED ?= 1
 SIM_ARGS ?=
 
-sim:
-	$(SIM) -f $(RTL_LIST) $(BENCH_FILES) --top $(BENCH_TOP) --seed $(SIM_SEED) $(SIM_ARGS)
+# The kit has no model of its clock gate, so the four-state reset script's behavioural one stands in,
+# and the bench's timescale is the one that the design description gives.
+SIM_MODELS = $(BUILD)/sim/icg_model.sv
+
+$(SIM_MODELS): tools/sim_reset.sh
+	mkdir -p $(@D) && sed -n '/^module ICGx1_ASAP7_75t_L/,/^endmodule/p' $< > $@
+
+sim: $(SIM_MODELS)
+	$(SIM) --timescale 1ns/1ps -f $(RTL_LIST) $(BENCH_FILES) $(SIM_MODELS) --top $(BENCH_TOP) --seed $(SIM_SEED) $(SIM_ARGS)
 
 # LINT
 lint:
