@@ -8,18 +8,32 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 STAGES := floorplan place cts route eco final
 
 # NETLIST
-# The short outline is laid out from the frozen netlist of the full one.
-FROZEN_NETLIST ?= $(BUILD)/tone_extractor/synth/tone_extractor.v
 ifeq ($(DESIGN),tone_extractor_short)
-NETLIST = $(FROZEN_NETLIST)
+# The netlist, the scan chains and the start placement come from the full outline's ECO build.
+# Each can be pointed elsewhere on the command line, such as at release 1.0's full outline.
+SHORT_NETLIST ?= $(BUILD)/tone_extractor_eco/patched.v
+SHORT_CHAINS ?= $(BUILD)/tone_extractor_eco/scan_chains.txt
+SHORT_START_DEF ?= $(BUILD)/tone_extractor_eco/final.def
+NETLIST = $(SHORT_NETLIST)
 SETTINGS = flow/tone_extractor.tcl flow/tone_extractor_short.tcl
-FROZEN_CHAINS = $(BUILD)/tone_extractor/scan_chains.txt
+FUNC_SDC += constraints/sram_checks.sdc
+export SHORT_CHAINS SHORT_START_DEF
 
-$(FROZEN_NETLIST):
-	$(MAKE) DESIGN=tone_extractor synth
+# Placement starts from the full outline's final placement, and the SRAM clocks hang nearer the
+# registers that write them. Both stages run scripts of their own.
+$(STAGE_DIR)/place.sha256: place_INPUTS += flow/place_short.tcl $(SHORT_NETLIST) $(SHORT_CHAINS) $(SHORT_START_DEF)
+$(STAGE_DIR)/place.sha256: $(SHORT_CHAINS) $(SHORT_START_DEF)
+$(STAGE_DIR)/cts.sha256: cts_INPUTS += flow/cts_short.tcl
+$(STAGE_DIR)/route.sha256: route_INPUTS += flow/route_short.tcl
 
-$(FROZEN_CHAINS):
-	$(MAKE) DESIGN=tone_extractor place
+$(STAGE_DIR)/place.odb: $(STAGE_DIR)/place.sha256
+	$(PNR) flow/place_short.tcl > $(STAGE_DIR)/place.log 2>&1 || { tail -30 $(STAGE_DIR)/place.log; exit 1; }
+
+$(STAGE_DIR)/cts.odb: $(STAGE_DIR)/cts.sha256
+	$(PNR) flow/cts_short.tcl > $(STAGE_DIR)/cts.log 2>&1 || { tail -30 $(STAGE_DIR)/cts.log; exit 1; }
+
+$(STAGE_DIR)/route.odb: $(STAGE_DIR)/route.sha256
+	$(PNR) flow/route_short.tcl > $(STAGE_DIR)/route.log 2>&1 || { tail -30 $(STAGE_DIR)/route.log; exit 1; }
 else
 NETLIST = $(SYNTH_NETLIST)
 SETTINGS = flow/$(DESIGN).tcl
@@ -40,7 +54,7 @@ SHIFT_SDC = constraints/shift.sdc
 # Each stage is redone only when the content of one of its inputs changes, not its date.
 COMMON_INPUTS = flow/setup.tcl flow/layer_rc.tcl $(SETTINGS) $(FUNC_SDC) $(REPAIR_HOOK)
 floorplan_INPUTS = $(NETLIST) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl
-place_INPUTS = $(STAGE_DIR)/floorplan.odb flow/place.tcl flow/scan.tcl $(FROZEN_CHAINS)
+place_INPUTS = $(STAGE_DIR)/floorplan.odb flow/place.tcl flow/scan.tcl
 cts_INPUTS = $(STAGE_DIR)/place.odb flow/cts.tcl $(CTS_HOOK)
 route_INPUTS = $(STAGE_DIR)/cts.odb flow/route.tcl $(SHIFT_SDC)
 eco_INPUTS = $(STAGE_DIR)/route.odb flow/eco.tcl
@@ -53,7 +67,7 @@ $(STAGE_DIR)/%.sha256: FORCE
 
 # A stamp hashes the database before it, which is therefore built first.
 $(STAGE_DIR)/floorplan.sha256: $(NETLIST)
-$(STAGE_DIR)/place.sha256: $(STAGE_DIR)/floorplan.odb $(FROZEN_CHAINS)
+$(STAGE_DIR)/place.sha256: $(STAGE_DIR)/floorplan.odb
 $(STAGE_DIR)/cts.sha256: $(STAGE_DIR)/place.odb
 $(STAGE_DIR)/route.sha256: $(STAGE_DIR)/cts.odb
 ifneq ($(DESIGN),tone_extractor_eco)
@@ -128,7 +142,7 @@ include scripts/checks.mk
 # RELEASE 1.1
 include scripts/eco.mk
 
-OUTLINES := tone_extractor tone_extractor_short
+OUTLINES := tone_extractor_eco tone_extractor_short
 
 signoff:
 	status=0; \

@@ -1,13 +1,17 @@
 source [file join [file dirname [info script]] tone_extractor.tcl]
 
+# DESIGN
+# The SRAM checks take the same 10% derate as the SRAM delays, since both come from the typical view.
+set sdc_files {constraints/func.sdc constraints/sram_checks.sdc}
+set shift_sdc_files {constraints/shift.sdc constraints/sram_checks.sdc}
+
+# HOLD AT THE SRAMS
+set sram_hold_derate 1.26      ;# SRAM hold checks in the route stage's repairs: 63 ps for 50, 8 ps above the constraints'
+
+# FLOORPLAN
 set south_trim 0.04
 
 # ECO
-# The short outline is routed on its own, so the full outline's markers do not apply to it. Run
-# signoff-short-1 found two markers of rule V0.M1.AUX.3. Moved 1 site east, or 1 to 3 sites west,
-# the cells left opens or spacing faults; 2 sites east routes clean.
-set eco_drc_points {132.87 115.16 256.04 123.25}
-set eco_shift_sites 2
-
-# The frozen netlist keeps the full outline's scan chains, so the test patterns serve both outlines.
-set scan_chains_of tone_extractor
+# The markers of the earlier short layout went with its placement, which now starts from the full
+# outline's, so the list waits for sign-off DRC on the new layout.
+set eco_drc_points {}

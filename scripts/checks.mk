@@ -30,10 +30,12 @@ check-scan: $(CELL_MODELS)
 # FOUR-STATE RESET
 # The RTL and the final netlist each come out of reset with no control output unknown.
 RESET_FILES = $(CHECK_DIR)/reset_files.f
+# Release 1.0's full outline has the frozen RTL; release 1.1's outlines have the patched copy.
+RESET_RTL_LIST = $(if $(filter tone_extractor,$(DESIGN)),rtl/files.f,$(ECO_SRC)/files.f)
 
 check-reset: $(CELL_MODELS)
 	@$(call run_check,reset,printf '%s\n' $(abspath $(CELL_MODELS)) $(abspath $(CHECK_NETLIST)) > $(RESET_FILES) \
-		&& echo "== RTL" && bash tools/sim_reset.sh rtl/files.f \
+		&& echo "== RTL" && bash tools/sim_reset.sh $(RESET_RTL_LIST) \
 		&& echo "== $(CHECK_STAGE) netlist" && RESET_CELL_MODELS=1 bash tools/sim_reset.sh $(RESET_FILES))
 
 # UTILIZATION
@@ -58,22 +60,41 @@ check-clocks:
 # PINS OF BOTH OUTLINES
 PIN_STAGE ?= final
 
+# Release 1.0's full outline against release 1.1's, and release 1.1's full outline against the short.
 check-pins:
-	@$(call run_check,pins,python3 scripts/compare_pins.py --full $(BUILD)/tone_extractor/$(PIN_STAGE).def \
+	@$(call run_check,pins,echo "== full outline, release 1.0 against release 1.1" \
+		&& python3 scripts/compare_pins.py --full $(BUILD)/tone_extractor/$(PIN_STAGE).def \
+		--short $(BUILD)/tone_extractor_eco/$(PIN_STAGE).def \
+		&& echo "== release 1.1, full outline against short outline" \
+		&& python3 scripts/compare_pins.py --full $(BUILD)/tone_extractor_eco/$(PIN_STAGE).def \
 		--short $(BUILD)/tone_extractor_short/$(PIN_STAGE).def)
 
 # BENCH FIGURES
 # The RTL's figures come from the full outline's sign-off run, and each outline's netlist figures
 # from its own.
-BENCH_RUNS ?= tone_extractor tone_extractor_short
+BENCH_RUNS ?= tone_extractor_eco tone_extractor_short
 
 check-bench:
 	@$(call run_check,bench,python3 scripts/bench_figures.py \
 		$(foreach run,$(BENCH_RUNS),--signoff-dir $(run)=$(BUILD)/signoff/$(run)))
 
+# WIRE AGAINST THE FULL OUTLINE
+# The short outline is placed from the full outline's final layout, and its scan-input wire and total
+# wire are held to that layout's. The full outline has nothing to be held to, so its CHECKS leave
+# the check out and a call of check-wire on it fails.
+WIRE_FULL_DEF ?= $(SHORT_START_DEF)
+
+ifneq ($(filter %_short,$(DESIGN)),)
+check-wire:
+	@$(call run_check,wire,python3 scripts/wire_bound.py --full $(WIRE_FULL_DEF) --short $(CHECK_DEF))
+else
+check-wire:
+	@echo "FAIL $(DESIGN) has no full outline to compare its wire with"; exit 1
+endif
+
 # ALL
 # Every check runs even after a miss.
-CHECKS := scan reset utilization slvt clocks pins bench views
+CHECKS := scan reset utilization slvt clocks pins bench views $(if $(filter %_short,$(DESIGN)),wire)
 
 checks:
 	@status=0; \

@@ -1,16 +1,19 @@
 include = "signoff/tone_extractor.limits.toml"
-design = "design.json"
+design = "build/eco/src/design.json"
 
-# The short outline is laid out from the frozen netlist of the full outline.
+# RELEASE 1.1
+# The short outline is laid out from release 1.1's patched netlist, the one that the full outline's
+# ECO holds, and placed from the full outline's final placement. Its RTL, bench and runs are
+# release 1.1's, the patched copy that make writes.
 [files]
-synth = "build/tone_extractor/synth/tone_extractor.v"
+synth = "build/eco/tone_extractor/synth/tone_extractor.v"
 def = "build/tone_extractor_short/final.def"
 gds = "build/tone_extractor_short/final.gds"
 
 [frozen]
-start = "build/tone_extractor/final.def"
+start = "build/tone_extractor_eco/final.def"
 keep = ["logic", "pin_order"]
-reason = "the short outline is the frozen design in a die trimmed at the south: only sizing, buffering and scan reordering may differ from the signed-off full outline, and every pin keeps its edge and order"
+reason = "the short outline is release 1.1 of the full outline in a die trimmed at the south: only sizing, buffering and scan reordering may differ from the full outline's release 1.1 layout, and every pin keeps its edge and order"
 
 [[goal]]
 figure = "die_area_um2"
@@ -18,11 +21,11 @@ max = 75694.7
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/func.sdc", "constraints/sram_checks.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/shift.sdc", "constraints/sram_checks.sdc"]
 
 [[macro]]
 name = "fakeram7_256x256"
@@ -40,8 +43,8 @@ reason = "scan flip-flops are swapped in after the floorplan and the chains stit
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.commit_req", "u_decoder.rx_active", "u_decoder.rx_armed", "u_decoder.rx_alive", "u_decoder.tgl_alloc", "u_decoder.tgl_frame", "u_decoder.tgl_nomap", "u_decoder.u_commit.commit_ack"]
-reason = "single-bit levels and toggles, each sampled by a two-flop synchroniser of the receiving clock"
+from = ["u_apb.commit_req", "u_decoder.rx_active", "u_decoder.rx_armed", "u_decoder.rx_alive", "u_decoder.tgl_alloc", "u_decoder.tgl_frame", "u_decoder.tgl_nomap", "u_decoder.u_commit.commit_ack", "u_apb.u_nomap_sync.q", "u_apb.u_frame_sync.q", "u_apb.u_alloc_sync.q"]
+reason = "single-bit levels and toggles, each sampled by a two-flop synchroniser of the receiving clock; the APB side's synchronised copy of each interrupt toggle returns to the rx domain the same way"
 
 [[crossing]]
 scheme = "qualified"
