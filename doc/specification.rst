@@ -136,6 +136,10 @@ An access with ``ce_in`` high and ``we_in`` low reads the row; with ``we_in`` hi
 The design uses read data only in the cycle after a read, because the kit's model gives unknown data after a cycle without ``ce_in``.
 The project's simulation models overwrite on a write, where the kit's model ORs the new data into the row.
 
+The macros have a typical timing view only, which every corner reads.
+Their delays are derated by 10% at the slow and fast corners, late and early, and from release 1.1 on their setup and hold times are too: a check taken from the typical view at face value could be up to 10% short at the other corners, as the delays could, and a 50 ps hold time becomes 55 ps.
+Timing scales a setup check by the late derate and a hold check by the early one, so both take 1.10 (``set_timing_derate -cell_check``, in the SRAM checks' own constraints file of release 1.1).
+
 Bank k of both buffers shares one write data bus from ``steering``. A bank's row address comes from ``steering`` while its buffer is the write buffer and from ``buffer_control`` while it is the read buffer.
 
 Map entries and the RU table
@@ -222,7 +226,13 @@ Clocks, resets and modes
 
 The user table and gain shifts are written in the APB domain and copied into the rx domain on the commit handshake, so the data path reads only rx-domain flip-flops.
 The copy is a qualified crossing: the APB tables do not change while the request is up, and the rx domain loads them with an enable that follows from the synchronised request.
-Status and interrupt causes return through two-flop synchronisers.
+Status levels return through two-flop synchronisers.
+From release 1.1 each rx-domain interrupt cause (NOMAP, FRAME, ALLOC) crosses as a toggle with a returned acknowledge: the APB side's synchronised copy of the toggle goes back through a two-flop synchroniser on ``rx_clk``, and the rx domain changes the toggle only when that copy equals it.
+An event that comes while a change is in flight sets the cause's pending flag, which is sent as one change once the copy is back.
+A change is thus never followed by another before the APB side has sampled it, so two events cannot cancel, and every event is followed by a change that the APB side sees.
+The round trip is at most three apb_pclk cycles and three rx_clk cycles, so a lone event sets its bit within four apb_pclk cycles and one rx_clk cycle, and an event that waits within about seven apb_pclk cycles and four rx_clk cycles; the interface gives five and nine apb_pclk cycles.
+The APB side's synchronisers have no reset, so the copies keep returning through an APB reset and no cause stalls; an rx reset clears the toggles one cycle after the rx alive flag falls, as before, and the pending flags at once.
+Release 1.0 sent each event as a change at once, so two events of one cause within one apb_pclk sample cancelled.
 
 Each reset passes a ``reset_sync`` in its own domain, two flip-flops that delay both edges, and the registers reset synchronously because ASAP7 scan flip-flops have no reset pin.
 While a domain is in reset, every clock gate of that domain is enabled, so that gated registers see the reset.
@@ -304,6 +314,27 @@ RTL freeze
 The RTL was frozen at commit ``66adeb1``, the last change to ``rtl/``, with LANES = 3.
 The full outline's core is 276.48 x 276.48 um inside a die of 280.80 x 280.80 um, as 42% utilization gives from the synthesized area.
 From then on an RTL change needs a reason from a report, a review or a failing test, and the frozen netlist stays buildable for the short outline.
+
+Release 1.1 moves the freeze to the commit that brings the change of the interrupt crossing, for the reason that two events of one rx cause within one apb_pclk sample cancelled (the bench test ``irq_events``, failing on release 1.0).
+The frozen design of release 1.0, ``rtl/`` and ``tb/``, stays as it was, so that make rebuilds release 1.0's layout, whose final DEF keeps its recorded SHA-256 digest.
+Release 1.1's RTL is ``rtl/`` with the patch ``eco/rtl.patch`` applied, and its bench ``tb/`` with ``eco/tb.patch``, both applied by make to a copy; ``eco/design.patch`` gives release 1.1's list of bench runs.
+
+Functional ECO
+--------------
+
+Release 1.1 reaches the full outline as a functional ECO on release 1.0's routed database, not as a new layout.
+
+1. The patched RTL is synthesised by the same script as release 1.0.
+2. The two synthesised netlists are compared input by input (every register's data input, every macro input, every output port) by a digest of the input's fan-in cone down to registers, ports and macros, which keep their names. A cell's digest counts its function, not its size or threshold flavour, takes buffers as wires, and sorts the inputs of symmetric pins.
+3. The registers whose next state the change alters are named (``eco/registers.txt``): the three toggles and the two bits of ``apb_prdata`` that carry the ID version. Their new cones, and those of the nine new flip-flops (three pending flags and three two-flop synchronisers), are copied into the database, reusing every part of a cone that release 1.0 already holds with the same digest. Other inputs that differ in structure only (synthesis restructured 5,517 of them) keep release 1.0's logic, and the equivalence proof against the resynthesised RTL settles them.
+4. Cells that drive nothing once the changed registers take their new inputs are swept.
+5. Each new cell starts at the mean of the placed cells it connects to and is legalized with every released cell locked. An input that reaches a signal which the layout has buffered into a tree moves to the copy, through buffers or inverter pairs, whose driver is nearest, so that no tree root takes new load.
+6. A new flip-flop joins the leaf net of the nearest released flip-flop that its clock reaches through buffers alone, and the scan chain after the nearest flop of its clock, never at a chain's end.
+7. Hold is repaired by buffers in front of the endpoints left short at the fast corner, with the released cells locked and their nets keeping release 1.0's extracted parasitics, and the SRAM hold checks taken 5 ps above the constraints', the difference between the router's extraction and sign-off's seen in release 1.0.
+8. Only the nets whose pins changed lose their wires and are routed again; the fill then gives way and is placed again.
+
+The same patch applied to release 1.0's synthesised netlist gives the netlist from which the short outline of release 1.1 is laid out, with the same cell and net names.
+Sign-off proves the ECO by equivalence against the resynthesised RTL and by ``[frozen]`` against release 1.0's final DEF, keeping placement, pins, outline and clock tree.
 
 Short outline
 -------------

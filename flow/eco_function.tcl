@@ -282,9 +282,9 @@ global_connect
 
 # HOLD
 # The released cells stay locked and keep their size, and each untouched net keeps release 1.0's
-# extracted parasitics. The router's extraction read 3 ps more hold slack at an SRAM input than
-# sign-off's did in release 1.0, so the SRAM hold checks are taken here with a derate of their own,
-# a few ps above the constraints'. Every endpoint then short of hold at the fast corner gets a
+# extracted parasitics. The router's extraction read about 3 ps more hold slack at an SRAM input
+# than sign-off's did, so the SRAM hold checks are taken here with a derate of their own, 8 ps
+# above the constraints', which leaves about 5 ps at sign-off, as release 1.0 had. Every endpoint then short of hold at the fast corner gets a
 # buffer in front of its pin, a round at a time. The timing repair's own hold pass was tried first:
 # once it had changed a net it estimated many more from placement and strung 411 buffers on paths
 # that met hold, for two endpoints.
@@ -353,8 +353,9 @@ foreach inst [$block getInsts] {
     puts $report "added [$inst getName] [[$inst getMaster] getName]"
   }
 }
-foreach name $removed {
-  puts $report "removed $name"
+foreach entry $removed {
+  lassign $entry name register
+  puts $report "removed $name cone of $register"
 }
 puts $report "cells added $added, removed [llength $removed], nets rerouted $rerouted"
 close $report

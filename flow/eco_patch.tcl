@@ -110,7 +110,7 @@ proc eco_sweep {block nets} {
 
 # Applies the patch. register_master maps a flip-flop master of the patch to the one to use;
 # clock_of gives the clock net of a new flip-flop from its clock ref. Returns the new instances,
-# the names of the surviving nets that lost a load, and the names of the removed cells.
+# the names of the surviving nets that lost a load, and each removed cell with its register.
 proc eco_apply {block patch_file register_master clock_of} {
   global eco_nets eco_registers eco_cells eco_reconnects eco_removed
   set db [ord::get_db]
@@ -155,23 +155,25 @@ proc eco_apply {block patch_file register_master clock_of} {
       $iterm connect $net
     }
   }
-  set released {}
+  # Each changed register's old cone is swept on its own, so that every removed cell is known by
+  # the register whose cone it belonged to.
+  set kept {}
+  set removed {}
   foreach entry $eco_reconnects {
     lassign $entry name pin ref
     set iterm [[eco_instance $name] findITerm $pin]
     set old [$iterm getNet]
     $iterm disconnect
-    if {$old ne "NULL"} {
-      lappend released $old
-    }
     $iterm connect [eco_net $block $ref]
-  }
-  set released_names [lmap net $released {$net getName}]
-  set removed [eco_sweep $block $released]
-  set kept {}
-  foreach name $released_names {
-    if {[$block findNet $name] ne "NULL"} {
-      lappend kept $name
+    if {$old eq "NULL"} {
+      continue
+    }
+    set old_name [$old getName]
+    foreach cell [eco_sweep $block [list $old]] {
+      lappend removed [list $cell $name]
+    }
+    if {[$block findNet $old_name] ne "NULL"} {
+      lappend kept $old_name
     }
   }
   puts "ECO: [llength $eco_registers] flip-flops and [llength $eco_cells] gates added,\

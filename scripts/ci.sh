@@ -1,10 +1,13 @@
 #!/usr/bin/env bash
 # Runs every landing check in turn, goes on past a failure, and ends with a pass/fail count.
+# Release 1.1's bench, coverage and mutants; release 1.0's full outline to placement and its
+# equivalence; the ECO on release 1.0's layout and the patched netlist's equivalence with release
+# 1.1's RTL; the short outline, placed from the ECO's layout, to placement.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 BUILD=${BUILD:-build}
-CONFIG=signoff/tone_extractor.toml
+CONFIG=signoff/tone_extractor_eco.toml
 passed=0
 failed=0
 failures=()
@@ -47,10 +50,14 @@ early_checks() {
 
 mkdir -p $BUILD
 step model python3 -m model check
+step eco-sources make eco-src
 step function function_checks
 step flow make ci-flow
 step equivalence make equiv EQUIV_NETLIST=$BUILD/tone_extractor/place.v EQUIV_NAME=place
 step early early_checks tone_extractor
+step eco make eco-final
+step eco-equivalence make equiv BUILD=$BUILD/eco RTL_LIST=$BUILD/eco/src/files.f \
+    EQUIV_NETLIST=$BUILD/tone_extractor_eco/patched.v EQUIV_NAME=patched
 step short-flow make short-ci-flow
 step short-early early_checks tone_extractor_short
 

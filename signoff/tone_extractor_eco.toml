@@ -13,7 +13,85 @@ gds = "build/tone_extractor_eco/final.gds"
 [frozen]
 start = "build/tone_extractor/final.def"
 keep = ["placement", "pins", "outline", "clock_tree"]
-reason = "release 1.1 is an ECO on release 1.0's routed layout: no released cell moves, the pins, die and core stay, and the clock tree keeps its cells and places"
+reason = "release 1.1 is an ECO on release 1.0's routed layout: no released cell moves, the pins, die and core stay, and the clock tree keeps its cells and places; the excepted cells are the gates swept from the old cones of the five changed registers, and the nine new flip-flops, which join existing leaves of the clock tree"
+# The cells below are those of the ECO's report (reports/eco_patch.rpt of the ECO stage), each with
+# the reason it is excepted.
+except = [
+  "_077705_",  # removed: old cone of u_apb.apb_prdata[8]
+  "_077704_",  # removed: old cone of u_apb.apb_prdata[8]
+  "_077691_",  # removed: old cone of u_apb.apb_prdata[8]
+  "_077696_",  # removed: old cone of u_apb.apb_prdata[8]
+  "_077701_",  # removed: old cone of u_apb.apb_prdata[8]
+  "_077702_",  # removed: old cone of u_apb.apb_prdata[8]
+  "_077703_",  # removed: old cone of u_apb.apb_prdata[8]
+  "_077686_",  # removed: old cone of u_apb.apb_prdata[8]
+  "_077687_",  # removed: old cone of u_apb.apb_prdata[8]
+  "_077688_",  # removed: old cone of u_apb.apb_prdata[8]
+  "_077689_",  # removed: old cone of u_apb.apb_prdata[8]
+  "_077692_",  # removed: old cone of u_apb.apb_prdata[8]
+  "_077693_",  # removed: old cone of u_apb.apb_prdata[8]
+  "_077694_",  # removed: old cone of u_apb.apb_prdata[8]
+  "_077695_",  # removed: old cone of u_apb.apb_prdata[8]
+  "_077697_",  # removed: old cone of u_apb.apb_prdata[8]
+  "_077698_",  # removed: old cone of u_apb.apb_prdata[8]
+  "_077699_",  # removed: old cone of u_apb.apb_prdata[8]
+  "_077700_",  # removed: old cone of u_apb.apb_prdata[8]
+  "_077724_",  # removed: old cone of u_apb.apb_prdata[9]
+  "_077723_",  # removed: old cone of u_apb.apb_prdata[9]
+  "_077715_",  # removed: old cone of u_apb.apb_prdata[9]
+  "_077716_",  # removed: old cone of u_apb.apb_prdata[9]
+  "_077717_",  # removed: old cone of u_apb.apb_prdata[9]
+  "_077722_",  # removed: old cone of u_apb.apb_prdata[9]
+  "_077710_",  # removed: old cone of u_apb.apb_prdata[9]
+  "_077711_",  # removed: old cone of u_apb.apb_prdata[9]
+  "_077712_",  # removed: old cone of u_apb.apb_prdata[9]
+  "_077713_",  # removed: old cone of u_apb.apb_prdata[9]
+  "_077714_",  # removed: old cone of u_apb.apb_prdata[9]
+  "_077718_",  # removed: old cone of u_apb.apb_prdata[9]
+  "_077719_",  # removed: old cone of u_apb.apb_prdata[9]
+  "_077720_",  # removed: old cone of u_apb.apb_prdata[9]
+  "_077721_",  # removed: old cone of u_apb.apb_prdata[9]
+  "_077706_",  # removed: old cone of u_apb.apb_prdata[9]
+  "_077707_",  # removed: old cone of u_apb.apb_prdata[9]
+  "_077708_",  # removed: old cone of u_apb.apb_prdata[9]
+  "_077709_",  # removed: old cone of u_apb.apb_prdata[9]
+  "_085749_",  # removed: old cone of u_decoder.tgl_alloc
+  "_085748_",  # removed: old cone of u_decoder.tgl_alloc
+  "_085747_",  # removed: old cone of u_decoder.tgl_frame
+  "_085746_",  # removed: old cone of u_decoder.tgl_frame
+  "rebuffer1462",  # removed: old cone of u_decoder.tgl_frame
+  "rebuffer1461",  # removed: old cone of u_decoder.tgl_frame
+  "_085745_",  # removed: old cone of u_decoder.tgl_nomap
+  "_085744_",  # removed: old cone of u_decoder.tgl_nomap
+  "u_decoder.pend_alloc$_SDFF_PP0_",  # added flip-flop: pending flag of its interrupt cause
+  "u_decoder.pend_frame$_SDFF_PP0_",  # added flip-flop: pending flag of its interrupt cause
+  "u_decoder.pend_nomap$_SDFF_PP0_",  # added flip-flop: pending flag of its interrupt cause
+  "u_decoder.u_alloc_ack_sync.meta$_DFF_P_",  # added flip-flop: synchroniser stage of the returned interrupt toggle
+  "u_decoder.u_alloc_ack_sync.q$_DFF_P_",  # added flip-flop: synchroniser stage of the returned interrupt toggle
+  "u_decoder.u_frame_ack_sync.meta$_DFF_P_",  # added flip-flop: synchroniser stage of the returned interrupt toggle
+  "u_decoder.u_frame_ack_sync.q$_DFF_P_",  # added flip-flop: synchroniser stage of the returned interrupt toggle
+  "u_decoder.u_nomap_ack_sync.meta$_DFF_P_",  # added flip-flop: synchroniser stage of the returned interrupt toggle
+  "u_decoder.u_nomap_ack_sync.q$_DFF_P_",  # added flip-flop: synchroniser stage of the returned interrupt toggle
+]
+
+# ECO TARGETS
+# The patch stays small and leaves every released cell in place. The ECO routes 317 nets afresh, but
+# the router also moves the wires of neighbouring nets to make room, which sign-off counts as well.
+[[goal]]
+figure = "cells_added"
+max = 200
+
+[[goal]]
+figure = "cells_removed"
+max = 50
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 6000
 
 [[mode]]
 name = "func"
