@@ -89,3 +89,18 @@ Bench runs are named by their ``+test`` plusarg in ``design.json``.
      - medium
      - The trim is rounded up to whole row pairs of the die height, 11.34 um, for a die of 280.80 x 269.46 um.
      - the floorplan check of the short outline (die width equal to the full outline's, height at most 96% of it); sign-off goal ``die_area_um2`` of the short outline
+   * - 16
+     - Each rx interrupt cause crossed as one toggle per event. With ``fft_sym_start`` on three consecutive valid beats, two short symbols came one rx_clk cycle apart, the toggle flipped twice between two samples of apb_pclk, and ``IRQ_STATUS.FRAME`` stayed 0. Two PPDU starts with nothing armed (NOMAP) or two rejected allocations (ALLOC) did the same.
+     - high
+     - Release 1.1: a cause toggles only once the APB side's synchronised copy has come back through a second synchroniser; events in between wait in a pending flag and go as one change. ID version 2. Applied to the released layout as a functional ECO (specification, Functional ECO).
+     - bench ``irq_events`` (fails on release 1.0 with 416 errors, passes on release 1.1 RTL and on both final netlists in sign-off's gate simulation; ``runs/irq_events_1.rst``); sign-off ``crossings``, ``equiv`` and ``frozen`` of ``tone_extractor_eco``
+   * - 17
+     - The short outline stitched the full outline's scan chains onto a placement made afresh: its 13,476 scan-input nets took 248.8 mm of wire against 123.8 mm, 125 mm of its 144 mm of extra wire, and its setup at SS was 42 ps below the full outline's.
+     - medium
+     - The short outline is placed from the full outline's final placement, mapped into the trimmed core by the macro bands, then repaired and refined; flops whose outputs also carry a far scan input are buffered at the flop, as in the full outline.
+     - ``make check-wire`` on the short outline (scan-input wire within 10% and total wire within 5% of the full outline's; fails on release 1.0's short layout); ``runs/short_outline_2.rst``; sign-off ``frozen`` (logic, pin order) and ``make check-pins``
+   * - 18
+     - The constraints derated the SRAM delays by 10% at SS and FF, but not their setup and hold times, which come from the same typical view. The worst hold path at FF, ``u_steering.write_data[323]`` to a bank's ``wd_in[67]``, met a 50 ps hold by +5.1 ps, with the bank clocked 22 ps after its writer.
+     - medium
+     - ``constraints/sram_checks.sdc`` derates both checks by 1.10 in release 1.1's configurations (specification, Memories). The ECO buffers the SRAM inputs it leaves short, with 8 ps of margin over the constraints in the repair; the short outline hangs each SRAM clock leaf at its writers' arrival at FF and repairs with the same margin.
+     - sign-off ``slack`` (hold at FF) of both release 1.1 outlines; the worst hold paths in ``runs/hold_ff_2.rst``

@@ -339,7 +339,8 @@ Sign-off proves the ECO by equivalence against the resynthesised RTL and by ``[f
 Short outline
 -------------
 
-The short outline is laid out from the frozen netlist, the synthesized netlist of the frozen RTL, with the full outline's settings and the south trim.
+The short outline is laid out from the frozen netlist with the full outline's settings and the south trim.
+In release 1.1 the frozen netlist is release 1.0's synthesized netlist with the ECO's patch applied, the same logic under the same names as the full outline's release 1.1 layout.
 Macros and the north, west and east pins keep their offsets from the north-west corner, and the south pins keep their order on the new south edge.
 Only sizing, buffering and the clock tree may differ from the full outline.
 
@@ -354,3 +355,15 @@ The scan reordering that the specification allows is not used.
 
 The router's repair also rebuilds cones of logic unless told otherwise, and the two outlines' repairs rebuilt different cones, which left 655 registers with changed logic (run short-frozen-3).
 Repair in both outlines therefore sizes and buffers only, and both keep the frozen netlist's logic gate for gate.
+
+Release 1.0 placed the short outline afresh and stitched the full outline's chains onto it, which took its 13,476 scan-input nets to 248.8 mm of wire against 123.8 mm in the full outline.
+Release 1.1 places it from the full outline's final placement instead.
+Each cell takes its place from the full outline's final DEF, mapped piece by piece between the macro edges of the two floorplans: above the south macro row this is a shift of 11.34 um, 42 rows, so every cell keeps its row orientation, and only the south band is scaled.
+Cells that the full layout lacks go to the middle of their placed neighbours, and the full layout's clock-tree, repair and hold buffers are not taken over.
+Where a flop's output also carries a scan input and its net spans more than 40 um, the other loads get a buffer at the flop, as the full outline's timing-driven placement had given them.
+The repair and the tree then follow as in the full outline.
+The short outline's scan-input wire may exceed the full outline's by at most 10% and its total wire by at most 5%, which the project's wire check holds from the two final DEFs.
+
+Each SRAM clock leaf of the short outline aims its late arrival at the fast corner at the mean early arrival, at the fast corner, of the registers that write it, since a hold check launches on the early arrival and captures on the late one; the full outline aims at the mean of all registers at the slow corner.
+Its route stage repairs hold with the SRAM hold checks 8 ps above the constraints', as the ECO does.
+
