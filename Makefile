@@ -19,12 +19,14 @@ SETTINGS = flow/tone_extractor.tcl flow/tone_extractor_short.tcl
 FUNC_SDC += constraints/sram_checks.sdc
 export SHORT_CHAINS SHORT_START_DEF
 
-# Placement starts from the full outline's final placement, and the SRAM clocks hang nearer the
-# registers that write them. Both stages run scripts of their own.
+# Placement starts from the full outline's final placement, the SRAM clocks hang nearer the
+# registers that write them, the route stage repairs SRAM hold with a margin, and the ECO stage
+# routes every net afresh. These stages run scripts of their own.
 $(STAGE_DIR)/place.sha256: place_INPUTS += flow/place_short.tcl $(SHORT_NETLIST) $(SHORT_CHAINS) $(SHORT_START_DEF)
 $(STAGE_DIR)/place.sha256: $(SHORT_CHAINS) $(SHORT_START_DEF)
 $(STAGE_DIR)/cts.sha256: cts_INPUTS += flow/cts_short.tcl
 $(STAGE_DIR)/route.sha256: route_INPUTS += flow/route_short.tcl
+$(STAGE_DIR)/eco.sha256: eco_INPUTS += flow/eco_short.tcl
 
 $(STAGE_DIR)/place.odb: $(STAGE_DIR)/place.sha256
 	$(PNR) flow/place_short.tcl > $(STAGE_DIR)/place.log 2>&1 || { tail -30 $(STAGE_DIR)/place.log; exit 1; }
@@ -34,6 +36,9 @@ $(STAGE_DIR)/cts.odb: $(STAGE_DIR)/cts.sha256
 
 $(STAGE_DIR)/route.odb: $(STAGE_DIR)/route.sha256
 	$(PNR) flow/route_short.tcl > $(STAGE_DIR)/route.log 2>&1 || { tail -30 $(STAGE_DIR)/route.log; exit 1; }
+
+$(STAGE_DIR)/eco.odb: $(STAGE_DIR)/eco.sha256
+	$(PNR) flow/eco_short.tcl > $(STAGE_DIR)/eco.log 2>&1 || { tail -30 $(STAGE_DIR)/eco.log; exit 1; }
 else
 NETLIST = $(SYNTH_NETLIST)
 SETTINGS = flow/$(DESIGN).tcl

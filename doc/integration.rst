@@ -2,11 +2,23 @@ Integration notes
 =================
 
 The tone extractor is a flat hard block in ASAP7 with ten SRAM macros, eight ``fakeram7_256x256`` and two ``fakeram7_256x32``.
-We deliver it in two outlines laid out from one frozen netlist, ``tone_extractor`` and ``tone_extractor_short``.
+It comes in two outlines laid out from one frozen netlist, ``tone_extractor`` and ``tone_extractor_short``.
 Both have the same ports, modes and port budgets.
 The short outline keeps the width and gives up the south 11.34 um of the die.
 Its west, east and north pins keep their offsets from the north-west corner.
 Its south pins keep their order and their offsets from the south-west corner, which puts them 11.34 um further north, closer to the north edge than in the full outline.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the block's behaviour in one place and keeps every pin.
+
+* ``ID`` reads 0x5458_0203: the version field in [11:8] is 2 (0x5458_0103 in release 1.0). Software that checks the version must accept 2.
+* Interrupts: each event of an rx-domain cause (NOMAP, FRAME, ALLOC) now sets its ``IRQ_STATUS`` bit, however closely events follow one another. In release 1.0 two events of one cause within one apb_pclk sample cancelled and set nothing. A lone event sets its bit within five apb_pclk cycles, an event that waits behind another within nine, and events of one cause within one round trip may merge into one setting; the interface description gives the rules, resets included.
+* Timing views: the SRAMs' setup and hold times are derated by 10% at SS and FF, as their delays are, in the views' constraints and timing (``constraints/sram_checks.sdc`` joins each mode's constraints).
+* Full outline: release 1.1 is an ECO on release 1.0's routed layout (``tone_extractor_eco``, built by ``make eco-final``), so every released cell, the clock tree and the power grid keep their places. 168 cells were added and 46 removed. Its views are in ``build/tone_extractor_eco/views/`` under the file names ``tone_extractor_eco.*``; the cell is still ``tone_extractor``.
+* Short outline: laid out again from release 1.1's netlist, placed from the full outline's layout.
+* Pins: none moved. The pin comparison found release 1.1's full outline equal to release 1.0's, and the short outline's west, east and north pins equal to the full outline's (``make check-pins``, both comparisons).
 
 Outlines
 --------
@@ -361,7 +373,7 @@ The chain report ``build/<outline>/scan_chains.txt`` gives each chain's clock, l
 Hand-off views
 --------------
 
-``make views`` writes the views of the full outline into ``build/tone_extractor/views/``, and ``make short-views`` those of the short outline into ``build/tone_extractor_short/views/``.
+``make DESIGN=tone_extractor_eco views`` writes the views of release 1.1's full outline into ``build/tone_extractor_eco/views/``, and ``make short-views`` those of the short outline into ``build/tone_extractor_short/views/``; ``make views`` still writes release 1.0's full outline into ``build/tone_extractor/views/``.
 Each comes from the final layout of its outline.
 
 .. list-table::

@@ -13,5 +13,6 @@ set south_trim 0.04
 
 # ECO
 # The markers of the earlier short layout went with its placement, which now starts from the full
-# outline's, so the list waits for sign-off DRC on the new layout.
-set eco_drc_points {}
+# outline's. Run so-short-1 found one marker of rule V0.M1.AUX.3 on this layout.
+set eco_drc_points {160.84 131.89}
+set eco_shift_sites 1

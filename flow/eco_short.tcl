@@ -1,0 +1,69 @@
+# The short outline's ECO stage: the full outline's (flow/eco.tcl), with every signal net routed
+# afresh after the cells at the markers move.
+set previous_stage route
+source [file join [file dirname [info script]] setup.tcl]
+set block [ord::get_db_block]
+set dbu_per_um [[ord::get_db_tech] getDbUnitsPerMicron]
+set_propagated_clock [all_clocks]
+
+# NETS AT THE MARKERS
+# Every signal net of a cell under a sign-off DRC marker loses its wiring and is routed again, so
+# the router reaches those pins afresh.
+set touched {}
+set moved {}
+foreach {x y} $eco_drc_points {
+  set point_x [expr {round($x * $dbu_per_um)}]
+  set point_y [expr {round($y * $dbu_per_um)}]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMin] > $point_x || [$box xMax] < $point_x || [$box yMin] > $point_y || [$box yMax] < $point_y} {
+      continue
+    }
+    if {[[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    lappend moved $inst
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+puts "ECO nets: [dict keys $touched]"
+
+# MOVE
+# The cells move along their row by the settings' number of sites (east where positive), which
+# gives the router other access points to their pins.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+foreach inst $moved {
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr {$x + $eco_shift_sites * $site_width}] $y
+}
+detailed_placement
+check_placement -verbose
+if {[dict size $touched] == 0 && [llength $eco_drc_points] > 0} {
+  error "no net found at the listed DRC markers"
+}
+
+# REROUTE
+# On the short outline's layout the router left opens at the M1 pins of the touched nets whenever
+# only those nets were routed again, whatever the shift (runs so-short-eco-1 to -8), so every
+# signal net is routed afresh, as the route stage's last step does, which takes about a minute.
+if {[dict size $touched] > 0} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set_global_routing_layer_adjustment M2-M7 0.25
+  global_route -congestion_report_file $build_dir/reports/eco_congestion.rpt -allow_congestion
+  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7
+  if {[file size $build_dir/reports/eco_drc.rpt] > 0} {
+    error "the router left violations after the ECO; see $build_dir/reports/eco_drc.rpt"
+  }
+}
+
+write_db $build_dir/eco.odb
+write_def $build_dir/eco.def
