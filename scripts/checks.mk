@@ -62,10 +62,10 @@ PIN_STAGE ?= final
 
 # Release 1.0's full outline against release 1.1's, and release 1.1's full outline against the short.
 check-pins:
-	@$(call run_check,pins,echo "== full outline, release 1.0 against release 1.1" \
+	@$(call run_check,pins,echo "== full outline: release 1.0 against release 1.1" \
 		&& python3 scripts/compare_pins.py --full $(BUILD)/tone_extractor/$(PIN_STAGE).def \
 		--short $(BUILD)/tone_extractor_eco/$(PIN_STAGE).def \
-		&& echo "== release 1.1, full outline against short outline" \
+		&& echo "== release 1.1: full outline against short outline" \
 		&& python3 scripts/compare_pins.py --full $(BUILD)/tone_extractor_eco/$(PIN_STAGE).def \
 		--short $(BUILD)/tone_extractor_short/$(PIN_STAGE).def)
 
