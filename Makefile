@@ -140,7 +140,7 @@ model:
 
 # SIGN-OFF
 # Both outlines from a clean build to GDS, ECO stages included, with their views, then the sign-off
-# run of each and the project's own checks on each. Every step runs after a miss, so one call shows
+# runs of both side by side and the project's own checks on each. Every step runs after a miss, so one call shows
 # every open item, and the target fails at the end.
 include scripts/checks.mk
 
@@ -154,9 +154,12 @@ signoff:
 	for outline in $(OUTLINES); do \
 		$(MAKE) DESIGN=$$outline final views || status=1; \
 	done; \
+	pids=""; \
 	for outline in $(OUTLINES); do \
-		signoff run signoff/$$outline.toml --record || status=1; \
+		signoff run signoff/$$outline.toml --record > $(BUILD)/signoff_$$outline.log 2>&1 & pids="$$pids $$!"; \
 	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for outline in $(OUTLINES); do cat $(BUILD)/signoff_$$outline.log; done; \
 	for outline in $(OUTLINES); do \
 		echo "== project checks of $$outline"; \
 		$(MAKE) DESIGN=$$outline checks || status=1; \

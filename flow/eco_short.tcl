@@ -63,6 +63,51 @@ if {[dict size $touched] > 0} {
   if {[file size $build_dir/reports/eco_drc.rpt] > 0} {
     error "the router left violations after the ECO; see $build_dir/reports/eco_drc.rpt"
   }
+
+  # SLEW ON THE NEW WIRES
+  # The routes differ from the route stage's, and the test-mode inverter of the APB reset
+  # synchroniser, 133 um from its load, then drove 334 ps at SS against sign-off's 320 (run
+  # rel11-1). Timing sees no slew on that net, because the constraints hold test_mode constant in
+  # both modes, while sign-off checks every net's slew. The design is therefore repaired once
+  # more on the extracted wires with the test and scan pins free, and only the nets that the repair
+  # changed are routed again.
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/eco.spef
+  foreach corner $corner_names {
+    read_spef -corner $corner $build_dir/eco.spef
+  }
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+  unset_case_analysis [get_ports {test_mode scan_en scan_in*}]
+  global_route -start_incremental
+  repair_design -slew_margin $eco_slew_margin
+  detailed_placement
+  check_placement -verbose
+  set repaired [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+          dict set repaired [$net getName] $net
+        }
+      }
+    }
+  }
+  puts "ECO: the repair changed [dict size $repaired] nets: [dict keys $repaired]"
+  dict for {name net} $repaired {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7
+  if {[file size $build_dir/reports/eco_drc.rpt] > 0} {
+    error "the router left violations after the slew repair; see $build_dir/reports/eco_drc.rpt"
+  }
 }
 
 write_db $build_dir/eco.odb

@@ -16,3 +16,4 @@ set south_trim 0.04
 # outline's. Run so-short-1 found one marker of rule V0.M1.AUX.3 on this layout.
 set eco_drc_points {160.84 131.89}
 set eco_shift_sites 1
+set eco_slew_margin 20         ;# % below the slew limit that the repair on the ECO's extracted wires aims for
