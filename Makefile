@@ -140,7 +140,8 @@ model:
 
 # SIGN-OFF
 # Both outlines from a clean build to GDS, ECO stages included, with their views, then the sign-off
-# runs of both side by side and the project's own checks on each. Every step runs after a miss, so one call shows
+# run of each and the project's own checks on each. The sign-off runs go one after the other: two at
+# once beside other work ran out of memory (run rel11-2). Every step runs after a miss, so one call shows
 # every open item, and the target fails at the end.
 include scripts/checks.mk
 
@@ -154,12 +155,9 @@ signoff:
 	for outline in $(OUTLINES); do \
 		$(MAKE) DESIGN=$$outline final views || status=1; \
 	done; \
-	pids=""; \
 	for outline in $(OUTLINES); do \
-		signoff run signoff/$$outline.toml --record > $(BUILD)/signoff_$$outline.log 2>&1 & pids="$$pids $$!"; \
+		signoff run signoff/$$outline.toml --record || status=1; \
 	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
-	for outline in $(OUTLINES); do cat $(BUILD)/signoff_$$outline.log; done; \
 	for outline in $(OUTLINES); do \
 		echo "== project checks of $$outline"; \
 		$(MAKE) DESIGN=$$outline checks || status=1; \
