@@ -195,7 +195,7 @@ The top therefore has no path between the clocks to constrain.
 
 The port budgets count from the mean clock arrival at the block's registers, with macros and clock gates left out.
 The top must balance its own clock to that arrival, not to the clock pin.
-The clock tree insertion from the pin to the mean register arrival, as the project's clock tree script measures it on the final layouts, is below.
+The clock tree insertion from the pin to the mean register arrival, as the project's clock tree script measures it on the final layouts of release 1.1 (checks of the clean run, ``runs/release_1_1.rst``), is below.
 
 .. list-table:: Mean register clock arrival (ps), SS / TT / FF
    :header-rows: 1
@@ -205,10 +205,10 @@ The clock tree insertion from the pin to the mean register arrival, as the proje
      - ``tone_extractor_short``
    * - ``rx_clk``
      - 304.8 / 224.9 / 179.5
-     - 314.9 / 232.4 / 185.2
+     - 300.3 / 221.0 / 175.7
    * - ``apb_pclk``
-     - 113.2 / 83.4 / 66.1
-     - 122.8 / 89.6 / 70.5
+     - 113.4 / 83.6 / 66.2
+     - 112.4 / 82.8 / 65.7
 
 Resets
 ------

@@ -41,3 +41,21 @@ release-1,signoff --release of the full outline (layout of signoff-7): SIGNOFF P
 release-short-1,signoff --release of the short outline (layout of signoff-short-2): SIGNOFF PASS,49142,106.6,0.0,7.6,0,0,,a5dbea1,release_1.rst
 signoff-8,whole sign-off of the full outline in the clean make signoff: SIGNOFF PASS,49142,149.0,0.0,5.1,0,0,,df306f7,release_1.rst
 signoff-short-3,whole sign-off of the short outline in the clean make signoff: SIGNOFF PASS,49142,106.6,0.0,7.6,0,0,,df306f7,release_1.rst
+eco-1,functional ECO on release 1.0's layout; timing repair's hold pass with a 5 ps margin,49036,,,,,,,uncommitted,eco_3.rst
+eco-2,functional ECO; timing repair's hold pass with the SRAM hold derate at 1.20,49036,,,,,,,uncommitted,eco_3.rst
+eco-3,functional ECO; one buffer per SRAM endpoint short of hold,49036,87.7,0.0,5.3,,0,32899,uncommitted,eco_3.rst
+eco-4,functional ECO; new inputs moved to the nearest buffered copy of their signal,49036,141.2,0.0,5.3,,0,32899,uncommitted,eco_3.rst
+so-eco-1,whole sign-off of eco-4: FAIL frozen (no except rows) and record,49036,149.1,0.0,2.4,0,0,,uncommitted,eco_3.rst
+eco-5,functional ECO; SRAM hold checks 8 ps above the constraints' in the repair,49036,141.2,0.0,8.1,,0,32899,uncommitted,eco_3.rst
+so-eco-frozen,signoff --only frozen of eco-5 with the except rows: PASS,49036,,,,,,,uncommitted,eco_3.rst
+short-r11-1,short outline placed from eco-5 with the route stage's SRAM hold margin,49036,153.1,0.0,7.0,,0,32855,uncommitted,short_outline_2.rst
+so-short-1,whole sign-off of short-r11-1: FAIL drc (1 V0.M1.AUX.3 marker) and record,49036,162.7,0.0,6.3,0,1,,uncommitted,short_outline_2.rst
+so-short-eco-1..8,short ECO stage: marker cell moved by -4 to +4 sites and its nets routed again: router opens at M1 pins,49036,,,,,,,uncommitted,short_outline_2.rst
+so-f1,short ECO stage with every net routed afresh after a 1-site move; signoff --only drc: PASS,49036,162.7,0.0,7.1,,0,,uncommitted,short_outline_2.rst
+rel11-1,clean make signoff of c37346c: tone_extractor_eco SIGNOFF PASS; tone_extractor_short FAIL electrical (slew 334 ps on a test_mode net),49036,149.1,0.0,5.8,0,0,,c37346c,release_1_1.rst
+g1,short ECO stage with the slew repair on extracted wires; signoff --only electrical frozen passed and its drc was stopped by a shell restart,49036,,,,,,,uncommitted,release_1_1.rst
+signoff-eco-2,whole sign-off of the full outline's ECO in the clean make signoff of 58e9cb8 with --record: SIGNOFF PASS,49036,149.1,0.0,5.8,0,0,32899,58e9cb8,release_1_1.rst
+signoff-short-5,whole sign-off of the short outline in the same make signoff: killed by the out-of-memory handler,49036,,,,,,,58e9cb8,release_1_1.rst
+signoff-short-6,whole sign-off of the short outline alone on the same layout with --record: SIGNOFF PASS,49036,166.7,0.0,6.8,0,0,,58e9cb8,release_1_1.rst
+release-eco-1,signoff --release of the full outline's ECO (layout of signoff-eco-2): SIGNOFF PASS,49036,149.1,0.0,5.8,0,0,,58e9cb8,release_1_1.rst
+release-short-2,signoff --release of the short outline (layout of signoff-short-6): SIGNOFF PASS,49036,166.7,0.0,6.8,0,0,,58e9cb8,release_1_1.rst

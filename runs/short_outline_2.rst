@@ -207,3 +207,27 @@ Open
 * Three banks still hang about 20 ps behind their writers at FF and need hold buffers (``g_buffer[0].u_buffer.g_bank[2]`` 17 ps in the final report).
 * ``g_buffer[0].u_buffer.g_bank[3]`` now hangs 23 ps before its writers. Its clock lies further from the register mean than before, which sign-off's clock check has not seen yet.
 * The SLVT share rose from 0.94% to 3.62% with the setup repair's aim, well within the 35% limit.
+
+Release 1.1 layout
+------------------
+
+The committed flow then ran on release 1.1's inputs, the ECO's patched netlist, chains and final DEF, in ``build/``, with the route stage's SRAM hold checks taken 8 ps above the constraints' (``flow/route_short.tcl``, as in the full outline's ECO).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - outcome
+   * - short-r11-1
+     - release 1.1's inputs, the route stage's SRAM hold margin
+     - flow: setup at SS +153.1 ps, hold at FF +7.0 ps; scan-input wire 109.8 mm against the ECO's 124.4 mm (-11.8%), total wire 882.6 against 884.8 mm (-0.3%)
+   * - so-short-1
+     - whole sign-off of short-r11-1 (before ``--record``)
+     - frozen (logic, pin order) passed; setup at SS +162.7 ps, hold at FF +6.3 ps; FAIL drc, one V0.M1.AUX.3 marker at (160.84, 131.89), and record (no entry of release 1.1 yet)
+   * - so-short-eco-1 to -8
+     - the cell under the marker moved by 1, 2, 3, 4, -1, -2, -3, -4 or 0 sites and only its nets routed again (the full outline's ECO stage)
+     - the router left 5 to 6 opens at M1 pins of those nets in every try
+   * - f1, f0
+     - the move of 1 site east, and none, with every signal net routed afresh (``flow/eco_short.tcl``)
+     - router clean; ``signoff --only drc`` passed on both (runs so-f1, so-f0); f1 is the committed setting, flow setup at SS +162.7 ps, hold at FF +7.1 ps, and make rebuilt the same final DEF (MD5 ``87e794b4...``)

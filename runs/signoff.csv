@@ -14,18 +14,33 @@ tone_extractor,setup_slack_ns,0.14903
 tone_extractor,synth_cells,49132
 tone_extractor,timed_endpoints,60594
 tone_extractor,wire_length_um,882465
+tone_extractor_eco,bench_latency_cycles,10
+tone_extractor_eco,bench_symbol_cycles,512
+tone_extractor_eco,cell_area_um2,9548.72
+tone_extractor_eco,core_area_um2,76441.2
+tone_extractor_eco,die_area_um2,78848.6
+tone_extractor_eco,excepted_endpoints,3236
+tone_extractor_eco,exceptions,13
+tone_extractor_eco,hold_slack_ns,0.005848
+tone_extractor_eco,max_delays_ns,10.8928
+tone_extractor_eco,period_ns,0.8928
+tone_extractor_eco,power_mw,100.018
+tone_extractor_eco,setup_slack_ns,0.149092
+tone_extractor_eco,synth_cells,49036
+tone_extractor_eco,timed_endpoints,60630
+tone_extractor_eco,wire_length_um,884837
 tone_extractor_short,bench_latency_cycles,10
 tone_extractor_short,bench_symbol_cycles,512
-tone_extractor_short,cell_area_um2,9599.63
+tone_extractor_short,cell_area_um2,9513.28
 tone_extractor_short,core_area_um2,73305.9
 tone_extractor_short,die_area_um2,75664.4
-tone_extractor_short,excepted_endpoints,3224
+tone_extractor_short,excepted_endpoints,3236
 tone_extractor_short,exceptions,13
-tone_extractor_short,hold_slack_ns,0.007588
+tone_extractor_short,hold_slack_ns,0.006776
 tone_extractor_short,max_delays_ns,10.8928
 tone_extractor_short,period_ns,0.8928
-tone_extractor_short,power_mw,102.018
-tone_extractor_short,setup_slack_ns,0.106606
-tone_extractor_short,synth_cells,49132
-tone_extractor_short,timed_endpoints,60594
-tone_extractor_short,wire_length_um,1.02649e+06
+tone_extractor_short,power_mw,100.283
+tone_extractor_short,setup_slack_ns,0.166732
+tone_extractor_short,synth_cells,49036
+tone_extractor_short,timed_endpoints,60630
+tone_extractor_short,wire_length_um,882262
