@@ -40,6 +40,9 @@ Runs
    * - ci-58e9cb8
      - ``bash .ci/run`` on a fresh clone of ``58e9cb8`` with an empty environment
      - 10 passed, 0 failed, in 825 s beside the sign-off runs
+   * - ci-ea33c31
+     - ``bash .ci/run`` on a fresh clone of ``ea33c31`` with an empty environment
+     - 10 passed, 0 failed, in 702 s
 
 The layouts of rel11-2 are those of the working builds: the full outline's final DEF has the MD5 sum ``38c09689...`` in rel11-1, rel11-2, CI and the working build, and release 1.0's rebuilt final DEF ``7d1fcf44...`` (SHA-256 ``8894eb28...``, as recorded for release 1.0) in each.
 The short outline's final DEF of rel11-2 (``00f3dca2...``) equals that of the scratch run g1, on which ``signoff --only electrical,frozen`` passed before the shell restart stopped its DRC.
