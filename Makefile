@@ -124,6 +124,12 @@ doc/layout.png: $(STAGE_DIR)/final.odb flow/picture.tcl
 	PICTURE_DEF=$(STAGE_DIR)/final.def PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=480 \
 		$(filter-out -gui,$(PICTURE)) flow/picture.tcl > $(STAGE_DIR)/picture.log 2>&1
 
+# The pictures of release 1.1's routed outlines: doc/layout_eco.png (the full outline's ECO) and
+# doc/layout_short.png.
+doc/layout_eco.png doc/layout_short.png: doc/layout_%.png: $(BUILD)/tone_extractor_%/final.odb flow/picture.tcl
+	PICTURE_DEF=$(BUILD)/tone_extractor_$*/final.def PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=480 \
+		$(filter-out -gui,$(PICTURE)) flow/picture.tcl > $(BUILD)/tone_extractor_$*/picture.log 2>&1
+
 # SHORT OUTLINE
 short-%:
 	$(MAKE) DESIGN=tone_extractor_short $*

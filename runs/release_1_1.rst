@@ -2,7 +2,8 @@ Release 1.1
 ===========
 
 Release 1.1 brings the interrupt crossing that cannot cancel events, as a functional ECO on release 1.0's full outline, the short outline placed from the full outline's layout, and the SRAM checks derated as the SRAM delays are.
-Its layouts are those of commit ``58e9cb8``; the commits after it change the order of the sign-off runs in ``make signoff``, the documents and the record only.
+Its layouts are those of commit ``58e9cb8``; the commits after it change the order of the sign-off runs in ``make signoff``, the documents, the record and the README's pictures only.
+The clean, uninterrupted ``make signoff`` of ``f219b80`` (rel11-3) rebuilt the same layouts, to the same digests, and is the release's sign-off run; the earlier runs stay below as they ran.
 
 Runs
 ----
@@ -43,8 +44,27 @@ Runs
    * - ci-ea33c31
      - ``bash .ci/run`` on a fresh clone of ``ea33c31`` with an empty environment
      - 10 passed, 0 failed, in 702 s
+   * - rel11-3
+     - clean ``make signoff`` of ``f219b80`` on a fresh clone, with an empty environment, alone on the machine and uninterrupted
+     - exit status 0 in 45 min 51 s: release 1.0's full outline rebuilt (final DEF SHA-256 ``8894eb28...``, as recorded for release 1.0), the ECO applied, the short outline laid out, the views of both built and checked (70 items each), both sign-off runs passed with ``--record`` and every own check passed on both outlines; ``runs/signoff.csv`` came out unchanged
+   * - signoff-eco-3
+     - the full outline's sign-off run in rel11-3, ``--record``
+     - SIGNOFF PASS, 29 checks passed, the record written (15 figures, equal to the committed ones)
+   * - signoff-short-7
+     - the short outline's sign-off run in rel11-3, after signoff-eco-3, ``--record``
+     - SIGNOFF PASS, 29 checks passed, the record written (equal to the committed one)
+   * - checks-12
+     - the project's own checks of both outlines in rel11-3
+     - every check passed on both outlines, with the figures of checks-11: scan flush (16 chains, 13,485 flops), four-state reset on the RTL and the final netlist, utilization 43.04% / 44.82%, SLVT 0.93% / 2.91%, clock trees, pins (0 moved against release 1.0 and between the outlines), bench figures, views (83 items each) and the wire bound (scan-input 109,699.7 against 124,396.3 um, -11.81%; total 882,262.3 against 884,837.1 um, -0.29%)
+   * - release-eco-2
+     - ``signoff run signoff/tone_extractor_eco.toml --release`` on the layout of rel11-3
+     - SIGNOFF PASS, 30 checks passed, record compared (17 of 17 items), in 14 min
+   * - release-short-3
+     - ``signoff run signoff/tone_extractor_short.toml --release`` on the layout of rel11-3, after release-eco-2
+     - SIGNOFF PASS, 30 checks passed, record compared (17 of 17 items), in 14 min
 
-The layouts of rel11-2 are those of the working builds: the full outline's final DEF has the MD5 sum ``38c09689...`` in rel11-1, rel11-2, CI and the working build, and release 1.0's rebuilt final DEF ``7d1fcf44...`` (SHA-256 ``8894eb28...``, as recorded for release 1.0) in each.
+The layouts of rel11-2 and rel11-3 are those of the working builds: the full outline's final DEF has the MD5 sum ``38c09689...`` in rel11-1, rel11-2, rel11-3, CI and the working build, and release 1.0's rebuilt final DEF ``7d1fcf44...`` (SHA-256 ``8894eb28...``, as recorded for release 1.0) in each.
+The short outline's final DEF has ``00f3dca2...`` in rel11-2 and rel11-3.
 The short outline's final DEF of rel11-2 (``00f3dca2...``) equals that of the scratch run g1, on which ``signoff --only electrical,frozen`` passed before the shell restart stopped its DRC.
 
 Bench test of the interrupt events
@@ -57,7 +77,7 @@ Bench test of the interrupt events
     BENCH FAIL irq_events: 416 errors
 
 With release 1.1's RTL (``RTL_LIST=build/eco/src/files.f``) it ended ``BENCH PASS``.
-In sign-off, ``irq_events`` ran on release 1.1's RTL (bench), and on the synthesized and final netlists of both outlines (gatesim, three seeds and an all-ones start each), and passed everywhere (signoff-eco-2, signoff-short-6).
+In sign-off, ``irq_events`` ran on release 1.1's RTL (bench), and on the synthesized and final netlists of both outlines (gatesim, three seeds and an all-ones start each), and passed everywhere (signoff-eco-2, signoff-short-6, and again in signoff-eco-3 and signoff-short-7).
 
 Figures
 -------
@@ -66,8 +86,8 @@ Figures
    :header-rows: 1
 
    * - figure
-     - full outline (signoff-eco-2)
-     - short outline (signoff-short-6)
+     - full outline (signoff-eco-3; signoff-eco-2 gave the same)
+     - short outline (signoff-short-7; signoff-short-6 gave the same)
    * - setup slack, func, SS / TT / FF (ps)
      - +149.1 / +226.8 / +262.8
      - +166.7 / +233.5 / +267.5
@@ -98,6 +118,12 @@ Verdict lines
 
 ::
 
+    signoff-eco-3:    SIGNOFF PASS tone_extractor_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    signoff-short-7:  SIGNOFF PASS tone_extractor_short: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    release-eco-2:    SIGNOFF PASS tone_extractor_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    release-short-3:  SIGNOFF PASS tone_extractor_short: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    signoff-eco-3 frozen: 5 of 5 items passed; placement: frozen.except allows 46 changes; clock_tree: frozen.except allows 9 changes
+    signoff-eco-3 figures: cells_added=168 cells_removed=46 cells_resized=0 cells_moved=0 nets_rerouted=4891
     signoff-eco-2:    SIGNOFF PASS tone_extractor_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     signoff-short-6:  SIGNOFF PASS tone_extractor_short: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     release-eco-1:    SIGNOFF PASS tone_extractor_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults

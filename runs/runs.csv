@@ -59,3 +59,7 @@ signoff-short-5,whole sign-off of the short outline in the same make signoff: ki
 signoff-short-6,whole sign-off of the short outline alone on the same layout with --record: SIGNOFF PASS,49036,166.7,0.0,6.8,0,0,,58e9cb8,release_1_1.rst
 release-eco-1,signoff --release of the full outline's ECO (layout of signoff-eco-2): SIGNOFF PASS,49036,149.1,0.0,5.8,0,0,,58e9cb8,release_1_1.rst
 release-short-2,signoff --release of the short outline (layout of signoff-short-6): SIGNOFF PASS,49036,166.7,0.0,6.8,0,0,,58e9cb8,release_1_1.rst
+signoff-eco-3,whole sign-off of the full outline's ECO in the clean uninterrupted make signoff of f219b80 (rel11-3) with --record: SIGNOFF PASS,49036,149.1,0.0,5.8,0,0,,f219b80,release_1_1.rst
+signoff-short-7,whole sign-off of the short outline in the same make signoff after signoff-eco-3 with --record: SIGNOFF PASS,49036,166.7,0.0,6.8,0,0,,f219b80,release_1_1.rst
+release-eco-2,signoff --release of the full outline's ECO (layout of signoff-eco-3): SIGNOFF PASS,49036,149.1,0.0,5.8,0,0,,f219b80,release_1_1.rst
+release-short-3,signoff --release of the short outline (layout of signoff-short-7): SIGNOFF PASS,49036,166.7,0.0,6.8,0,0,,f219b80,release_1_1.rst

@@ -5,18 +5,18 @@ It takes the FFT output of an 80 MHz, eight-chain receiver, two tones of all cha
 It is one flat block in ASAP7 at 1.12 GHz with ten SRAM macros (two symbol buffers of four 256x256 banks and two 256x32 tone maps) and 49,036 synthesized instances in release 1.1.
 It is delivered in two outlines: `tone_extractor`, 280.80 x 280.80 um, and `tone_extractor_short`, 280.80 x 269.46 um, which gives up the south of the die to the channel estimator.
 
-<img src="doc/layout.png" width="320" alt="Routed layout of the full outline: eight symbol-buffer banks in two rows around the spine, tone maps in the west band">
+<img src="doc/layout_eco.png" width="320" alt="Routed layout of release 1.1's full outline: eight symbol-buffer banks in two rows around the spine, tone maps in the west band"> <img src="doc/layout_short.png" width="320" alt="Routed layout of release 1.1's short outline: the same macro rows, the die 11.34 um shorter">
 
-The routed full outline of release 1.0 (`make doc/layout.png`); release 1.1's ECO adds 168 cells to it and moves none.
+The routed outlines of release 1.1, full (left, release 1.0's layout with the ECO's 168 cells added and none moved) and short (right), drawn from the final DEFs of run rel11-3 by `make doc/layout_eco.png doc/layout_short.png`. `doc/layout.png` is release 1.0's full outline (`make doc/layout.png`).
 
 ## Release 1.1
 
-Release 1.1 is the build of commit `58e9cb8`.
+Release 1.1 is the build of commit `f219b80`; its layouts equal those of `58e9cb8`, which the later commits leave unchanged.
 Both outlines are **signed off**.
 
-- A clean `make signoff` of `58e9cb8` rebuilt release 1.0's full outline (its final DEF with release 1.0's digest), applied the ECO, laid out the short outline and built the views of both. Its full outline's sign-off run ended in SIGNOFF PASS with `--record` (signoff-eco-2); its short outline's run, started beside it, was killed for want of memory, and the same run alone on the same layout ended in SIGNOFF PASS with `--record` (signoff-short-6). The project's own checks then passed on both outlines. `make signoff` now runs the two one after the other.
-- `signoff run --release` passed on both configurations on the layouts of that run (runs release-eco-1 and release-short-2).
-- The runs are recorded in [runs/release_1_1.rst](runs/release_1_1.rst); the figures below come from them.
+- One clean, uninterrupted `make signoff` of `f219b80` on a fresh clone (run rel11-3, 46 minutes, exit status 0) rebuilt release 1.0's full outline (its final DEF with release 1.0's digest), applied the ECO, laid out the short outline, built and checked the views of both, and ended in SIGNOFF PASS with `--record` on both outlines (signoff-eco-3, signoff-short-7). The project's own checks, the wire bound among them, then passed on both outlines (checks-12).
+- `signoff run --release` passed on both configurations on the layouts of that run (runs release-eco-2 and release-short-3).
+- The runs are recorded in [runs/release_1_1.rst](runs/release_1_1.rst); the figures below come from them. An earlier clean run of `58e9cb8` (rel11-2), interrupted and finished by hand, gave the same layouts and figures and is recorded there too.
 
 What changed since release 1.0:
 
@@ -33,7 +33,7 @@ Release 1.1, from the runs above. `tone_extractor` is the full outline's ECO (`t
 
 | target | required | `tone_extractor` | `tone_extractor_short` | source |
 |---|---|---|---|---|
-| sign-off verdict, both modes, every corner | SIGNOFF PASS | PASS (release-eco-1) | PASS (release-short-2) | `signoff run --release` |
+| sign-off verdict, both modes, every corner | SIGNOFF PASS | PASS (signoff-eco-3, release-eco-2) | PASS (signoff-short-7, release-short-3) | `signoff run`, `--record` and `--release` |
 | clock rx_clk | 0.8928 ns | met | met | sign-off slack |
 | setup slack, func, SS / TT / FF | >= 0 | +149.1 / +226.8 / +262.8 ps | +166.7 / +233.5 / +267.5 ps | sign-off slack |
 | hold slack, func, SS / TT / FF | >= 0 | +10.1 / +15.1 / +5.8 ps | +23.9 / +13.5 / +6.8 ps | sign-off slack |
