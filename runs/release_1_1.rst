@@ -45,7 +45,7 @@ Runs
      - ``bash .ci/run`` on a fresh clone of ``ea33c31`` with an empty environment
      - 10 passed, 0 failed, in 702 s
    * - rel11-3
-     - clean ``make signoff`` of ``f219b80`` on a fresh clone, with an empty environment, alone on the machine and uninterrupted
+     - clean ``make signoff`` of ``f219b80`` on a fresh clone, with only PATH, the flow's and the kit's locations and an empty HOME set, alone on the machine and uninterrupted
      - exit status 0 in 45 min 51 s: release 1.0's full outline rebuilt (final DEF SHA-256 ``8894eb28...``, as recorded for release 1.0), the ECO applied, the short outline laid out, the views of both built and checked (70 items each), both sign-off runs passed with ``--record`` and every own check passed on both outlines; ``runs/signoff.csv`` came out unchanged
    * - signoff-eco-3
      - the full outline's sign-off run in rel11-3, ``--record``
@@ -62,6 +62,9 @@ Runs
    * - release-short-3
      - ``signoff run signoff/tone_extractor_short.toml --release`` on the layout of rel11-3, after release-eco-2
      - SIGNOFF PASS, 30 checks passed, record compared (17 of 17 items), in 14 min
+   * - ci-c6e12e9
+     - ``bash .ci/run`` on a fresh clone of ``c6e12e9`` with only PATH and an empty HOME set (the flow installation's place taken from its default)
+     - 10 passed, 0 failed, in 679 s; the same run on ``35d9e66``, before that default, failed at synthesis for want of it
 
 The layouts of rel11-2 and rel11-3 are those of the working builds: the full outline's final DEF has the MD5 sum ``38c09689...`` in rel11-1, rel11-2, rel11-3, CI and the working build, and release 1.0's rebuilt final DEF ``7d1fcf44...`` (SHA-256 ``8894eb28...``, as recorded for release 1.0) in each.
 The short outline's final DEF has ``00f3dca2...`` in rel11-2 and rel11-3.

@@ -84,7 +84,7 @@ The RTL freeze moved to release 1.1's change of the interrupt crossing (specific
 
 ## Building and testing
 
-The test command is `make ci`. It runs the reference model's checks, the sign-off command's lock, design, bench, coverage and mutant checks on release 1.1, release 1.0's full outline through global placement with the constraint, macro, supply and floorplan checks and the equivalence proof of its placed netlist, the ECO on release 1.0's layout with the proof of the patched netlist against release 1.1's RTL, the short outline through global placement, and the sign-off command's early checks on both placed DEFs. It ends with a line `N passed, N failed` and took 12 to 14 minutes on 15 cores (clean clones of `58e9cb8` and `ea33c31`).
+The test command is `make ci`. It runs the reference model's checks, the sign-off command's lock, design, bench, coverage and mutant checks on release 1.1, release 1.0's full outline through global placement with the constraint, macro, supply and floorplan checks and the equivalence proof of its placed netlist, the ECO on release 1.0's layout with the proof of the patched netlist against release 1.1's RTL, the short outline through global placement, and the sign-off command's early checks on both placed DEFs. It ends with a line `N passed, N failed` and took 11 to 14 minutes on 15 cores (clean clones of `58e9cb8`, `ea33c31` and `c6e12e9`).
 
 | command | result |
 |---|---|
