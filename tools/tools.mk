@@ -1,11 +1,12 @@
 # NAMES FOR THE REST OF THE BUILD
-# set before the include: DESIGN BUILD
-# variables: RTL_FILES FUNC_SDC SYNTH_DIR SYNTH_NETLIST SYNTH_STAGES SYNTH_PARAMETERS
+# set before the include: DESIGN BUILD, and RX_CLK_PERIOD_PS where the layout sets its own period
+# variables: TOP RTL_FILES FUNC_SDC SYNTH_DIR SYNTH_NETLIST SYNTH_STAGES SYNTH_PARAMETERS
 #            PNR PICTURE SIM EQUIV_NETLIST EQUIV_NAME
 # targets: synth equiv sim lint tool-versions
 
 DESIGN ?= tone_extractor
 BUILD ?= build
+TOP := tone_extractor
 KIT := $(FLOW_HOME)/platforms/asap7
 KIT_LIB := $(KIT)/lib/NLDM
 
@@ -15,22 +16,22 @@ FUNC_SDC := constraints/func.sdc constraints/common.sdc
 
 # SYNTHESIS
 SYNTH_DIR = $(BUILD)/$(DESIGN)/synth
-SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN).v
+SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
 SYNTH_STAGES = $(SYNTH_DIR)/stages
 SYNTH_THREADS := 4
 SYNTH_PARAMETERS ?=
-SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
+SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) $(FUNC_SDC) constraints/period.sdc tools/synth.tcl
 
 # The stamp changes only when an input's content, a parameter or the tool's version does, so
 # a touched file with the same content starts no new synthesis.
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(SYNTH_INPUTS) && echo "parameters $(SYNTH_PARAMETERS)" && gatesyn --version; } > $@.new
+	@{ sha256sum $(SYNTH_INPUTS) && echo "parameters $(SYNTH_PARAMETERS)" && echo "rx_clk period $(RX_CLK_PERIOD_PS)" && gatesyn --version; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_STAGES) $@
-	RTL_LIST=$(RTL_LIST) gatesyn tools/synth.tcl $(DESIGN) $(SYNTH_DIR) $(SYNTH_THREADS) $(SYNTH_PARAMETERS) \
+	RTL_LIST=$(RTL_LIST) gatesyn tools/synth.tcl $(TOP) $(SYNTH_DIR) $(SYNTH_THREADS) $(SYNTH_PARAMETERS) \
 		> $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -h 'FLOW-04[02]]' $(SYNTH_DIR)/synth.log || true
 
@@ -64,12 +65,12 @@ quoted = $(subst $(space),$(comma)$(space),$(foreach word,$(1),'$(word)'))
 
 equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix -G ,$(SYNTH_PARAMETERS)) \
+	gatesyn ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix -G ,$(SYNTH_PARAMETERS)) \
 		$(addprefix --remove-port ,$(EQUIV_REMOVED)) --findings $(EQUIV_DIR)/in/ref.findings \
 		-o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) 2> $(EQUIV_DIR)/ref.log
-	python3 tools/remove_ports.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v $(DESIGN) $(EQUIV_REMOVED)
+	python3 tools/remove_ports.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v $(TOP) $(EQUIV_REMOVED)
 	cp -r $(SYNTH_STAGES) $(EQUIV_DIR)/in/stages
-	sed -e "s|@DESIGN@|$(DESIGN)|" -e "s|@LIBS@|$(call quoted,$(EQUIV_LIBS))|" \
+	sed -e "s|@DESIGN@|$(TOP)|" -e "s|@LIBS@|$(call quoted,$(EQUIV_LIBS))|" \
 		-e "s|@CLOCKS@|$(call quoted,$(EQUIV_CLOCKS))|" \
 		-e "s|@GOLDEN_X@|$$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/in/ref.findings && echo dont_care || echo free)|" \
 		tools/eqcheck.yaml > $(EQUIV_DIR)/job.yaml
@@ -96,7 +97,7 @@ sim: $(SIM_MODELS)
 
 # LINT
 lint:
-	gatesyn lint --rules chip --top $(DESIGN) --ours tools/lint_cells.sv --empty-blackboxes \
+	gatesyn lint --rules chip --top $(TOP) --ours tools/lint_cells.sv --empty-blackboxes \
 		$(addprefix --ours ,$(wildcard rtl/models/*.sv)) $(addprefix -G ,$(SYNTH_PARAMETERS)) $(RTL_FILES)
 
 # VERSIONS
