@@ -44,6 +44,15 @@ NETLIST = $(SYNTH_NETLIST)
 SETTINGS = flow/$(DESIGN).tcl
 endif
 
+# RX_CLK PERIOD
+# A layout's settings may give rx_clk a period of its own, which synthesis, the constraints and the
+# checks read from the environment. Without one the constraints take release 1.1's.
+setting = $(firstword $(shell sed -n 's/^set $(1) \([^ ]*\).*/\1/p' $(SETTINGS)))
+RX_CLK_PERIOD_PS := $(call setting,rx_clk_period_ps)
+ifneq ($(RX_CLK_PERIOD_PS),)
+export RX_CLK_PERIOD_PS
+endif
+
 export DESIGN PLATFORM_DIR NETLIST
 export BUILD_DIR = $(STAGE_DIR)
 
@@ -57,7 +66,7 @@ SHIFT_SDC = constraints/shift.sdc
 
 # STAGE INPUTS
 # Each stage is redone only when the content of one of its inputs changes, not its date.
-COMMON_INPUTS = flow/setup.tcl flow/layer_rc.tcl $(SETTINGS) $(FUNC_SDC) $(REPAIR_HOOK)
+COMMON_INPUTS = flow/setup.tcl flow/layer_rc.tcl $(SETTINGS) $(sort $(wildcard constraints/*.sdc)) $(REPAIR_HOOK)
 floorplan_INPUTS = $(NETLIST) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl
 place_INPUTS = $(STAGE_DIR)/floorplan.odb flow/place.tcl flow/scan.tcl
 cts_INPUTS = $(STAGE_DIR)/place.odb flow/cts.tcl $(CTS_HOOK)

@@ -24,7 +24,7 @@ set_load 5 [all_outputs]
 # synchroniser. One rx_clk period bounds both directions, so the tables settle at least one rx_clk
 # cycle before they are loaded, and the status levels and toggles reach their synchronisers well
 # within the three apb_pclk cycles that STATUS allows. Hold is meaningless between the two clocks.
-set_max_delay -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks rx_clk] 892.8
+set_max_delay -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks rx_clk] $rx_clk_period
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks rx_clk]
-set_max_delay -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks apb_pclk] 892.8
+set_max_delay -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks apb_pclk] $rx_clk_period
 set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks apb_pclk]

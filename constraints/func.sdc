@@ -1,5 +1,7 @@
+source [file join [file dirname [info script]] period.sdc]
+
 # CLOCKS
-create_clock -name rx_clk -period 892.8 [get_ports rx_clk]
+create_clock -name rx_clk -period $rx_clk_period [get_ports rx_clk]
 create_clock -name apb_pclk -period 10000 [get_ports apb_pclk]
 
 # MODE
@@ -16,7 +18,7 @@ source [file join [file dirname [info script]] common.sdc]
 # Both resets are asynchronous at the pins and, with test_mode low, reach only the first stage of
 # their own synchroniser. The wire is bounded to one period of that clock so that a release is
 # sampled within a cycle, and hold is cut because the pin has no clock.
-set_max_delay -ignore_clock_latency -from [get_ports rx_rst_n] 892.8
+set_max_delay -ignore_clock_latency -from [get_ports rx_rst_n] $rx_clk_period
 set_false_path -hold -from [get_ports rx_rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports apb_presetn] 10000
 set_false_path -hold -from [get_ports apb_presetn]

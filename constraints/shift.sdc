@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] period.sdc]
+
 # CLOCKS
 create_clock -name rx_clk -period 10000 [get_ports rx_clk]
 create_clock -name apb_pclk -period 10000 [get_ports apb_pclk]
