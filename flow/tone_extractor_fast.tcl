@@ -6,3 +6,7 @@ source [file join [file dirname [info script]] tone_extractor.tcl]
 # CONSTRAINTS
 set sdc_files {constraints/func.sdc constraints/sram_checks.sdc}
 set shift_sdc_files {constraints/shift.sdc constraints/sram_checks.sdc}
+
+# ECO
+# Markers of sign-off DRC on this layout; the full outline's belong to its own placement.
+set eco_drc_points {}

@@ -57,22 +57,25 @@ check-clocks:
 		--liberty-dir $(KIT_DIR)/lib/NLDM --mode func=constraints/func.sdc --mode shift=constraints/shift.sdc \
 		--corners SS TT FF --slew-limit-ps 60 --jobs $(CHECK_JOBS) --work $(CHECK_DIR)/clock_tree)
 
-# PINS OF BOTH OUTLINES
+# PINS OF EVERY LAYOUT
 PIN_STAGE ?= final
 
-# Release 1.0's full outline against release 1.1's, and release 1.1's full outline against the short.
+# Release 1.0's full outline against release 1.1's, release 1.1's full outline against the short,
+# and, for the speed grade, release 1.1's full outline against the speed grade's, whose die is the same.
+PIN_PAIRS = tone_extractor:tone_extractor_eco tone_extractor_eco:tone_extractor_short \
+	$(if $(filter tone_extractor_fast,$(DESIGN)),tone_extractor_eco:tone_extractor_fast)
+
 check-pins:
-	@$(call run_check,pins,echo "== full outline: release 1.0 against release 1.1" \
-		&& python3 scripts/compare_pins.py --full $(BUILD)/tone_extractor/$(PIN_STAGE).def \
-		--short $(BUILD)/tone_extractor_eco/$(PIN_STAGE).def \
-		&& echo "== release 1.1: full outline against short outline" \
-		&& python3 scripts/compare_pins.py --full $(BUILD)/tone_extractor_eco/$(PIN_STAGE).def \
-		--short $(BUILD)/tone_extractor_short/$(PIN_STAGE).def)
+	@$(call run_check,pins,(status=0; for pair in $(PIN_PAIRS); do \
+		echo "== $${pair%%:*} against $${pair##*:}"; \
+		python3 scripts/compare_pins.py --full $(BUILD)/$${pair%%:*}/$(PIN_STAGE).def \
+			--short $(BUILD)/$${pair##*:}/$(PIN_STAGE).def || status=1; \
+	done; exit $$status))
 
 # BENCH FIGURES
-# The RTL's figures come from the full outline's sign-off run, and each outline's netlist figures
+# The RTL's figures come from the full outline's sign-off run, and each layout's netlist figures
 # from its own.
-BENCH_RUNS ?= tone_extractor_eco tone_extractor_short
+BENCH_RUNS ?= tone_extractor_eco tone_extractor_short tone_extractor_fast
 
 check-bench:
 	@$(call run_check,bench,python3 scripts/bench_figures.py \
