@@ -217,7 +217,7 @@ Clocks, resets and modes
      - shift
    * - ``rx_clk``
      - ``rx_clk``
-     - 0.8928 ns
+     - 0.8928 ns (speed grade 0.78125 ns)
      - 10 ns
    * - ``apb_pclk``
      - ``apb_pclk``
@@ -367,3 +367,38 @@ The short outline's scan-input wire may exceed the full outline's by at most 10%
 Each SRAM clock leaf of the short outline aims its late arrival at the fast corner at the mean early arrival, at the fast corner, of the registers that write it, since a hold check launches on the early arrival and captures on the late one; the full outline aims at the mean of all registers at the slow corner.
 Its route stage repairs hold with the SRAM hold checks 8 ps above the constraints', as the ECO does.
 
+
+Speed grade
+-----------
+
+Release 1.2 adds ``tone_extractor_fast``, a layout of release 1.1's RTL with ``rx_clk`` at 0.78125 ns (1.28 GHz, 16 times the 80 Msps sample rate), in the full outline's die and with its pins, so that the chip can take either grade in the same slot.
+The RTL, the bench, its cases and its runs are release 1.1's, and every other target is the full outline's.
+The bounds in cycles stay as they are: a symbol every 512 cycles and 11 cycles of latency, which at 1.28 GHz is 8.6 ns.
+The port budgets keep their values in picoseconds, so an input from the FFT has 421 ps of the period left after its 360 ps, and a lane output 381 ps before its 400 ps.
+
+The period is one setting, ``rx_clk_period_ps`` in the layout's settings, which the constraints read as ``RX_CLK_PERIOD_PS`` and from which they derive the clock, the crossing bounds and the reset bound.
+Synthesis, placement, the tree and every repair run at that period.
+
+Before the first layout we read release 1.1's full outline at the new period (``runs/fast_paths_1.rst``).
+No setup path at SS had less than 112 ps of slack at 0.8928 ns, the 111.6 ps that the period loses, so every class of paths kept at least +37.5 ps on the released placement and tree.
+The nearest classes were the allocation decoder's sequential build, the SIG-B inputs and the pilot outputs, all beside their pins already.
+No class therefore called for a macro move or a register placement of its own, and the speed grade keeps the full outline's floorplan, pin placement, power grid and clock tree structure.
+
+.. list-table:: What each class of paths needed at 0.78125 ns
+   :header-rows: 1
+
+   * - class
+     - worst slack at SS on release 1.1 (ps)
+     - what the speed grade does
+   * - allocation decoder build
+     - +37.5
+     - synthesis and repair at the new period
+   * - SIG-B and FFT inputs
+     - +46.5
+     - none beyond the port buffers of the full outline
+   * - pilot and lane outputs
+     - +62.9
+     - none beyond the port buffers of the full outline
+   * - symbol buffer reads, crossbar, scaler
+     - +79.9 or more
+     - none

@@ -62,5 +62,7 @@ reason = "apb_paddr is a byte address whose two low bits the interface ignores, 
 # Written by flow/bumps.tcl from the floorplan DEF: each rail's bumps on a 50 um grid, VSS
 # 25 um off VDD in both directions, fed on every M9 strap of the rail under each bump.
 [power]
+# The bench runs rx_clk at release 1.1's period unless told another, so the workload is given this one.
+workload = "test=workload,seed=1 +period_ns=0.78125"
 sources.VDD = [["M9", 41.960, 40.400], ["M9", 95.960, 40.400], ["M9", 85.160, 40.400], ["M9", 139.160, 40.400], ["M9", 193.160, 40.400], ["M9", 247.160, 40.400], ["M9", 236.360, 40.400], ["M9", 41.960, 90.400], ["M9", 95.960, 90.400], ["M9", 85.160, 90.400], ["M9", 139.160, 90.400], ["M9", 193.160, 90.400], ["M9", 247.160, 90.400], ["M9", 236.360, 90.400], ["M9", 41.960, 140.400], ["M9", 95.960, 140.400], ["M9", 85.160, 140.400], ["M9", 139.160, 140.400], ["M9", 193.160, 140.400], ["M9", 247.160, 140.400], ["M9", 236.360, 140.400], ["M9", 41.960, 190.400], ["M9", 95.960, 190.400], ["M9", 85.160, 190.400], ["M9", 139.160, 190.400], ["M9", 193.160, 190.400], ["M9", 247.160, 190.400], ["M9", 236.360, 190.400], ["M9", 41.960, 240.400], ["M9", 95.960, 240.400], ["M9", 85.160, 240.400], ["M9", 139.160, 240.400], ["M9", 193.160, 240.400], ["M9", 247.160, 240.400], ["M9", 236.360, 240.400]]
 sources.VSS = [["M9", 14.960, 15.400], ["M9", 68.960, 15.400], ["M9", 58.160, 15.400], ["M9", 122.960, 15.400], ["M9", 112.160, 15.400], ["M9", 166.160, 15.400], ["M9", 220.160, 15.400], ["M9", 209.360, 15.400], ["M9", 263.360, 15.400], ["M9", 14.960, 65.400], ["M9", 68.960, 65.400], ["M9", 58.160, 65.400], ["M9", 122.960, 65.400], ["M9", 112.160, 65.400], ["M9", 166.160, 65.400], ["M9", 220.160, 65.400], ["M9", 209.360, 65.400], ["M9", 263.360, 65.400], ["M9", 14.960, 115.400], ["M9", 68.960, 115.400], ["M9", 58.160, 115.400], ["M9", 122.960, 115.400], ["M9", 112.160, 115.400], ["M9", 166.160, 115.400], ["M9", 220.160, 115.400], ["M9", 209.360, 115.400], ["M9", 263.360, 115.400], ["M9", 14.960, 165.400], ["M9", 68.960, 165.400], ["M9", 58.160, 165.400], ["M9", 122.960, 165.400], ["M9", 112.160, 165.400], ["M9", 166.160, 165.400], ["M9", 220.160, 165.400], ["M9", 209.360, 165.400], ["M9", 263.360, 165.400], ["M9", 14.960, 215.400], ["M9", 68.960, 215.400], ["M9", 58.160, 215.400], ["M9", 122.960, 215.400], ["M9", 112.160, 215.400], ["M9", 166.160, 215.400], ["M9", 220.160, 215.400], ["M9", 209.360, 215.400], ["M9", 263.360, 215.400], ["M9", 14.960, 265.400], ["M9", 68.960, 265.400], ["M9", 58.160, 265.400], ["M9", 122.960, 265.400], ["M9", 112.160, 265.400], ["M9", 166.160, 265.400], ["M9", 220.160, 265.400], ["M9", 209.360, 265.400], ["M9", 263.360, 265.400]]
