@@ -316,15 +316,15 @@ The full outline's core is 276.48 x 276.48 um inside a die of 280.80 x 280.80 um
 From then on an RTL change needs a reason from a report, a review or a failing test, and the frozen netlist stays buildable for the short outline.
 
 Release 1.1 moves the freeze to the commit that brings the change of the interrupt crossing, for the reason that two events of one rx cause within one apb_pclk sample cancelled (the bench test ``irq_events``, failing on release 1.0).
-The frozen design of release 1.0, ``rtl/`` and ``tb/``, stays as it was, so that make rebuilds release 1.0's layout, whose final DEF keeps its recorded SHA-256 digest.
-Release 1.1's RTL is ``rtl/`` with the patch ``eco/rtl.patch`` applied, and its bench ``tb/`` with ``eco/tb.patch``, both applied by make to a copy; ``eco/design.patch`` gives release 1.1's list of bench runs.
+``rtl/``, ``tb/`` and ``design.json`` hold release 1.1's RTL, bench and list of bench runs.
+Release 1.0's are made from them by one reverse patch, ``eco/release_1_0.patch``, which make applies to a copy, so that make rebuilds release 1.0's layout, whose final DEF keeps its recorded SHA-256 digest.
 
 Functional ECO
 --------------
 
 Release 1.1 reaches the full outline as a functional ECO on release 1.0's routed database, not as a new layout.
 
-1. The patched RTL is synthesised by the same script as release 1.0.
+1. Release 1.1's RTL is synthesised by the same script as release 1.0.
 2. The two synthesised netlists are compared input by input (every register's data input, every macro input, every output port) by a digest of the input's fan-in cone down to registers, ports and macros, which keep their names. A cell's digest counts its function, not its size or threshold flavour, takes buffers as wires, and sorts the inputs of symmetric pins.
 3. The registers whose next state the change alters are named (``eco/registers.txt``): the three toggles and the two bits of ``apb_prdata`` that carry the ID version. Their new cones, and those of the nine new flip-flops (three pending flags and three two-flop synchronisers), are copied into the database, reusing every part of a cone that release 1.0 already holds with the same digest. Other inputs that differ in structure only (synthesis restructured 5,517 of them) keep release 1.0's logic, and the equivalence proof against the resynthesised RTL settles them.
 4. Cells that drive nothing once the changed registers take their new inputs are swept.

@@ -55,7 +55,10 @@ module alloc_decoder #(
   output logic                        rx_alive,
   output logic                        tgl_nomap,
   output logic                        tgl_frame,
-  output logic                        tgl_alloc
+  output logic                        tgl_alloc,
+  input  logic                        ack_nomap,
+  input  logic                        ack_frame,
+  input  logic                        ack_alloc
 );
 
   // COPY OF THE USER LIST
@@ -361,11 +364,37 @@ module alloc_decoder #(
   );
 
   // INTERRUPT CAUSES
+  // Each cause crosses as a toggle that the APB side returns through its own synchroniser. A
+  // cause toggles only when the returned copy equals its toggle, so the APB side has seen every
+  // earlier toggle; an event that comes while a toggle is in flight waits in the cause's pending
+  // flag, and events that wait together merge into one toggle. Two events thus never undo each
+  // other, and every event is followed by a toggle that the APB side sees.
   // Toggles clear one cycle after rx_alive falls, so the APB side, which ignores toggles while
   // its copy of rx_alive is low, never takes the clear for an event.
+  logic ack_nomap_sync;
+  logic ack_frame_sync;
+  logic ack_alloc_sync;
+  logic pend_nomap;
+  logic pend_frame;
+  logic pend_alloc;
+  logic free_nomap;
+  logic free_frame;
+  logic free_alloc;
+
+  sync_bit u_nomap_ack_sync (.clk(rx_clk), .d(ack_nomap), .q(ack_nomap_sync));
+  sync_bit u_frame_ack_sync (.clk(rx_clk), .d(ack_frame), .q(ack_frame_sync));
+  sync_bit u_alloc_ack_sync (.clk(rx_clk), .d(ack_alloc), .q(ack_alloc_sync));
+
+  assign free_nomap = tgl_nomap == ack_nomap_sync;
+  assign free_frame = tgl_frame == ack_frame_sync;
+  assign free_alloc = tgl_alloc == ack_alloc_sync;
+
   always_ff @(posedge rx_clk) begin
     if (rx_rst) begin
       rx_alive <= 1'b0;
+      pend_nomap <= 1'b0;
+      pend_frame <= 1'b0;
+      pend_alloc <= 1'b0;
       if (!rx_alive) begin
         tgl_nomap <= 1'b0;
         tgl_frame <= 1'b0;
@@ -373,9 +402,24 @@ module alloc_decoder #(
       end
     end else begin
       rx_alive <= 1'b1;
-      tgl_nomap <= tgl_nomap ^ nomap_pulse;
-      tgl_frame <= tgl_frame ^ frame_pulse;
-      tgl_alloc <= tgl_alloc ^ build_reject;
+      if (free_nomap) begin
+        tgl_nomap <= tgl_nomap ^ (pend_nomap | nomap_pulse);
+        pend_nomap <= 1'b0;
+      end else begin
+        pend_nomap <= pend_nomap | nomap_pulse;
+      end
+      if (free_frame) begin
+        tgl_frame <= tgl_frame ^ (pend_frame | frame_pulse);
+        pend_frame <= 1'b0;
+      end else begin
+        pend_frame <= pend_frame | frame_pulse;
+      end
+      if (free_alloc) begin
+        tgl_alloc <= tgl_alloc ^ (pend_alloc | build_reject);
+        pend_alloc <= 1'b0;
+      end else begin
+        pend_alloc <= pend_alloc | build_reject;
+      end
     end
   end
 

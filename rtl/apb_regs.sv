@@ -29,10 +29,13 @@ module apb_regs #(
   input  logic              rx_alive,
   input  logic              tgl_nomap,
   input  logic              tgl_frame,
-  input  logic              tgl_alloc
+  input  logic              tgl_alloc,
+  output logic              ack_nomap,
+  output logic              ack_frame,
+  output logic              ack_alloc
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5458_0100 | 32'(LANES);
+  localparam logic [31:0] ID_VALUE = 32'h5458_0200 | 32'(LANES);
 
   localparam int DONE = 0;
   localparam int NOMAP = 1;
@@ -56,6 +59,12 @@ module apb_regs #(
   sync_bit u_nomap_sync (.clk(apb_pclk), .d(tgl_nomap), .q(nomap_sync));
   sync_bit u_frame_sync (.clk(apb_pclk), .d(tgl_frame), .q(frame_sync));
   sync_bit u_alloc_sync (.clk(apb_pclk), .d(tgl_alloc), .q(alloc_sync));
+
+  // Each synchronised toggle returns to the rx domain, which sends the next toggle of its cause
+  // only once the copy has come back.
+  assign ack_nomap = nomap_sync;
+  assign ack_frame = frame_sync;
+  assign ack_alloc = alloc_sync;
 
   // ACCESS DECODE
   logic [9:0]  word;

@@ -112,6 +112,9 @@ module tone_extractor #(
   logic                       tgl_nomap;
   logic                       tgl_frame;
   logic                       tgl_alloc;
+  logic                       ack_nomap;
+  logic                       ack_frame;
+  logic                       ack_alloc;
 
   alloc_decoder #(
     .LANES (LANES)
@@ -162,7 +165,10 @@ module tone_extractor #(
     .rx_alive       (rx_alive),
     .tgl_nomap      (tgl_nomap),
     .tgl_frame      (tgl_frame),
-    .tgl_alloc      (tgl_alloc)
+    .tgl_alloc      (tgl_alloc),
+    .ack_nomap      (ack_nomap),
+    .ack_frame      (ack_frame),
+    .ack_alloc      (ack_alloc)
   );
 
   apb_regs #(
@@ -190,7 +196,10 @@ module tone_extractor #(
     .rx_alive     (rx_alive),
     .tgl_nomap    (tgl_nomap),
     .tgl_frame    (tgl_frame),
-    .tgl_alloc    (tgl_alloc)
+    .tgl_alloc    (tgl_alloc),
+    .ack_nomap    (ack_nomap),
+    .ack_frame    (ack_frame),
+    .ack_alloc    (ack_alloc)
   );
 
   // TONE MAPS

@@ -30,10 +30,11 @@ check-scan: $(CELL_MODELS)
 # FOUR-STATE RESET
 # The RTL and the final netlist each come out of reset with no control output unknown.
 RESET_FILES = $(CHECK_DIR)/reset_files.f
-# Release 1.0's full outline has the frozen RTL; release 1.1's outlines have the patched copy.
-RESET_RTL_LIST = $(if $(filter tone_extractor,$(DESIGN)),rtl/files.f,$(ECO_SRC)/files.f)
+# Release 1.0's full outline has release 1.0's RTL, the reverse-patched copy; the other outlines have rtl/.
+RELEASE_1_0_CHECK = $(filter tone_extractor,$(DESIGN))
+RESET_RTL_LIST = $(if $(RELEASE_1_0_CHECK),$(RELEASE_1_0_SRC)/files.f,rtl/files.f)
 
-check-reset: $(CELL_MODELS)
+check-reset: $(CELL_MODELS) $(if $(RELEASE_1_0_CHECK),release-1.0-src)
 	@$(call run_check,reset,printf '%s\n' $(abspath $(CELL_MODELS)) $(abspath $(CHECK_NETLIST)) > $(RESET_FILES) \
 		&& echo "== RTL" && bash tools/sim_reset.sh $(RESET_RTL_LIST) \
 		&& echo "== $(CHECK_STAGE) netlist" && RESET_CELL_MODELS=1 bash tools/sim_reset.sh $(RESET_FILES))

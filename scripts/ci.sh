@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # Runs every landing check in turn, goes on past a failure, and ends with a pass/fail count.
-# Release 1.1's bench, coverage and mutants; release 1.0's full outline to placement and its
-# equivalence; the ECO on release 1.0's layout and the patched netlist's equivalence with release
-# 1.1's RTL; the short outline, placed from the ECO's layout, to placement.
+# Release 1.0's sources, made from rtl/, tb/ and design.json (release 1.1) by the reverse patch;
+# release 1.1's bench, coverage and mutants; release 1.0's full outline to placement and its
+# equivalence with release 1.0's RTL; the ECO on release 1.0's layout and the patched netlist's
+# equivalence with rtl/; the short outline, placed from the ECO's layout, to placement.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -50,13 +51,13 @@ early_checks() {
 
 mkdir -p $BUILD
 step model python3 -m model check
-step eco-sources make eco-src
+step release-1.0-sources make release-1.0-src
 step function function_checks
 step flow make ci-flow
 step equivalence make equiv EQUIV_NETLIST=$BUILD/tone_extractor/place.v EQUIV_NAME=place
 step early early_checks tone_extractor
 step eco make eco-final
-step eco-equivalence make equiv BUILD=$BUILD/eco RTL_LIST=$BUILD/eco/src/files.f \
+step eco-equivalence make equiv DESIGN=tone_extractor_eco RTL_LIST=rtl/files.f \
     EQUIV_NETLIST=$BUILD/tone_extractor_eco/patched.v EQUIV_NAME=patched
 step short-flow make short-ci-flow
 step short-early early_checks tone_extractor_short

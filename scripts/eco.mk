@@ -1,36 +1,49 @@
 # RELEASE 1.1: FUNCTIONAL ECO ON THE RELEASED LAYOUT
-# The frozen design, rtl/, tb/ and the flow of release 1.0, stays as it is, so that make rebuilds
+# rtl/, tb/ and design.json hold release 1.1. Release 1.0's sources are made from them by one reverse
+# patch, eco/release_1_0.patch, applied to a copy in $(BUILD)/release_1_0/src, from which make rebuilds
 # release 1.0's layout in $(BUILD)/tone_extractor, whose final DEF must keep release 1.0's digest.
-# Release 1.1's RTL and bench changes are patches in eco/, applied to a copy in $(BUILD)/eco/src,
-# which is synthesised on its own. The ECO stage copies the changed registers' cones into release
-# 1.0's routed database, in $(BUILD)/tone_extractor_eco, and the final stage fills and streams it.
+# Release 1.1's RTL is synthesised on its own, in the ECO's build folder, and the ECO stage copies the
+# changed registers' cones into release 1.0's routed database, in $(BUILD)/tone_extractor_eco; the
+# final stage fills and streams it.
 ECO_DESIGN := tone_extractor_eco
 ECO_DIR = $(BUILD)/$(ECO_DESIGN)
-ECO_SRC = $(BUILD)/eco/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_SYNTH_NETLIST = $(BUILD)/eco/tone_extractor/synth/tone_extractor.v
+ECO_SYNTH_NETLIST = $(ECO_DIR)/synth/tone_extractor.v
 RELEASE_DIR = $(BUILD)/tone_extractor
 RELEASE_DEF_SHA256 := eco/release_1_0_final_def.sha256
+RELEASE_1_0_SRC = $(BUILD)/release_1_0/src
+RELEASE_1_0_PATCH := eco/release_1_0.patch
 ECO_LEFS = $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef) \
 	$(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 
-# PATCHED SOURCES
-# The patches change the RTL, the bench and the bench's list of runs. The copy's design description
-# names the copy's files, for the sign-off run of release 1.1.
-eco-src:
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r rtl tb design.json $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -s -p1 --batch -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || exit 1; done
-	sed 's|^rtl/|$(ECO_SRC)/rtl/|' rtl/files.f > $(ECO_SRC)/files.f
-	sed 's|^rtl/|$(ECO_SRC)/rtl/|' rtl/models.f > $(ECO_SRC)/models.f
-	sed -i -e 's|"rtl/|"$(ECO_SRC)/rtl/|' -e 's|"tb/|"$(ECO_SRC)/tb/|' $(ECO_SRC)/design.json
+# RELEASE 1.0'S SOURCES
+# The reverse patch changes the RTL, the bench and the bench's list of runs. The copy's file lists and
+# design description name the copy's files, for release 1.0's synthesis and its sign-off configuration.
+release-1.0-src:
+	rm -rf $(RELEASE_1_0_SRC) && mkdir -p $(RELEASE_1_0_SRC) && cp -r rtl tb design.json $(RELEASE_1_0_SRC)/
+	patch -s -p1 --batch -d $(RELEASE_1_0_SRC) --no-backup-if-mismatch < $(RELEASE_1_0_PATCH)
+	sed 's|^rtl/|$(RELEASE_1_0_SRC)/rtl/|' rtl/files.f > $(RELEASE_1_0_SRC)/files.f
+	sed 's|^rtl/|$(RELEASE_1_0_SRC)/rtl/|' rtl/models.f > $(RELEASE_1_0_SRC)/models.f
+	sed -i -e 's|"rtl/|"$(RELEASE_1_0_SRC)/rtl/|' -e 's|"tb/|"$(RELEASE_1_0_SRC)/tb/|' $(RELEASE_1_0_SRC)/design.json
 
-eco-synth: eco-src
-	$(MAKE) DESIGN=tone_extractor BUILD=$(BUILD)/eco RTL_LIST=$(ECO_SRC)/files.f synth
+# Release 1.0's full outline (DESIGN=tone_extractor) is synthesised from the copy and proved against
+# it; every other build reads rtl/. A file list given on the command line still wins. The simulation
+# and lint targets read rtl/ in every build.
+ifeq ($(DESIGN),tone_extractor)
+$(SYNTH_DIR)/inputs.sha256 $(SYNTH_NETLIST) equiv: RTL_LIST = $(RELEASE_1_0_SRC)/files.f
+ifneq ($(origin RTL_LIST),command line)
+$(SYNTH_DIR)/inputs.sha256: release-1.0-src
+endif
+endif
+
+# RELEASE 1.1'S SYNTHESIS
+# rtl/ as it stands, in the ECO's build folder: the new netlist of the ECO.
+eco-synth:
+	$(MAKE) DESIGN=$(ECO_DESIGN) synth
 
 # RELEASE 1.0
-release-1.0: 
+release-1.0:
 	$(MAKE) DESIGN=tone_extractor final
-	@echo "$$(cat $(RELEASE_DEF_SHA256))  $(RELEASE_DIR)/final.def" | sha256sum --check - \
+	@echo "$$(sed '/^#/d' $(RELEASE_DEF_SHA256))  $(RELEASE_DIR)/final.def" | sha256sum --check - \
 		|| { echo "the rebuilt layout of release 1.0 differs from the released one"; exit 1; }
 
 ifeq ($(DESIGN),$(ECO_DESIGN))
@@ -66,4 +79,4 @@ endif
 eco-final:
 	$(MAKE) DESIGN=$(ECO_DESIGN) final
 
-.PHONY: eco-src eco-synth release-1.0 eco-final
+.PHONY: release-1.0-src eco-synth release-1.0 eco-final

@@ -1,5 +1,9 @@
 include = "signoff/tone_extractor.limits.toml"
-design = "design.json"
+design = "build/release_1_0/src/design.json"
+
+# RELEASE 1.0
+# Release 1.0's full outline, rebuilt for the functional ECO of release 1.1. Its RTL, bench and runs
+# are the copy that make reverse-patches from rtl/, tb/ and design.json (make release-1.0-src).
 
 [files]
 synth = "build/tone_extractor/synth/tone_extractor.v"

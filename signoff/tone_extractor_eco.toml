@@ -1,12 +1,12 @@
 include = "signoff/tone_extractor.limits.toml"
-design = "build/eco/src/design.json"
+design = "design.json"
 
 # RELEASE 1.1
-# The functional ECO on release 1.0's routed layout: the RTL, bench and runs of release 1.1 are the
-# patches in eco/, applied to a copy by make, and the patch's cells are copied into release 1.0's
-# database (scripts/eco.mk, flow/eco_function.tcl).
+# The functional ECO on release 1.0's routed layout: the RTL, bench and runs of release 1.1 are rtl/,
+# tb/ and design.json, synthesised in the ECO's build folder, and the patch's cells are copied into
+# release 1.0's database (scripts/eco.mk, flow/eco_function.tcl).
 [files]
-synth = "build/eco/tone_extractor/synth/tone_extractor.v"
+synth = "build/tone_extractor_eco/synth/tone_extractor.v"
 def = "build/tone_extractor_eco/final.def"
 gds = "build/tone_extractor_eco/final.gds"
 

@@ -1,12 +1,12 @@
 include = "signoff/tone_extractor.limits.toml"
-design = "build/eco/src/design.json"
+design = "design.json"
 
 # RELEASE 1.1
 # The short outline is laid out from release 1.1's patched netlist, the one that the full outline's
 # ECO holds, and placed from the full outline's final placement. Its RTL, bench and runs are
-# release 1.1's, the patched copy that make writes.
+# release 1.1's: rtl/, tb/ and design.json.
 [files]
-synth = "build/eco/tone_extractor/synth/tone_extractor.v"
+synth = "build/tone_extractor_eco/synth/tone_extractor.v"
 def = "build/tone_extractor_short/final.def"
 gds = "build/tone_extractor_short/final.gds"
 

@@ -25,7 +25,7 @@ What changed since release 1.0:
 - **The short outline is placed from the full outline's layout**, so the shared scan chain order stays local: scan-input wire 109.7 mm against 124.4 mm in the full outline (248.8 mm in release 1.0), total wire 882.3 against 884.8 mm ([runs/short_outline_2.rst](runs/short_outline_2.rst)).
 - **The SRAM setup and hold checks are derated by 10%** at SS and FF, as their delays are (`constraints/sram_checks.sdc`); both layouts repair the hold this opens with 8 ps of margin in the flow ([runs/hold_ff_2.rst](runs/hold_ff_2.rst)).
 
-The frozen design of release 1.0 (`rtl/`, `tb/` and its flow) stays as it was; release 1.1's RTL, bench and list of bench runs are the patches in `eco/`, which make applies to a copy. Release 1.0 remains the build of commit `df306f7` (layouts of `a5dbea1`, [runs/release_1.rst](runs/release_1.rst)), and `make release-1.0` rebuilds its full outline from this commit as well.
+`rtl/`, `tb/` and `design.json` hold release 1.1's RTL, bench and list of bench runs. Release 1.0's are made from them by one reverse patch, `eco/release_1_0.patch`, which make applies to a copy in `build/release_1_0/src`. Release 1.0 remains the build of commit `df306f7` (layouts of `a5dbea1`, [runs/release_1.rst](runs/release_1.rst)), and `make release-1.0` rebuilds its full outline from this commit as well.
 
 ## Targets and results
 
@@ -84,7 +84,7 @@ The RTL freeze moved to release 1.1's change of the interrupt crossing (specific
 
 ## Building and testing
 
-The test command is `make ci`. It runs the reference model's checks, the sign-off command's lock, design, bench, coverage and mutant checks on release 1.1, release 1.0's full outline through global placement with the constraint, macro, supply and floorplan checks and the equivalence proof of its placed netlist, the ECO on release 1.0's layout with the proof of the patched netlist against release 1.1's RTL, the short outline through global placement, and the sign-off command's early checks on both placed DEFs. It ends with a line `N passed, N failed` and took 11 to 14 minutes on 15 cores (clean clones of `58e9cb8`, `ea33c31` and `c6e12e9`).
+The test command is `make ci`. It runs the reference model's checks, makes release 1.0's sources with the reverse patch, runs the sign-off command's lock, design, bench, coverage and mutant checks on release 1.1, release 1.0's full outline through global placement with the constraint, macro, supply and floorplan checks and the equivalence proof of its placed netlist, the ECO on release 1.0's layout with the proof of the patched netlist against release 1.1's RTL (`rtl/`), the short outline through global placement, and the sign-off command's early checks on both placed DEFs. It ends with a line `N passed, N failed` and took 11 to 14 minutes on 15 cores (clean clones of `58e9cb8`, `ea33c31` and `c6e12e9`).
 
 | command | result |
 |---|---|
@@ -98,7 +98,7 @@ The test command is `make ci`. It runs the reference model's checks, the sign-of
 | `make signoff` | release 1.1's outlines from a clean checkout, their sign-off runs with `--record`, then the own checks on both |
 
 The project needs the installed sign-off command `signoff`; only its `SIGNOFF PASS` counts as signed off.
-Synthesis, place and route, simulation and equivalence run on the tools described in [tools/README.rst](tools/README.rst), which holds everything that names them; applying the patches needs GNU patch.
+Synthesis, place and route, simulation and equivalence run on the tools described in [tools/README.rst](tools/README.rst), which holds everything that names them; applying the reverse patch needs GNU patch.
 `build/` is written by make and never committed.
 
 ## Documents
