@@ -39,6 +39,30 @@ check-reset: $(CELL_MODELS) $(if $(RELEASE_1_0_CHECK),release-1.0-src)
 		&& echo "== RTL" && bash tools/sim_reset.sh $(RESET_RTL_LIST) \
 		&& echo "== $(CHECK_STAGE) netlist" && RESET_CELL_MODELS=1 bash tools/sim_reset.sh $(RESET_FILES))
 
+# RESET RUN FROM A KNOWN START
+# Sign-off allows twelve bench runs, so release 1.1's list dropped the bench's second reset_access run,
+# which starts from a known state where the first starts from a random one. It runs here on the RTL and
+# on the final netlist, from registers and memories at zero as Verilator starts them without
+# +verilator+rand+reset, at the outline's rx_clk period as sign-off gives it. Both runs are made,
+# and the check fails if either does not end in BENCH PASS or the simulator fails or reports errors.
+RESET_RUN := +test=reset_access +seed=11
+RESET_RUN_PERIOD_NS = $(if $(RX_CLK_PERIOD_PS),$(shell awk 'BEGIN { print $(RX_CLK_PERIOD_PS) / 1000 }'),0.8928)
+RESET_RUN_BENCH = $(if $(RELEASE_1_0_CHECK),$(RELEASE_1_0_SRC)/tb,tb)/tone_extractor_tb.sv
+RESET_RUN_RTL_FILES = $(CHECK_DIR)/reset_run_rtl.f
+RESET_RUN_NETLIST_FILES = $(CHECK_DIR)/reset_run_netlist.f
+reset_run = bash tools/sim_bench.sh $(1) tone_extractor_tb $(CHECK_DIR)/reset_run_$(2).log $(RESET_RUN) \
+	+period_ns=$(RESET_RUN_PERIOD_NS)
+
+check-reset-run: $(CELL_MODELS) $(SIM_MODELS) $(if $(RELEASE_1_0_CHECK),release-1.0-src)
+	@$(call run_check,reset_run,printf '%s\n' "-f $(RESET_RTL_LIST)" "-f rtl/models.f" $(SIM_MODELS) \
+		$(RESET_RUN_BENCH) > $(RESET_RUN_RTL_FILES) \
+		&& printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(CHECK_NETLIST) $(RESET_RUN_BENCH) > $(RESET_RUN_NETLIST_FILES) \
+		&& rtl=0 && netlist=0 \
+		&& { echo "== RTL: $(RESET_RUN)"; $(call reset_run,$(RESET_RUN_RTL_FILES),rtl) || rtl=1; \
+		echo "== $(CHECK_STAGE) netlist $(CHECK_NETLIST): $(RESET_RUN)"; \
+		$(call reset_run,$(RESET_RUN_NETLIST_FILES),netlist) || netlist=1; \
+		[ $$rtl -eq 0 ] && [ $$netlist -eq 0 ]; })
+
 # UTILIZATION
 # The full core is sized for 42% and only reported against it. The short outline may reach 48%.
 UTILIZATION_BOUND = $(if $(filter %_short,$(DESIGN)),--max-pct 48,--target-pct 42)
@@ -95,7 +119,7 @@ endif
 
 # ALL
 # Every check runs even after a miss.
-CHECKS := scan reset utilization slvt clocks pins bench views $(if $(filter %_short,$(DESIGN)),wire)
+CHECKS := scan reset reset-run utilization slvt clocks pins bench views $(if $(filter %_short,$(DESIGN)),wire)
 
 checks:
 	@status=0; \

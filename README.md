@@ -43,6 +43,7 @@ Release 1.1, from the runs above. `tone_extractor` is the full outline's ECO (`t
 | static IR drop at SS | <= 3% | 2.22% (14.0 mV), estimate | 2.62% (16.5 mV), estimate | sign-off ir |
 | SLVT share of cells | <= 35% | 0.93% (571 of 61560) | 2.91% (1754 of 60239) | scripts/slvt_share.py |
 | four-state reset simulation | no control output unknown | pass on RTL and final netlist | pass on RTL and final netlist | tools/sim_reset.sh |
+| bench run `+test=reset_access +seed=11` from a known start (left out of sign-off's twelve) | BENCH PASS | pass on RTL and final netlist | pass on RTL and final netlist | tools/sim_bench.sh ([runs/sources_1.rst](runs/sources_1.rst)) |
 | utilization | 42% at the start; short <= 48% | 43.0% | 44.8% | scripts/utilization.py |
 | die area | <= 78,849 um2; short <= 75,694.7 um2 | 78,848.6 um2 (280.8 x 280.8 um) | 75,664.4 um2 (280.8 x 269.46 um) | sign-off goals |
 | clock pin slew at TT | <= 60 ps | 32.0 ps | 31.3 ps | sign-off clocks |
@@ -76,7 +77,7 @@ Open, none blocking sign-off:
 - Hold slack at FF stays thin (+5.8 ps in the full outline, +6.8 ps in the short one, the 8 ps uncertainty included), now with the SRAM hold checks derated.
 - The SPEF views carry one RC model under each corner's name, because the kit's extraction rules hold one.
 - The reference model does not model the interrupt crossing; the bench checks it against the interface description.
-- Sign-off allows twelve bench runs, so release 1.1's list drops the second `reset_access` run (seed 11, without the random start state) for `irq_events`.
+- Sign-off allows twelve bench runs, so release 1.1's list drops the second `reset_access` run (seed 11, without the random start state) for `irq_events`; the project's own checks run it instead, on the RTL and each outline's final netlist (`check-reset-run`).
 - The short outline's clock-tree, route and ECO stages are copies of the full outline's scripts with their own changes, since the frozen flow's scripts stay as they are; a change to one is not carried to the other.
 - The full outline's release 1.1 views carry the build name `tone_extractor_eco` in their file names; the cell in them is `tone_extractor`.
 
@@ -94,7 +95,7 @@ The test command is `make ci`. It runs the reference model's checks, makes relea
 | `make eco-final` | release 1.1's full outline: the ECO on release 1.0's layout (`build/tone_extractor_eco/`) |
 | `make short-final` | release 1.1's short outline to GDS (`build/tone_extractor_short/`) |
 | `make DESIGN=tone_extractor_eco views`, `make short-views` | the hand-off views in `build/<outline>/views/` |
-| `make DESIGN=tone_extractor_eco checks`, `make short-checks` | the project's own checks: scan flush, four-state reset simulation, utilization, SLVT share, clock trees, pin comparison, bench figures, views, and the wire bound of the short outline |
+| `make DESIGN=tone_extractor_eco checks`, `make short-checks` | the project's own checks: scan flush, four-state reset simulation, the bench's reset run from a known start (`+test=reset_access +seed=11`), utilization, SLVT share, clock trees, pin comparison, bench figures, views, and the wire bound of the short outline |
 | `make signoff` | release 1.1's outlines from a clean checkout, their sign-off runs with `--record`, then the own checks on both |
 
 The project needs the installed sign-off command `signoff`; only its `SIGNOFF PASS` counts as signed off.
