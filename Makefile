@@ -154,22 +154,40 @@ model:
 	python3 -m model check
 
 # SIGN-OFF
-# Both outlines from a clean build to GDS, ECO stages included, with their views, then the sign-off
-# run of each and the project's own checks on each. The sign-off runs go one after the other: two at
-# once beside other work ran out of memory (run rel11-2). Every step runs after a miss, so one call shows
-# every open item, and the target fails at the end.
+# Both outlines from a clean build to GDS, ECO stages included, with their views, then the digests
+# of the final DEFs, the sign-off run of each and the project's own checks on each (the reset run
+# from a known start among them, on the RTL and each outline's final netlist). The sign-off runs go
+# one after the other: two at once beside other work ran out of memory (run rel11-2). Every step runs
+# after a miss, so one call shows every open item, and the target fails at the end.
 include scripts/checks.mk
 
 # RELEASE 1.1
 include scripts/eco.mk
 
+# The outlines that make signoff builds, signs off and checks; a new layout joins the list here.
 OUTLINES := tone_extractor_eco tone_extractor_short
+
+# DIGESTS
+# The final DEFs of release 1.0's full outline (rebuilt for the ECO) and of release 1.1's two outlines
+# keep the SHA-256 digests recorded in eco/, each file's one line that is not a comment.
+DIGESTS := tone_extractor:eco/release_1_0_final_def.sha256 \
+	tone_extractor_eco:eco/release_1_1_eco_final_def.sha256 \
+	tone_extractor_short:eco/release_1_1_short_final_def.sha256
+
+digests:
+	@status=0; \
+	for entry in $(DIGESTS); do \
+		echo "$$(sed '/^#/d' $${entry#*:})  $(BUILD)/$${entry%%:*}/final.def" | sha256sum --check - || status=1; \
+	done; \
+	[ $$status -eq 0 ] || echo "FAIL a final DEF differs from its recorded digest"; \
+	exit $$status
 
 signoff:
 	status=0; \
 	for outline in $(OUTLINES); do \
 		$(MAKE) DESIGN=$$outline final views || status=1; \
 	done; \
+	$(MAKE) digests || status=1; \
 	for outline in $(OUTLINES); do \
 		signoff run signoff/$$outline.toml --record || status=1; \
 	done; \
@@ -183,4 +201,4 @@ signoff:
 ci:
 	bash scripts/ci.sh
 
-.PHONY: model signoff ci
+.PHONY: model digests signoff ci

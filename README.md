@@ -25,7 +25,7 @@ What changed since release 1.0:
 - **The short outline is placed from the full outline's layout**, so the shared scan chain order stays local: scan-input wire 109.7 mm against 124.4 mm in the full outline (248.8 mm in release 1.0), total wire 882.3 against 884.8 mm ([runs/short_outline_2.rst](runs/short_outline_2.rst)).
 - **The SRAM setup and hold checks are derated by 10%** at SS and FF, as their delays are (`constraints/sram_checks.sdc`); both layouts repair the hold this opens with 8 ps of margin in the flow ([runs/hold_ff_2.rst](runs/hold_ff_2.rst)).
 
-`rtl/`, `tb/` and `design.json` hold release 1.1's RTL, bench and list of bench runs. Release 1.0's are made from them by one reverse patch, `eco/release_1_0.patch`, which make applies to a copy in `build/release_1_0/src`. Release 1.0 remains the build of commit `df306f7` (layouts of `a5dbea1`, [runs/release_1.rst](runs/release_1.rst)), and `make release-1.0` rebuilds its full outline from this commit as well.
+`rtl/`, `tb/` and `design.json` hold release 1.1's RTL, bench and list of bench runs. Release 1.0's are made from them by one reverse patch, `eco/release_1_0.patch`, which make applies to a copy in `build/release_1_0/src` ([runs/sources_1.rst](runs/sources_1.rst)). Release 1.0 remains the build of commit `df306f7` (layouts of `a5dbea1`, [runs/release_1.rst](runs/release_1.rst)), and `make release-1.0` rebuilds its full outline from this commit as well. The final DEFs of release 1.0's full outline and of both release 1.1 outlines keep the SHA-256 digests recorded in `eco/*.sha256`, which `make digests` checks.
 
 ## Targets and results
 
@@ -96,7 +96,8 @@ The test command is `make ci`. It runs the reference model's checks, makes relea
 | `make short-final` | release 1.1's short outline to GDS (`build/tone_extractor_short/`) |
 | `make DESIGN=tone_extractor_eco views`, `make short-views` | the hand-off views in `build/<outline>/views/` |
 | `make DESIGN=tone_extractor_eco checks`, `make short-checks` | the project's own checks: scan flush, four-state reset simulation, the bench's reset run from a known start (`+test=reset_access +seed=11`), utilization, SLVT share, clock trees, pin comparison, bench figures, views, and the wire bound of the short outline |
-| `make signoff` | release 1.1's outlines from a clean checkout, their sign-off runs with `--record`, then the own checks on both |
+| `make digests` | the final DEFs of release 1.0's full outline and of both release 1.1 outlines against their recorded SHA-256 digests |
+| `make signoff` | release 1.1's outlines (`OUTLINES` in the Makefile) from a clean checkout, the digests, their sign-off runs with `--record`, then the own checks on each |
 
 The project needs the installed sign-off command `signoff`; only its `SIGNOFF PASS` counts as signed off.
 Synthesis, place and route, simulation and equivalence run on the tools described in [tools/README.rst](tools/README.rst), which holds everything that names them; applying the reverse patch needs GNU patch.
