@@ -25,7 +25,7 @@ What changed since release 1.0:
 - **The short outline is placed from the full outline's layout**, so the shared scan chain order stays local: scan-input wire 109.7 mm against 124.4 mm in the full outline (248.8 mm in release 1.0), total wire 882.3 against 884.8 mm ([runs/short_outline_2.rst](runs/short_outline_2.rst)).
 - **The SRAM setup and hold checks are derated by 10%** at SS and FF, as their delays are (`constraints/sram_checks.sdc`); both layouts repair the hold this opens with 8 ps of margin in the flow ([runs/hold_ff_2.rst](runs/hold_ff_2.rst)).
 
-The frozen design of release 1.0 (`rtl/`, `tb/` and its flow) stays as it was; release 1.1's RTL, bench and list of bench runs are the patches in `eco/`, which make applies to a copy. Release 1.0 remains the build of commit `df306f7` (layouts of `a5dbea1`, [runs/release_1.rst](runs/release_1.rst)), and `make release-1.0` rebuilds its full outline from this commit as well.
+`rtl/`, `tb/` and `design.json` hold release 1.1's RTL, bench and list of bench runs. Release 1.0's are made from them by one reverse patch, `eco/release_1_0.patch`, which make applies to a copy in `build/release_1_0/src` ([runs/sources_1.rst](runs/sources_1.rst)). Release 1.0 remains the build of commit `df306f7` (layouts of `a5dbea1`, [runs/release_1.rst](runs/release_1.rst)), and `make release-1.0` rebuilds its full outline from this commit as well. The final DEFs of release 1.0's full outline and of both release 1.1 outlines keep the SHA-256 digests recorded in `eco/*.sha256`, which `make digests` checks.
 
 ## Targets and results
 
@@ -43,6 +43,7 @@ Release 1.1, from the runs above. `tone_extractor` is the full outline's ECO (`t
 | static IR drop at SS | <= 3% | 2.22% (14.0 mV), estimate | 2.62% (16.5 mV), estimate | sign-off ir |
 | SLVT share of cells | <= 35% | 0.93% (571 of 61560) | 2.91% (1754 of 60239) | scripts/slvt_share.py |
 | four-state reset simulation | no control output unknown | pass on RTL and final netlist | pass on RTL and final netlist | tools/sim_reset.sh |
+| bench run `+test=reset_access +seed=11` from a known start (left out of sign-off's twelve) | BENCH PASS | pass on RTL and final netlist | pass on RTL and final netlist | tools/sim_bench.sh ([runs/sources_1.rst](runs/sources_1.rst)) |
 | utilization | 42% at the start; short <= 48% | 43.0% | 44.8% | scripts/utilization.py |
 | die area | <= 78,849 um2; short <= 75,694.7 um2 | 78,848.6 um2 (280.8 x 280.8 um) | 75,664.4 um2 (280.8 x 269.46 um) | sign-off goals |
 | clock pin slew at TT | <= 60 ps | 32.0 ps | 31.3 ps | sign-off clocks |
@@ -76,7 +77,7 @@ Open, none blocking sign-off:
 - Hold slack at FF stays thin (+5.8 ps in the full outline, +6.8 ps in the short one, the 8 ps uncertainty included), now with the SRAM hold checks derated.
 - The SPEF views carry one RC model under each corner's name, because the kit's extraction rules hold one.
 - The reference model does not model the interrupt crossing; the bench checks it against the interface description.
-- Sign-off allows twelve bench runs, so release 1.1's list drops the second `reset_access` run (seed 11, without the random start state) for `irq_events`.
+- Sign-off allows twelve bench runs, so release 1.1's list drops the second `reset_access` run (seed 11, without the random start state) for `irq_events`; the project's own checks run it instead, on the RTL and each outline's final netlist (`check-reset-run`).
 - The short outline's clock-tree, route and ECO stages are copies of the full outline's scripts with their own changes, since the frozen flow's scripts stay as they are; a change to one is not carried to the other.
 - The full outline's release 1.1 views carry the build name `tone_extractor_eco` in their file names; the cell in them is `tone_extractor`.
 
@@ -84,7 +85,7 @@ The RTL freeze moved to release 1.1's change of the interrupt crossing (specific
 
 ## Building and testing
 
-The test command is `make ci`. It runs the reference model's checks, the sign-off command's lock, design, bench, coverage and mutant checks on release 1.1, release 1.0's full outline through global placement with the constraint, macro, supply and floorplan checks and the equivalence proof of its placed netlist, the ECO on release 1.0's layout with the proof of the patched netlist against release 1.1's RTL, the short outline through global placement, and the sign-off command's early checks on both placed DEFs. It ends with a line `N passed, N failed` and took 11 to 14 minutes on 15 cores (clean clones of `58e9cb8`, `ea33c31` and `c6e12e9`).
+The test command is `make ci`. It runs the reference model's checks, makes release 1.0's sources with the reverse patch, runs the sign-off command's lock, design, bench, coverage and mutant checks on release 1.1, release 1.0's full outline through global placement with the constraint, macro, supply and floorplan checks and the equivalence proof of its placed netlist, the ECO on release 1.0's layout with the proof of the patched netlist against release 1.1's RTL (`rtl/`), the short outline through global placement, and the sign-off command's early checks on both placed DEFs. It ends with a line `N passed, N failed` and took 11 to 14 minutes on 15 cores (clean clones of `58e9cb8`, `ea33c31` and `c6e12e9`).
 
 | command | result |
 |---|---|
@@ -94,11 +95,12 @@ The test command is `make ci`. It runs the reference model's checks, the sign-of
 | `make eco-final` | release 1.1's full outline: the ECO on release 1.0's layout (`build/tone_extractor_eco/`) |
 | `make short-final` | release 1.1's short outline to GDS (`build/tone_extractor_short/`) |
 | `make DESIGN=tone_extractor_eco views`, `make short-views` | the hand-off views in `build/<outline>/views/` |
-| `make DESIGN=tone_extractor_eco checks`, `make short-checks` | the project's own checks: scan flush, four-state reset simulation, utilization, SLVT share, clock trees, pin comparison, bench figures, views, and the wire bound of the short outline |
-| `make signoff` | release 1.1's outlines from a clean checkout, their sign-off runs with `--record`, then the own checks on both |
+| `make DESIGN=tone_extractor_eco checks`, `make short-checks` | the project's own checks: scan flush, four-state reset simulation, the bench's reset run from a known start (`+test=reset_access +seed=11`), utilization, SLVT share, clock trees, pin comparison, bench figures, views, and the wire bound of the short outline |
+| `make digests` | the final DEFs of release 1.0's full outline and of both release 1.1 outlines against their recorded SHA-256 digests |
+| `make signoff` | release 1.1's outlines (`OUTLINES` in the Makefile) from a clean checkout, the digests, their sign-off runs with `--record`, then the own checks on each |
 
 The project needs the installed sign-off command `signoff`; only its `SIGNOFF PASS` counts as signed off.
-Synthesis, place and route, simulation and equivalence run on the tools described in [tools/README.rst](tools/README.rst), which holds everything that names them; applying the patches needs GNU patch.
+Synthesis, place and route, simulation and equivalence run on the tools described in [tools/README.rst](tools/README.rst), which holds everything that names them; applying the reverse patch needs GNU patch.
 `build/` is written by make and never committed.
 
 ## Documents
