@@ -1,5 +1,5 @@
 include = "signoff/tone_extractor_fast.limits.toml"
-design = "build/eco/src/design.json"
+design = "design.json"
 
 # SPEED GRADE
 # Release 1.1's RTL laid out afresh for rx_clk at 781.25 ps, in the full outline's die and pins.
