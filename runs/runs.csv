@@ -63,3 +63,9 @@ signoff-eco-3,whole sign-off of the full outline's ECO in the clean uninterrupte
 signoff-short-7,whole sign-off of the short outline in the same make signoff after signoff-eco-3 with --record: SIGNOFF PASS,49036,166.7,0.0,6.8,0,0,,f219b80,release_1_1.rst
 release-eco-2,signoff --release of the full outline's ECO (layout of signoff-eco-3): SIGNOFF PASS,49036,149.1,0.0,5.8,0,0,,f219b80,release_1_1.rst
 release-short-3,signoff --release of the short outline (layout of signoff-short-7): SIGNOFF PASS,49036,166.7,0.0,6.8,0,0,,f219b80,release_1_1.rst
+src-rel10-1,release 1.0's full outline rebuilt from the reverse-patched copy (make release-1.0): final DEF SHA-256 equal to the recorded 8894eb28,49142,,,,,,,ab02c8c,sources_1.rst
+src-eco-1,release 1.1's ECO rebuilt with release 1.1 synthesised from rtl/ (make eco-final): final DEF SHA-256 equal to the recorded 782dd01c,49036,,,,,,,ab02c8c,sources_1.rst
+src-short-1,release 1.1's short outline rebuilt (make short-final): final DEF SHA-256 equal to the recorded c6205af6,49036,,,,,,,ab02c8c,sources_1.rst
+digests-1,make digests in a scratch copy with the short outline's digest altered: FAIL (exit 2),49036,,,,,,,ed815af,sources_1.rst
+reset-run-1,check-reset-run (+test=reset_access +seed=11 from a known start) on the RTL and both outlines' final netlists: BENCH PASS on each; FAIL on a netlist with one flop input moved,49036,,,,,,,ed815af,sources_1.rst
+ci-sources-1,make ci in the worktree on the built folder: 10 passed 0 failed in 528 s,49036,,,,,,,ed815af,sources_1.rst
