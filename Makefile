@@ -15,34 +15,19 @@ SHORT_NETLIST ?= $(BUILD)/tone_extractor_eco/patched.v
 SHORT_CHAINS ?= $(BUILD)/tone_extractor_eco/scan_chains.txt
 SHORT_START_DEF ?= $(BUILD)/tone_extractor_eco/final.def
 NETLIST = $(SHORT_NETLIST)
-SETTINGS = flow/tone_extractor.tcl flow/tone_extractor_short.tcl
 FUNC_SDC += constraints/sram_checks.sdc
-export SHORT_CHAINS SHORT_START_DEF
+export START_DEF = $(SHORT_START_DEF)
+export START_CHAINS = $(SHORT_CHAINS)
 
-# Placement starts from the full outline's final placement, the SRAM clocks hang nearer the
-# registers that write them, the route stage repairs SRAM hold with a margin, and the ECO stage
-# routes every net afresh. These stages run scripts of their own.
-$(STAGE_DIR)/place.sha256: place_INPUTS += flow/place_short.tcl $(SHORT_NETLIST) $(SHORT_CHAINS) $(SHORT_START_DEF)
+$(STAGE_DIR)/place.sha256: place_INPUTS += $(SHORT_NETLIST) $(SHORT_CHAINS) $(SHORT_START_DEF)
 $(STAGE_DIR)/place.sha256: $(SHORT_CHAINS) $(SHORT_START_DEF)
-$(STAGE_DIR)/cts.sha256: cts_INPUTS += flow/cts_short.tcl
-$(STAGE_DIR)/route.sha256: route_INPUTS += flow/route_short.tcl
-$(STAGE_DIR)/eco.sha256: eco_INPUTS += flow/eco_short.tcl
-
-$(STAGE_DIR)/place.odb: $(STAGE_DIR)/place.sha256
-	$(PNR) flow/place_short.tcl > $(STAGE_DIR)/place.log 2>&1 || { tail -30 $(STAGE_DIR)/place.log; exit 1; }
-
-$(STAGE_DIR)/cts.odb: $(STAGE_DIR)/cts.sha256
-	$(PNR) flow/cts_short.tcl > $(STAGE_DIR)/cts.log 2>&1 || { tail -30 $(STAGE_DIR)/cts.log; exit 1; }
-
-$(STAGE_DIR)/route.odb: $(STAGE_DIR)/route.sha256
-	$(PNR) flow/route_short.tcl > $(STAGE_DIR)/route.log 2>&1 || { tail -30 $(STAGE_DIR)/route.log; exit 1; }
-
-$(STAGE_DIR)/eco.odb: $(STAGE_DIR)/eco.sha256
-	$(PNR) flow/eco_short.tcl > $(STAGE_DIR)/eco.log 2>&1 || { tail -30 $(STAGE_DIR)/eco.log; exit 1; }
 else
 NETLIST = $(SYNTH_NETLIST)
-SETTINGS = flow/$(DESIGN).tcl
 endif
+
+# SETTINGS
+# Every layout's settings source the full outline's, which hold the flow's defaults.
+SETTINGS = flow/tone_extractor.tcl $(filter-out flow/tone_extractor.tcl,flow/$(DESIGN).tcl)
 
 # RX_CLK PERIOD
 # A layout's settings may give rx_clk a period of its own, which synthesis, the constraints and the

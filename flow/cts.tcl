@@ -106,19 +106,82 @@ foreach {pin root} $macro_clocks {
 global_connect
 detailed_placement
 
-# Each buffer takes the nearest feed and, of the sizes for which the slew stays within the share
-# of the clock slew limit that the tree's own leaves aim at, at the slow corner, the one that brings
-# the SRAM nearest the mean arrival of the registers there. The slew is read on the SRAM pin, on
-# every buffer input on the way and on the feed's other pins, which may not grow where the tree
-# left them over the aim. A feed where no size fits gives way to the next nearest. SRAMs with no
-# feed near enough get one repeater, or two where one leaves the SRAM far from the mean, between
-# the feed's driver and the pin, at the shares of the way below. A repeater's net then serves as a
-# feed for the SRAMs after it. One at half the way saw 50 ps at its own input, and one at a
-# quarter 67 ps at the leaf buffer's.
+# Each buffer takes one of the nearest feeds and, of the sizes for which the slew stays within the
+# share of the clock slew limit that the tree's own leaves aim at, at the slow corner, the one that
+# brings the SRAM nearest its aim. The aim is the mean arrival of all registers, or of the
+# registers that write the SRAM, at the corner that the settings give. The slew is read on the SRAM
+# pin, on every buffer input on the way and on the feed's other pins, which may not grow where the
+# tree left them over the aim. SRAMs with no feed near enough get one repeater, or two where one
+# leaves the SRAM far from its aim, between the feed's driver and the pin, at the shares of the way
+# below. A repeater's net then serves as a feed for the SRAMs after it. One at half the way saw
+# 50 ps at its own input, and one at a quarter 67 ps at the leaf buffer's.
 set repeater_masters {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set macro_clock_gap 25         ;# ps from the register mean, beyond which one more repeater is tried
 set repeater_places {{{}} {{0.3} {0.35} {0.4} {0.45}} {{0.25 0.6} {0.3 0.65}}}
 set feed_choices 3
+if {$macro_clock_aim ni {registers writers}} {
+  error "macro_clock_aim is $macro_clock_aim, not registers or writers"
+}
+
+# Early or late rising clock arrival at a pin in one corner.
+proc corner_arrival {pin clock corner side} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "no rising arrival of $clock at [get_full_name $pin] in corner $corner"
+  }
+  return [set $side]
+}
+
+# Mean early arrival of the registers on the SRAM's clock whose data reach its inputs, or the mean
+# of all the registers on that clock where none do. A hold check launches on the early arrival and
+# captures on the late one, so the SRAM's late arrival is compared with this.
+proc writer_arrival {macro_pin clock corner} {
+  set writers {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set name [get_full_name $pin]
+    dict set writers [string range $name 0 [string last / $name]-1] $pin
+  }
+  set inputs [get_pins -of_objects [get_cells -of_objects $macro_pin] -filter "direction == input"]
+  set arrivals {}
+  foreach start [get_fanin -to $inputs -flat -startpoints_only] {
+    set cell [get_cells -quiet -of_objects $start]
+    if {$cell ne "" && [dict exists $writers [get_full_name $cell]]} {
+      dict set arrivals [get_full_name $cell] [corner_arrival [dict get $writers [get_full_name $cell]] $clock $corner early]
+    }
+  }
+  if {[dict size $arrivals] == 0} {
+    return [mean_clock_arrival $clock $corner]
+  }
+  return [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+}
+
+# The aim of an SRAM clock pin, taken when its first leaf buffer is tried: the mean of all registers
+# once for each clock, or the mean of its writers once for each SRAM.
+proc macro_clock_target {macro_pin clock} {
+  global macro_clock_aim macro_clock_corner target_arrival
+  if {$macro_clock_aim eq "writers"} {
+    set key [get_full_name $macro_pin]
+    if {![info exists target_arrival($key)]} {
+      set target_arrival($key) [writer_arrival $macro_pin $clock $macro_clock_corner]
+    }
+    return $target_arrival($key)
+  }
+  if {![info exists target_arrival($clock)]} {
+    set target_arrival($clock) [mean_clock_arrival $clock $macro_clock_corner]
+  }
+  return $target_arrival($clock)
+}
+
+# The SRAM pin's late arrival, in the aim's corner for the writers and the latest of all corners
+# for the register mean.
+proc macro_clock_arrival {macro_pin clock} {
+  global macro_clock_aim macro_clock_corner
+  if {$macro_clock_aim eq "writers"} {
+    return [corner_arrival $macro_pin $clock $macro_clock_corner late]
+  }
+  return [get_property $macro_pin arrival_max_rise]
+}
 
 proc pin_slews {pins} {
   set slews {}
@@ -189,9 +252,10 @@ foreach {buffer pin feeds} $macro_buffers {
       break
     }
     set repeaters [llength [lindex $options 0]]
-    # Behind a repeater the feed may also be one level up, which keeps the SRAM near the mean.
+    # Behind a repeater, or with macro_clock_parent_feeds, the nets one level above the feeds are
+    # tried too, which brings the SRAM nearer its aim.
     set candidates [lrange $feeds 0 [expr {$feed_choices - 1}]]
-    if {$repeaters > 0} {
+    if {$repeaters > 0 || $macro_clock_parent_feeds} {
       foreach feed [lrange $candidates 0 end] {
         set parent [feeding_net $feed]
         if {$parent ne "" && $parent ni $candidates} {
@@ -208,9 +272,7 @@ foreach {buffer pin feeds} $macro_buffers {
         detailed_placement
         estimate_parasitics -placement
         set clock [get_name [lindex [get_property $macro_pin clocks] 0]]
-        if {![info exists mean_arrival($clock)]} {
-          set mean_arrival($clock) [mean_clock_arrival $clock SS]
-        }
+        set target [macro_clock_target $macro_pin $clock]
         set path_pins [list $macro_pin [get_pins [$buffer getName]/A]]
         foreach cell $cells {
           lappend path_pins [get_pins [$cell getName]/A]
@@ -221,7 +283,7 @@ foreach {buffer pin feeds} $macro_buffers {
           }
           foreach master $macro_leaf_buffers {
             replace_cell [get_cells [$buffer getName]] [lindex [get_lib_cells */$master] 0]
-            set gap [expr {abs([get_property $macro_pin arrival_max_rise] - $mean_arrival($clock))}]
+            set gap [expr {abs([macro_clock_arrival $macro_pin $clock] - $target)}]
             if {[fits_slew $feed_pins $feed_before $path_pins $macro_clock_slew] && ($choice eq "" || $gap < [lindex $choice 0])} {
               set choice [list $gap $feed $master $repeater_master $places]
             }
@@ -246,8 +308,8 @@ foreach {buffer pin feeds} $macro_buffers {
   global_connect
   detailed_placement
   estimate_parasitics -placement
-  puts [format "%s: %s from %s through %d repeaters %s, %.1f ps from the register mean" [$buffer getName] $master \
-    [$feed getName] [llength $cells] $repeater_master $gap]
+  puts [format "%s: %s from %s through %d repeaters %s, %.1f ps from the aim of %.1f ps at %s" [$buffer getName] \
+    $master [$feed getName] [llength $cells] $repeater_master $gap $target $macro_clock_corner]
 }
 estimate_parasitics -placement
 detailed_placement

@@ -48,8 +48,62 @@ if {[dict size $touched] == 0 && [llength $eco_drc_points] > 0} {
 # REROUTE
 # With no marker listed the routed layout passes through unchanged.
 if {[dict size $touched] > 0} {
+  if {$eco_route_every_net} {
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    set_global_routing_layer_adjustment M2-M7 0.25
+    global_route -congestion_report_file $build_dir/reports/eco_congestion.rpt -allow_congestion
+  } else {
+    global_route -start_incremental
+    dict for {name net} $touched {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+  }
+  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7
+  if {[file size $build_dir/reports/eco_drc.rpt] > 0} {
+    error "the router left violations after the ECO; see $build_dir/reports/eco_drc.rpt"
+  }
+}
+
+# SLEW ON THE NEW WIRES
+# Timing sees no slew on the nets that the constraints hold constant, such as test_mode's, while
+# sign-off checks every net's slew. The design is therefore repaired once more on the extracted
+# wires with the test and scan pins free, and only the nets that the repair changed are routed again.
+if {[dict size $touched] > 0 && $eco_slew_margin ne ""} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/eco.spef
+  foreach corner $corner_names {
+    read_spef -corner $corner $build_dir/eco.spef
+  }
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+  unset_case_analysis [get_ports {test_mode scan_en scan_in*}]
   global_route -start_incremental
-  dict for {name net} $touched {
+  repair_design -slew_margin $eco_slew_margin
+  detailed_placement
+  check_placement -verbose
+  set repaired [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+          dict set repaired [$net getName] $net
+        }
+      }
+    }
+  }
+  puts "ECO: the repair changed [dict size $repaired] nets: [dict keys $repaired]"
+  dict for {name net} $repaired {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
@@ -57,7 +111,7 @@ if {[dict size $touched] > 0} {
   global_route -end_incremental
   detailed_route -output_drc $build_dir/reports/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7
   if {[file size $build_dir/reports/eco_drc.rpt] > 0} {
-    error "the router left violations after the ECO; see $build_dir/reports/eco_drc.rpt"
+    error "the router left violations after the slew repair; see $build_dir/reports/eco_drc.rpt"
   }
 }
 

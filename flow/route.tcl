@@ -3,6 +3,12 @@ source [file join [file dirname [info script]] setup.tcl]
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
+# SRAM HOLD MARGIN
+# The derate holds for this stage's repairs only, since the next stages read the constraints afresh.
+if {$sram_hold_derate ne ""} {
+  set_timing_derate -early -cell_check $sram_hold_derate [get_lib_cells */fakeram7_*]
+}
+
 # GLOBAL ROUTE
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_report_file $build_dir/reports/route_congestion.rpt -allow_congestion

@@ -24,7 +24,6 @@ set asynchronous_ports {rx_rst_n apb_presetn}
 # SCAN
 set scan_chain_count 16
 set scan_enable_port scan_en
-set scan_chains_of ""           ;# outline whose chain order is kept, or none to order by location
 
 # REPAIR
 # Repair only sizes and buffers, so both outlines keep the frozen netlist's logic and the short
@@ -33,14 +32,22 @@ set keep_logic 1
 
 # PLACEMENT
 set place_density 0.60
+set place_from_start_def 0     ;# from another layout's final DEF and scan chains, which make names
+set flop_output_split_length 0 ;# um of half perimeter, 0 for no split
+set place_setup_margin 0       ;# ps
 
 # CLOCK TREE
 set macro_leaf_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set macro_clock_slew 48        ;# ps at SS, four fifths of the 60 ps limit at TT
+set macro_clock_aim registers  ;# SRAM clock aimed at the mean of all registers, or of its writers (writers)
+set macro_clock_corner SS
+set macro_clock_gap 25         ;# ps from the aim, beyond which one more repeater is tried
+set macro_clock_parent_feeds 0 ;# nets one level above the nearest feeds tried without a repeater too
 
 # ROUTING
 set signal_layers M2-M7        ;# M1 only for pin access
 set clock_layers M4-M7
+set sram_hold_derate ""        ;# SRAM hold checks in the route stage's repairs, "" for the constraints'
 
 # ECO
 # Markers of sign-off DRC on the routed layout, in um, as x y pairs. The router does not know every
@@ -50,3 +57,5 @@ set clock_layers M4-M7
 # or 1 site west, the cells left opens at their M1 pins; 1 site east routes clean.
 set eco_drc_points {238.44 133.79}
 set eco_shift_sites 1
+set eco_route_every_net 0      ;# 0 routes only the nets at the markers again
+set eco_slew_margin ""         ;# % below the slew limit for a repair on the extracted wires, "" for none
