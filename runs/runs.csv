@@ -63,3 +63,13 @@ signoff-eco-3,whole sign-off of the full outline's ECO in the clean uninterrupte
 signoff-short-7,whole sign-off of the short outline in the same make signoff after signoff-eco-3 with --record: SIGNOFF PASS,49036,166.7,0.0,6.8,0,0,,f219b80,release_1_1.rst
 release-eco-2,signoff --release of the full outline's ECO (layout of signoff-eco-3): SIGNOFF PASS,49036,149.1,0.0,5.8,0,0,,f219b80,release_1_1.rst
 release-short-3,signoff --release of the short outline (layout of signoff-short-7): SIGNOFF PASS,49036,166.7,0.0,6.8,0,0,,f219b80,release_1_1.rst
+fm-0-full,release 1.0's full outline to GDS on the unmerged stage scripts with every stage rerun: release 1.0's final DEF digest kept,49142,141.1,0.0,8.1,,0,32887,e8d821a,flow_merge_1.rst
+fm-0-eco,release 1.1's ECO on fm-0-full with both syntheses rerun: final DEF digest of rel11-3 kept,49036,141.2,0.0,8.1,,0,32900,e8d821a,flow_merge_1.rst
+fm-0-short,short outline to GDS on its own stage scripts with every stage rerun: final DEF digest of rel11-3 kept,49036,162.7,0.0,7.1,,0,32855,e8d821a,flow_merge_1.rst
+fm-1,the three layouts on the merged stage scripts before the settings' comments were reworded: every stage DEF the same as fm-0,,,,,,,,uncommitted,flow_merge_1.rst
+fm-2-full,release 1.0's full outline to GDS on the merged stage scripts: release 1.0's final DEF digest kept and every stage DEF the same as fm-0-full,49142,141.1,0.0,8.1,,0,32887,ce70f0d,flow_merge_1.rst
+fm-2-eco,release 1.1's ECO on fm-2-full with the shared settings in its stamps: final DEF digest of rel11-3 kept,49036,141.2,0.0,8.1,,0,32900,ce70f0d,flow_merge_1.rst
+fm-2-short,short outline to GDS on the merged stage scripts: final DEF digest of rel11-3 kept and every stage DEF the same as fm-0-short,49036,162.7,0.0,7.1,,0,32855,ce70f0d,flow_merge_1.rst
+fm-fast-place,speed grade at 781.25 ps through placement on the merged scripts (ideal clocks),49192,63.2,0.0,,,,32463,ce70f0d,flow_merge_1.rst
+fm-ci-flow,make ci-flow on fm-2-full's placement: constraint macro supply and floorplan checks passed,49142,,,,,,,ce70f0d,flow_merge_1.rst
+fm-short-ci-flow,make short-ci-flow on fm-2-short's placement: constraint macro supply and floorplan checks passed,49036,,,,,,,ce70f0d,flow_merge_1.rst
