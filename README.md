@@ -77,7 +77,6 @@ Open, none blocking sign-off:
 - The SPEF views carry one RC model under each corner's name, because the kit's extraction rules hold one.
 - The reference model does not model the interrupt crossing; the bench checks it against the interface description.
 - Sign-off allows twelve bench runs, so release 1.1's list drops the second `reset_access` run (seed 11, without the random start state) for `irq_events`.
-- The short outline's clock-tree, route and ECO stages are copies of the full outline's scripts with their own changes, since the frozen flow's scripts stay as they are; a change to one is not carried to the other.
 - The full outline's release 1.1 views carry the build name `tone_extractor_eco` in their file names; the cell in them is `tone_extractor`.
 
 The RTL freeze moved to release 1.1's change of the interrupt crossing (specification, RTL freeze).
@@ -97,6 +96,7 @@ The test command is `make ci`. It runs the reference model's checks, the sign-of
 | `make DESIGN=tone_extractor_eco checks`, `make short-checks` | the project's own checks: scan flush, four-state reset simulation, utilization, SLVT share, clock trees, pin comparison, bench figures, views, and the wire bound of the short outline |
 | `make signoff` | release 1.1's outlines from a clean checkout, their sign-off runs with `--record`, then the own checks on both |
 
+Every layout runs the same stage scripts in `flow/`. A layout's settings (`flow/<layout>.tcl`) source the full outline's and set only what differs, grouped by stage ([One flow script per stage for every layout](runs/flow_merge_1.rst)).
 The project needs the installed sign-off command `signoff`; only its `SIGNOFF PASS` counts as signed off.
 Synthesis, place and route, simulation and equivalence run on the tools described in [tools/README.rst](tools/README.rst), which holds everything that names them; applying the patches needs GNU patch.
 `build/` is written by make and never committed.
