@@ -69,3 +69,13 @@ src-short-1,release 1.1's short outline rebuilt (make short-final): final DEF SH
 digests-1,make digests in a scratch copy with the short outline's digest altered: FAIL (exit 2),49036,,,,,,,ed815af,sources_1.rst
 reset-run-1,check-reset-run (+test=reset_access +seed=11 from a known start) on the RTL and both outlines' final netlists: BENCH PASS on each; FAIL on a netlist with one flop input moved,49036,,,,,,,ed815af,sources_1.rst
 ci-sources-1,make ci in the worktree on the built folder: 10 passed 0 failed in 528 s,49036,,,,,,,ed815af,sources_1.rst
+fm-0-full,release 1.0's full outline to GDS on the unmerged stage scripts with every stage rerun: release 1.0's final DEF digest kept,49142,141.1,0.0,8.1,,0,32887,e8d821a,flow_merge_1.rst
+fm-0-eco,release 1.1's ECO on fm-0-full with both syntheses rerun: final DEF digest of rel11-3 kept,49036,141.2,0.0,8.1,,0,32900,e8d821a,flow_merge_1.rst
+fm-0-short,short outline to GDS on its own stage scripts with every stage rerun: final DEF digest of rel11-3 kept,49036,162.7,0.0,7.1,,0,32855,e8d821a,flow_merge_1.rst
+fm-1,the three layouts on the merged stage scripts before the settings' comments were reworded: every stage DEF the same as fm-0,,,,,,,,uncommitted,flow_merge_1.rst
+fm-2-full,release 1.0's full outline to GDS on the merged stage scripts: release 1.0's final DEF digest kept and every stage DEF the same as fm-0-full,49142,141.1,0.0,8.1,,0,32887,ce70f0d,flow_merge_1.rst
+fm-2-eco,release 1.1's ECO on fm-2-full with the shared settings in its stamps: final DEF digest of rel11-3 kept,49036,141.2,0.0,8.1,,0,32900,ce70f0d,flow_merge_1.rst
+fm-2-short,short outline to GDS on the merged stage scripts: final DEF digest of rel11-3 kept and every stage DEF the same as fm-0-short,49036,162.7,0.0,7.1,,0,32855,ce70f0d,flow_merge_1.rst
+fm-fast-place,speed grade at 781.25 ps through placement on the merged scripts (ideal clocks),49192,63.2,0.0,,,,32463,ce70f0d,flow_merge_1.rst
+fm-ci-flow,make ci-flow on fm-2-full's placement: constraint macro supply and floorplan checks passed,49142,,,,,,,ce70f0d,flow_merge_1.rst
+fm-short-ci-flow,make short-ci-flow on fm-2-short's placement: constraint macro supply and floorplan checks passed,49036,,,,,,,ce70f0d,flow_merge_1.rst
