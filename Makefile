@@ -31,8 +31,9 @@ SETTINGS = flow/tone_extractor.tcl $(filter-out flow/tone_extractor.tcl,flow/$(D
 
 # RX_CLK PERIOD
 # A layout's settings may give rx_clk a period of its own, which synthesis, the constraints and the
-# checks read from the environment. Without one the constraints take release 1.1's.
-setting = $(firstword $(shell sed -n 's/^set $(1) \([^ ]*\).*/\1/p' $(SETTINGS)))
+# checks read from the environment. A layout's own value, read last, wins over the shared settings, and
+# without one the constraints take release 1.1's.
+setting = $(lastword $(shell sed -n 's/^set $(1) \([^ ]*\).*/\1/p' $(SETTINGS)))
 RX_CLK_PERIOD_PS := $(call setting,rx_clk_period_ps)
 ifneq ($(RX_CLK_PERIOD_PS),)
 export RX_CLK_PERIOD_PS
