@@ -151,7 +151,7 @@ include scripts/checks.mk
 include scripts/eco.mk
 
 # The outlines that make signoff builds, signs off and checks; a new layout joins the list here.
-OUTLINES := tone_extractor_eco tone_extractor_short
+OUTLINES := tone_extractor_eco tone_extractor_short tone_extractor_fast
 
 # DIGESTS
 # The final DEFs of release 1.0's full outline (rebuilt for the ECO) and of release 1.1's two outlines

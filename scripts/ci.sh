@@ -3,7 +3,8 @@
 # Release 1.0's sources, made from rtl/, tb/ and design.json (release 1.1) by the reverse patch;
 # release 1.1's bench, coverage and mutants; release 1.0's full outline to placement and its
 # equivalence with release 1.0's RTL; the ECO on release 1.0's layout and the patched netlist's
-# equivalence with rtl/; the short outline, placed from the ECO's layout, to placement.
+# equivalence with rtl/; the short outline, placed from the ECO's layout, to placement; the speed
+# grade to placement and its equivalence with rtl/.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -61,6 +62,9 @@ step eco-equivalence make equiv DESIGN=tone_extractor_eco RTL_LIST=rtl/files.f \
     EQUIV_NETLIST=$BUILD/tone_extractor_eco/patched.v EQUIV_NAME=patched
 step short-flow make short-ci-flow
 step short-early early_checks tone_extractor_short
+step fast-flow make DESIGN=tone_extractor_fast ci-flow
+step fast-equivalence make equiv DESIGN=tone_extractor_fast EQUIV_NETLIST=$BUILD/tone_extractor_fast/place.v EQUIV_NAME=place
+step fast-early early_checks tone_extractor_fast
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
