@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements, by working concrete cases through it.
+The plan was reviewed twice against the requirements, by working concrete cases through it, and each release was read again before the next one (rows 16 to 18 before release 1.1, rows 19 to 22 before release 1.2).
 Each row gives the failing case as found, the change that followed, and the test or run that now covers it.
 Bench runs are named by their ``+test`` plusarg in ``design.json``.
 
@@ -104,3 +104,23 @@ Bench runs are named by their ``+test`` plusarg in ``design.json``.
      - medium
      - ``constraints/sram_checks.sdc`` derates both checks by 1.10 in release 1.1's configurations (specification, Memories). The ECO buffers the SRAM inputs it leaves short, with 8 ps of margin over the constraints in the repair; the short outline hangs each SRAM clock leaf at its writers' arrival at FF and repairs with the same margin.
      - sign-off ``slack`` (hold at FF) of both release 1.1 outlines; the worst hold paths in ``runs/hold_ff_2.rst``
+   * - 19
+     - After release 1.1, ``rtl/`` and ``tb/`` still held release 1.0, and release 1.1 existed only as patches applied to a copy. A reader of ``rtl/alloc_decoder.sv`` saw the cancelling interrupt toggle that release 1.1 removed, and a second change would have stacked a second patch.
+     - medium
+     - Release 1.2: ``rtl/``, ``tb/`` and ``design.json`` are release 1.1's. Release 1.0's sources, which the ECO's start needs, come from one reverse patch applied to a copy. ``make signoff`` checks the final DEF digests of release 1.0 and of both release 1.1 outlines and fails on a change.
+     - ``signoff lock``; ``make digests`` in ``make signoff`` (seen to fail with one digit changed, ``runs/sources_1.rst``); CI's equivalence of release 1.0's placed netlist with the copy's RTL
+   * - 20
+     - The short outline ran its own copies of the place, clock-tree, route and ECO scripts, so a fix to a stage reached one outline only, and a speed grade would have brought a third copy.
+     - medium
+     - One script per stage; each layout's differences are named settings in its own settings file, which sources the full outline's. The rx_clk period is one setting from which the constraints derive the clock, crossing and reset bounds.
+     - the three released layouts rebuilt on the merged scripts with their final DEF digests unchanged (``runs/flow_merge_1.rst``); ``make digests`` in ``make signoff``
+   * - 21
+     - The release 1.1 ECO routed its 317-net patch with the router free to move other wires: 4,891 nets were routed again, far more than the patch.
+     - low
+     - Open. At the next ECO the patch's nets are routed with the released wires fixed, as the specification's functional ECO section plans. Release 1.2 brings no ECO.
+     - sign-off ``goals`` of ``tone_extractor_eco`` (``nets_rerouted`` at most 6,000)
+   * - 22
+     - Sign-off takes twelve bench runs, so release 1.1 dropped ``reset_access`` with seed 11, the reset run from a known start, and it ran nowhere.
+     - low
+     - The project's own checks run it on the RTL and on every final netlist in ``make signoff`` (``check-reset-run``), at each layout's rx_clk period.
+     - ``make checks`` of every layout (seen to fail on a netlist with one flop input moved, ``runs/sources_1.rst``)

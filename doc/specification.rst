@@ -336,6 +336,9 @@ Release 1.1 reaches the full outline as a functional ECO on release 1.0's routed
 The same patch applied to release 1.0's synthesised netlist gives the netlist from which the short outline of release 1.1 is laid out, with the same cell and net names.
 Sign-off proves the ECO by equivalence against the resynthesised RTL and by ``[frozen]`` against release 1.0's final DEF, keeping placement, pins, outline and clock tree.
 
+The router moved more than the patch: release 1.1's 317 patched nets took 4,891 nets through the router again, because it reroutes neighbours to make room.
+At the next ECO the patch's nets will be routed with the released wires held, by making every other net special in a session of its own and splicing the new wiring back, since the router ignores a wire's FIXED status and dont_touch.
+
 Short outline
 -------------
 
