@@ -71,11 +71,12 @@ if {[dict size $touched] > 0} {
   }
 }
 
-# SLEW ON THE NEW WIRES
-# Timing sees no slew on the nets that the constraints hold constant, such as test_mode's, while
-# sign-off checks every net's slew. The design is therefore repaired once more on the extracted
-# wires with the test and scan pins free, and only the nets that the repair changed are routed again.
-if {[dict size $touched] > 0 && $eco_slew_margin ne ""} {
+# SLEW ON THE ROUTED WIRES
+# Timing sees no slew on the nets that the constraints hold constant, such as test_mode's and
+# scan_en's, while sign-off checks every net's slew. Where a layout sets a margin, the design is
+# therefore repaired once more on the extracted wires with the test and scan pins free, whether or
+# not a marker moved cells, and only the nets that the repair changed are routed again.
+if {$eco_slew_margin ne ""} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $build_dir/eco.spef
   foreach corner $corner_names {

@@ -21,3 +21,8 @@ set sram_hold_derate 1.26      ;# SRAM hold repaired 8 ps above the constraints'
 # ECO
 # Markers of sign-off DRC on this layout; the full outline's belong to its own placement.
 set eco_drc_points {}
+
+# Run fast-2 left 11 scan enable pins of u_fft_input at 345 ps of slew at SS against sign-off's
+# 320, on a net that the functional constraints hold constant, so the routed wires are repaired
+# for slew with the test pins free, as in the short outline.
+set eco_slew_margin 20
