@@ -79,3 +79,7 @@ fm-2-short,short outline to GDS on the merged stage scripts: final DEF digest of
 fm-fast-place,speed grade at 781.25 ps through placement on the merged scripts (ideal clocks),49192,63.2,0.0,,,,32463,ce70f0d,flow_merge_1.rst
 fm-ci-flow,make ci-flow on fm-2-full's placement: constraint macro supply and floorplan checks passed,49142,,,,,,,ce70f0d,flow_merge_1.rst
 fm-short-ci-flow,make short-ci-flow on fm-2-short's placement: constraint macro supply and floorplan checks passed,49036,,,,,,,ce70f0d,flow_merge_1.rst
+fp-1,release 1.1's full outline (rel11-3) read at 781.25 ps: no setup endpoint at SS below 112 ps at 892.8 ps; 407 below 112 ps at the new period,49036,37.5,0.0,,,,,0160990,fast_paths_1.rst
+fast-1,speed grade to GDS on the full outline's settings (release 1.0's rtl/ synthesised by mistake); signoff --only slack clocks electrical sdc: PASS; whole sign-off FAIL lock gatesim rtl crossings power ir record,49192,52.8,0.0,6.9,0,0,32893,985d894,fast_1.rst
+fast-2,speed grade on release 1.1's RTL with the SRAM clocks at their writers at FF and SRAM hold repaired 8 ps above; whole sign-off FAIL electrical (11 scan enable pins at 345 ps) and record,49060,61.2,0.0,7.7,0,0,32873,cf06bb5,fast_1.rst
+fast-3,speed grade with the ECO stage's slew repair on extracted wires; signoff --only electrical slack drc routing: PASS,49060,50.8,0.0,7.8,0,0,32873,8d328db,fast_1.rst
