@@ -119,9 +119,9 @@ doc/layout.png: $(STAGE_DIR)/final.odb flow/picture.tcl
 	PICTURE_DEF=$(STAGE_DIR)/final.def PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=480 \
 		$(filter-out -gui,$(PICTURE)) flow/picture.tcl > $(STAGE_DIR)/picture.log 2>&1
 
-# The pictures of release 1.1's routed outlines: doc/layout_eco.png (the full outline's ECO) and
-# doc/layout_short.png.
-doc/layout_eco.png doc/layout_short.png: doc/layout_%.png: $(BUILD)/tone_extractor_%/final.odb flow/picture.tcl
+# The pictures of release 1.1's routed outlines, doc/layout_eco.png (the full outline's ECO) and
+# doc/layout_short.png, and of release 1.2's speed grade, doc/layout_fast.png.
+doc/layout_eco.png doc/layout_short.png doc/layout_fast.png: doc/layout_%.png: $(BUILD)/tone_extractor_%/final.odb flow/picture.tcl
 	PICTURE_DEF=$(BUILD)/tone_extractor_$*/final.def PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=480 \
 		$(filter-out -gui,$(PICTURE)) flow/picture.tcl > $(BUILD)/tone_extractor_$*/picture.log 2>&1
 
@@ -154,11 +154,13 @@ include scripts/eco.mk
 OUTLINES := tone_extractor_eco tone_extractor_short tone_extractor_fast
 
 # DIGESTS
-# The final DEFs of release 1.0's full outline (rebuilt for the ECO) and of release 1.1's two outlines
-# keep the SHA-256 digests recorded in eco/, each file's one line that is not a comment.
+# The final DEFs of release 1.0's full outline (rebuilt for the ECO), of release 1.1's two outlines and
+# of release 1.2's speed grade keep the SHA-256 digests recorded in eco/, each file's one line that is
+# not a comment.
 DIGESTS := tone_extractor:eco/release_1_0_final_def.sha256 \
 	tone_extractor_eco:eco/release_1_1_eco_final_def.sha256 \
-	tone_extractor_short:eco/release_1_1_short_final_def.sha256
+	tone_extractor_short:eco/release_1_1_short_final_def.sha256 \
+	tone_extractor_fast:eco/release_1_2_fast_final_def.sha256
 
 digests:
 	@status=0; \

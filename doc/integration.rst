@@ -2,8 +2,8 @@ Integration notes
 =================
 
 The tone extractor is a flat hard block in ASAP7 with ten SRAM macros, eight ``fakeram7_256x256`` and two ``fakeram7_256x32``.
-It comes in two outlines laid out from one frozen netlist, ``tone_extractor`` and ``tone_extractor_short``.
-Both have the same ports, modes and port budgets.
+It comes in two outlines laid out from one frozen netlist, ``tone_extractor`` and ``tone_extractor_short``, and from release 1.2 in a faster speed grade of the full outline, ``tone_extractor_fast``.
+All three have the same ports, modes and port budgets.
 The short outline keeps the width and gives up the south 11.34 um of the die.
 Its west, east and north pins keep their offsets from the north-west corner.
 Its south pins keep their order and their offsets from the south-west corner, which puts them 11.34 um further north, closer to the north edge than in the full outline.
@@ -19,6 +19,21 @@ Release 1.1 changes the block's behaviour in one place and keeps every pin.
 * Full outline: release 1.1 is an ECO on release 1.0's routed layout (``tone_extractor_eco``, built by ``make eco-final``), so every released cell, the clock tree and the power grid keep their places. 168 cells were added and 46 removed. Its views are in ``build/tone_extractor_eco/views/`` under the file names ``tone_extractor_eco.*``; the cell is still ``tone_extractor``.
 * Short outline: laid out again from release 1.1's netlist, placed from the full outline's layout.
 * Pins: none moved. The pin comparison found release 1.1's full outline equal to release 1.0's, and the short outline's west, east and north pins equal to the full outline's (``make check-pins``, both comparisons).
+
+Release 1.2: the speed grade
+----------------------------
+
+``tone_extractor_fast`` runs ``rx_clk`` at 0.78125 ns (1.28 GHz) and takes the full outline's slot: the same die, core, pins and supply pins, so the chip can take either grade without a change of floorplan.
+Its RTL and behaviour are release 1.1's (``ID`` reads 0x5458_0203).
+What the chip sees differently:
+
+* Clock: ``rx_clk`` at 0.78125 ns in func mode, 16 times the 80 Msps sample rate. The shift mode stays at 10 ns. The bounds in cycles are unchanged, so the 11-cycle latency is 8.6 ns here against 9.8 ns.
+* Port budgets: the same figures in picoseconds inside the shorter period (360 ps for the FFT inputs, 490 ps for SIG-B, 400 ps for the lanes and 450 ps for the pilots), so the top keeps the same share of each path and the block takes 111.6 ps less. The reset pin ``rx_rst_n`` is bounded to 781.25 ps inside the block, and so are the crossings between the clocks.
+* Power and drop: @FAST_POWER@ mW at the workload against 100.0 mW for release 1.1's full outline, and a static drop of @FAST_IR@ at SS, which leaves the chip's grid @FAST_TOP_IR@ of the 3%.
+* Clock arrival: the mean register arrival of ``rx_clk`` is 305.7 / 224.6 / 178.1 ps at SS / TT / FF, and of ``apb_pclk`` 112.7 / 83.3 / 66.2 ps, within a few picoseconds of the full outline's.
+* Scan: 16 chains as in the other outlines, stitched by location on the speed grade's own placement, so its chain order and test patterns are its own. Chain 3 is the one on ``apb_pclk`` (863 flip-flops).
+* Views: ``make DESIGN=tone_extractor_fast views`` writes them into ``build/tone_extractor_fast/views/`` under the file names ``tone_extractor_fast.*``; the cell in them is ``tone_extractor``. The timing views and constraints carry the 0.78125 ns period.
+* Pins: none moved. The pin comparison found all 1,746 pins of the speed grade at the positions of release 1.1's full outline (``make DESIGN=tone_extractor_fast check-pins``), and sign-off's ``[frozen]`` check holds its pins, pin order, die and core to that layout.
 
 Outlines
 --------
