@@ -29,6 +29,21 @@ tone_extractor_eco,setup_slack_ns,0.149092
 tone_extractor_eco,synth_cells,49036
 tone_extractor_eco,timed_endpoints,60630
 tone_extractor_eco,wire_length_um,884837
+tone_extractor_fast,bench_latency_cycles,10
+tone_extractor_fast,bench_symbol_cycles,512
+tone_extractor_fast,cell_area_um2,9522.3
+tone_extractor_fast,core_area_um2,76441.2
+tone_extractor_fast,die_area_um2,78848.6
+tone_extractor_fast,excepted_endpoints,3240
+tone_extractor_fast,exceptions,13
+tone_extractor_fast,hold_slack_ns,0.007664
+tone_extractor_fast,max_delays_ns,10.7812
+tone_extractor_fast,period_ns,0.78125
+tone_extractor_fast,power_mw,109.137
+tone_extractor_fast,setup_slack_ns,0.061465
+tone_extractor_fast,synth_cells,49050
+tone_extractor_fast,timed_endpoints,60632
+tone_extractor_fast,wire_length_um,884694
 tone_extractor_short,bench_latency_cycles,10
 tone_extractor_short,bench_symbol_cycles,512
 tone_extractor_short,cell_area_um2,9513.28
