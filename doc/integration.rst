@@ -29,7 +29,7 @@ What the chip sees differently:
 
 * Clock: ``rx_clk`` at 0.78125 ns in func mode, 16 times the 80 Msps sample rate. The shift mode stays at 10 ns. The bounds in cycles are unchanged, so the 11-cycle latency is 8.6 ns here against 9.8 ns.
 * Port budgets: the same figures in picoseconds inside the shorter period (360 ps for the FFT inputs, 490 ps for SIG-B, 400 ps for the lanes and 450 ps for the pilots), so the top keeps the same share of each path and the block takes 111.6 ps less. The reset pin ``rx_rst_n`` is bounded to 781.25 ps inside the block, and so are the crossings between the clocks.
-* Power and drop: @FAST_POWER@ mW at the workload against 100.0 mW for release 1.1's full outline, and a static drop of @FAST_IR@ at SS, which leaves the chip's grid @FAST_TOP_IR@ of the 3%.
+* Power and drop: 109.1 mW at the workload against 100.0 mW for release 1.1's full outline, and a static drop of 2.62% (16.5 mV) at SS, which leaves the chip's grid 0.38% of the 3% over this grade (both from the release sign-off run rel12-2, estimates as in the other outlines).
 * Clock arrival: the mean register arrival of ``rx_clk`` is 305.7 / 224.6 / 178.1 ps at SS / TT / FF, and of ``apb_pclk`` 112.7 / 83.3 / 66.2 ps, within a few picoseconds of the full outline's.
 * Scan: 16 chains as in the other outlines, stitched by location on the speed grade's own placement, so its chain order and test patterns are its own. Chain 3 is the one on ``apb_pclk`` (863 flip-flops).
 * Views: ``make DESIGN=tone_extractor_fast views`` writes them into ``build/tone_extractor_fast/views/`` under the file names ``tone_extractor_fast.*``; the cell in them is ``tone_extractor``. The timing views and constraints carry the 0.78125 ns period.
@@ -181,9 +181,11 @@ The block takes the share it measured at sign-off, and the top level may use the
      - 2.22% (14.0 mV of 630 mV)
    * - ``tone_extractor_short``
      - 2.62% (16.5 mV of 630 mV)
+   * - ``tone_extractor_fast``
+     - 2.62% (16.5 mV of 630 mV)
 
-This leaves the chip's grid 0.78% over the full outline and 0.38% over the short one.
-Both figures come from the release sign-off runs of each outline, at the workload's power with the specification's macro power, so they are estimates.
+This leaves the chip's grid 0.78% over the full outline and 0.38% over the short one and the speed grade.
+The figures come from the release sign-off runs of each layout (the speed grade's from run rel12-2, at 109.1 mW against 100.0 mW), at the workload's power with the specification's macro power, so they are estimates.
 
 Clocks
 ------
@@ -197,7 +199,7 @@ Clocks
      - shift
    * - ``rx_clk``
      - south edge at 140.41 um, M5
-     - 0.8928 ns (1.12 GHz)
+     - 0.8928 ns (1.12 GHz), 0.78125 ns (1.28 GHz) in the speed grade
      - 10 ns
    * - ``apb_pclk``
      - north edge at 59.22 um, M7
@@ -251,7 +253,7 @@ Modes
    * - func
      - 0
      - 0
-     - ``rx_clk`` 0.8928 ns, ``apb_pclk`` 10 ns
+     - ``rx_clk`` 0.8928 ns (speed grade 0.78125 ns), ``apb_pclk`` 10 ns
      - ``constraints/func.sdc``
    * - shift
      - 1
@@ -266,7 +268,7 @@ In func mode ``scan_in`` is unused and timed as constant, and ``scan_out`` stays
 Port budgets
 ------------
 
-The chip must meet the budgets below for both outlines.
+The chip must meet the budgets below for every layout.
 They are the locked limits of sign-off (``signoff/tone_extractor.limits.toml``) as ``constraints/func.sdc`` and ``constraints/shift.sdc`` apply them.
 Input and output delays count from the mean clock arrival at the block's registers.
 An input delay is when the input reaches the pin after that edge, at the latest (max) and at the earliest (min).
@@ -321,7 +323,7 @@ An output delay is the part of the period that the top keeps after the pin, incl
    * - ``rx_rst_n``
      - ``rx_clk``
      - in
-     - 892.8 ps max delay
+     - one rx_clk period max delay (892.8 ps, 781.25 ps in the speed grade)
      - not checked
      - 4 ns / 0
    * - ``apb_presetn``
@@ -388,7 +390,7 @@ The chain report ``build/<outline>/scan_chains.txt`` gives each chain's clock, l
 Hand-off views
 --------------
 
-``make DESIGN=tone_extractor_eco views`` writes the views of release 1.1's full outline into ``build/tone_extractor_eco/views/``, and ``make short-views`` those of the short outline into ``build/tone_extractor_short/views/``; ``make views`` still writes release 1.0's full outline into ``build/tone_extractor/views/``.
+``make DESIGN=tone_extractor_eco views`` writes the views of release 1.1's full outline into ``build/tone_extractor_eco/views/``, ``make short-views`` those of the short outline into ``build/tone_extractor_short/views/``, and ``make DESIGN=tone_extractor_fast views`` those of release 1.2's speed grade into ``build/tone_extractor_fast/views/``; ``make views`` still writes release 1.0's full outline into ``build/tone_extractor/views/``.
 Each comes from the final layout of its outline.
 
 .. list-table::
