@@ -405,3 +405,27 @@ No class therefore called for a macro move or a register placement of its own, a
    * - symbol buffer reads, crossbar, scaler
      - +79.9 or more
      - none
+
+The first layout at the new period met setup with the full outline's settings alone.
+Hold at FF is the figure that the period does not help, so the speed grade takes two settings of the short outline: each SRAM clock leaf aims at its writers' arrival at FF, and the route stage repairs SRAM hold 8 ps above the constraints.
+Its scan enable and test-mode nets, which the functional constraints hold constant, are repaired for slew on the routed wires in the ECO stage, as in the short outline.
+SLVT stays on the cells that repair picked for failing paths (292 cells, 0.48%), and no setting forces it.
+
+.. list-table:: The speed grade at sign-off (run rel12-2)
+   :header-rows: 1
+
+   * - figure
+     - ``tone_extractor_fast``
+     - full outline at 0.8928 ns
+   * - setup at SS / TT / FF (ps)
+     - +61.5 / +128.1 / +160.7
+     - +149.1 / +226.8 / +262.8
+   * - hold at SS / TT / FF (ps)
+     - +21.9 / +15.0 / +7.7
+     - +10.1 / +15.1 / +5.8
+   * - power at the workload (mW)
+     - 109.1
+     - 100.0
+   * - static drop at SS
+     - 2.62%
+     - 2.22%
