@@ -83,3 +83,9 @@ fp-1,release 1.1's full outline (rel11-3) read at 781.25 ps: no setup endpoint a
 fast-1,speed grade to GDS on the full outline's settings (release 1.0's rtl/ synthesised by mistake); signoff --only slack clocks electrical sdc: PASS; whole sign-off FAIL lock gatesim rtl crossings power ir record,49192,52.8,0.0,6.9,0,0,32893,985d894,fast_1.rst
 fast-2,speed grade on release 1.1's RTL with the SRAM clocks at their writers at FF and SRAM hold repaired 8 ps above; whole sign-off FAIL electrical (11 scan enable pins at 345 ps) and record,49060,61.2,0.0,7.7,0,0,32873,cf06bb5,fast_1.rst
 fast-3,speed grade with the ECO stage's slew repair on extracted wires; signoff --only electrical slack drc routing: PASS,49060,50.8,0.0,7.8,0,0,32873,8d328db,fast_1.rst
+rel12-1,clean make signoff of 8d328db: four digests equal; tone_extractor_eco and tone_extractor_short SIGNOFF PASS; tone_extractor_fast's sign-off killed by the out-of-memory handler beside a --release run (exit 2),49050,,,,,,,8d328db,release_1_2.rst
+release-eco-3,signoff --release of the full outline's ECO on rel12-1's layout (release 1.1's digest): SIGNOFF PASS,49036,149.1,0.0,5.8,0,0,,8d328db,release_1_2.rst
+rel12-2,clean uninterrupted make signoff of 66ba32b (4219 s): four digests equal; SIGNOFF PASS with --record on all three layouts; own checks passed on all three,49050,,,,,,,66ba32b,release_1_2.rst
+signoff-eco-4,whole sign-off of the full outline's ECO in rel12-2 with --record: SIGNOFF PASS,49036,149.1,0.0,5.8,0,0,32899,66ba32b,release_1_2.rst
+signoff-short-8,whole sign-off of the short outline in rel12-2 with --record: SIGNOFF PASS,49036,166.7,0.0,6.8,0,0,32855,66ba32b,release_1_2.rst
+signoff-fast-1,whole sign-off of the speed grade in rel12-2 with --record: SIGNOFF PASS,49050,61.5,0.0,7.7,0,0,32873,66ba32b,release_1_2.rst
