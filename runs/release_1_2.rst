@@ -30,7 +30,13 @@ It took 4,219 s (70 minutes) and exited with status 0.
 The release 1.1 layouts are byte for byte those of run rel11-3 (their recorded digests), so their sign-off figures are unchanged.
 The speed grade's final DEF equals that of run fast-3 and of the first clean run, rel12-1.
 
-``signoff run --release`` then ran on each configuration against the committed record, on the layouts of rel12-2: @RELEASE_LINES@
+``signoff run --release`` then ran on each configuration against the committed record, on the layouts of rel12-2, one after the other::
+
+    SIGNOFF PASS tone_extractor_short: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS tone_extractor_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS tone_extractor_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+These are runs release-short-4, release-fast-1 and release-eco-4; each took about 15 minutes, alone on the machine.
 
 Earlier clean run
 -----------------

@@ -89,3 +89,6 @@ rel12-2,clean uninterrupted make signoff of 66ba32b (4219 s): four digests equal
 signoff-eco-4,whole sign-off of the full outline's ECO in rel12-2 with --record: SIGNOFF PASS,49036,149.1,0.0,5.8,0,0,32899,66ba32b,release_1_2.rst
 signoff-short-8,whole sign-off of the short outline in rel12-2 with --record: SIGNOFF PASS,49036,166.7,0.0,6.8,0,0,32855,66ba32b,release_1_2.rst
 signoff-fast-1,whole sign-off of the speed grade in rel12-2 with --record: SIGNOFF PASS,49050,61.5,0.0,7.7,0,0,32873,66ba32b,release_1_2.rst
+release-short-4,signoff --release of the short outline (layout of signoff-short-8): SIGNOFF PASS,49036,166.7,0.0,6.8,0,0,,f4143cd,release_1_2.rst
+release-fast-1,signoff --release of the speed grade (layout of signoff-fast-1): SIGNOFF PASS,49050,61.5,0.0,7.7,0,0,,f4143cd,release_1_2.rst
+release-eco-4,signoff --release of the full outline's ECO (layout of signoff-eco-4): SIGNOFF PASS,49036,149.1,0.0,5.8,0,0,,f4143cd,release_1_2.rst
