@@ -146,4 +146,4 @@ What was not run
 
 - No silicon and no timing view of a real SRAM: SRAM timing, power and drop rest on the kit's typical-only views and the specification's macro power, so they are estimates.
 - DRC checks sign-off's sample of windows, not the whole die.
-- CI ran on a fresh clone of the final commit, recorded below.
+- Only our own CI run is recorded here: ``.ci/run`` on a fresh clone of ``6ab0b3a`` with only PATH and an empty HOME set passed 13 of 13 steps in 885 s (the speed grade's flow to placement, its equivalence proof and its early sign-off checks among them).

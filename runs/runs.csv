@@ -92,3 +92,4 @@ signoff-fast-1,whole sign-off of the speed grade in rel12-2 with --record: SIGNO
 release-short-4,signoff --release of the short outline (layout of signoff-short-8): SIGNOFF PASS,49036,166.7,0.0,6.8,0,0,,f4143cd,release_1_2.rst
 release-fast-1,signoff --release of the speed grade (layout of signoff-fast-1): SIGNOFF PASS,49050,61.5,0.0,7.7,0,0,,f4143cd,release_1_2.rst
 release-eco-4,signoff --release of the full outline's ECO (layout of signoff-eco-4): SIGNOFF PASS,49036,149.1,0.0,5.8,0,0,,f4143cd,release_1_2.rst
+ci-12,.ci/run on a clean clone of 6ab0b3a with an empty HOME: 13 passed 0 failed in 885 s,49050,,,,,,,6ab0b3a,release_1_2.rst

@@ -87,7 +87,7 @@ Open, none blocking sign-off:
 
 ## Building and testing
 
-The test command is `make ci`. It runs the reference model's checks, makes release 1.0's sources with the reverse patch, runs the sign-off command's lock, design, bench, coverage and mutant checks on release 1.1's RTL, release 1.0's full outline through global placement with the constraint, macro, supply and floorplan checks and the equivalence proof of its placed netlist, the ECO on release 1.0's layout with the proof of the patched netlist against `rtl/`, the short outline and the speed grade through global placement with the speed grade's equivalence proof, and the sign-off command's early checks on the three placed DEFs. It ends with a line `N passed, N failed` and took @CI_MINUTES@ minutes on 15 cores (@CI_RUN@).
+The test command is `make ci`. It runs the reference model's checks, makes release 1.0's sources with the reverse patch, runs the sign-off command's lock, design, bench, coverage and mutant checks on release 1.1's RTL, release 1.0's full outline through global placement with the constraint, macro, supply and floorplan checks and the equivalence proof of its placed netlist, the ECO on release 1.0's layout with the proof of the patched netlist against `rtl/`, the short outline and the speed grade through global placement with the speed grade's equivalence proof, and the sign-off command's early checks on the three placed DEFs. It ends with a line `N passed, N failed` and took 15 minutes on 15 cores (885 s, 13 of 13 steps, on a clean clone of `6ab0b3a` with an empty HOME).
 
 | command | result |
 |---|---|
