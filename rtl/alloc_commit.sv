@@ -2,6 +2,7 @@
 module alloc_commit (
   input  logic              rx_clk,
   input  logic              rx_rst,
+  input  logic              scan_en,
 
   input  logic              commit_req,
   input  logic              commit_build,
@@ -76,13 +77,24 @@ module alloc_commit (
   end
 
   // COPY
-  always_ff @(posedge rx_clk) begin
+  // The copy changes once per commit, so its registers are clocked only when it is taken or
+  // cleared.
+  logic copy_clk;
+
+  clock_gate u_gate (
+    .clk         (rx_clk),
+    .enable      (take | discard | rx_rst),
+    .test_enable (scan_en),
+    .gclk        (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
     if (take) copy_user <= tbl_user;
   end
 
   // The gains are read by every SIG-B build, so they clear with the rx reset and with a
   // cancelled copy, as the APB table does.
-  always_ff @(posedge rx_clk) begin
+  always_ff @(posedge copy_clk) begin
     if (rx_rst || discard) begin
       copy_build <= 1'b0;
       copy_count <= '0;

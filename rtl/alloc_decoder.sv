@@ -4,6 +4,7 @@ module alloc_decoder #(
 ) (
   input  logic                        rx_clk,
   input  logic                        rx_rst,
+  input  logic                        scan_en,
 
   input  logic                        sigb_valid,
   input  logic [7:0]                  sigb_ru_alloc,
@@ -74,6 +75,7 @@ module alloc_decoder #(
   alloc_commit u_commit (
     .rx_clk      (rx_clk),
     .rx_rst      (rx_rst),
+    .scan_en     (scan_en),
     .commit_req  (commit_req),
     .commit_build(commit_build),
     .tbl_count   (tbl_count),
@@ -319,6 +321,8 @@ module alloc_decoder #(
     .LANES(LANES)
   ) u_tables (
     .rx_clk          (rx_clk),
+    .rx_rst          (rx_rst),
+    .scan_en         (scan_en),
     .write_set       (build_set),
     .entry_assign_we (entry_assign_we),
     .entry_user_we   (entry_user_we),

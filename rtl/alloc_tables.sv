@@ -3,6 +3,8 @@ module alloc_tables #(
   parameter int LANES = 4
 ) (
   input  logic                        rx_clk,
+  input  logic                        rx_rst,
+  input  logic                        scan_en,
 
   // WRITES FROM THE BUILD
   input  logic                        write_set,
@@ -61,39 +63,85 @@ module alloc_tables #(
   logic [1:0][36:0][5:0] next;
   logic [1:0][36:0]      last;
 
-  // ENTRIES
-  always_ff @(posedge rx_clk) begin
-    for (int e = 0; e < 37; e++) begin
-      if (entry_index == 6'(e)) begin
-        if (entry_assign_we) begin
-          ru_lane[write_set][e] <= entry_lane;
-          count[write_set][e] <= entry_count;
-          pattern[write_set][e] <= entry_pattern;
-        end
-        if (entry_assign_we || entry_start_we) first[write_set][e] <= entry_first;
-        if (entry_start_we) last[write_set][e] <= 1'b1;
-        if (entry_user_we) begin
-          ru_user[write_set][e] <= entry_user;
-          gain[write_set][e] <= entry_gain;
-        end
-      end
-      if (link_we && link_index == 6'(e)) begin
-        next[write_set][e] <= link_next;
-        last[write_set][e] <= 1'b0;
-      end
-    end
-  end
+  // SET CLOCK GATES
+  // A set's tables change only while a build writes that set, a few hundred cycles per
+  // allocation, so each set's registers are clocked only in the cycles of its writes.
+  logic table_write;
 
-  // LANES AND MAP WORD 0
-  always_ff @(posedge rx_clk) begin
-    for (int l = 0; l < LANES; l++) begin
-      if (lane_we[l]) begin
-        lane_count[write_set][l] <= lane_count_wdata;
-        lane_base[write_set][l] <= lane_base_wdata;
+  assign table_write = entry_assign_we | entry_user_we | entry_start_we | link_we | (|lane_we)
+                     | (|head_we) | word0_we;
+
+  for (genvar s = 0; s < 2; s++) begin : g_set
+    logic                  set_clk;
+    logic [36:0][1:0]      set_lane;
+    logic [36:0][5:0]      set_user;
+    logic [36:0][3:0]      set_gain;
+    logic [36:0][8:0]      set_count;
+    logic [36:0][9:0]      set_first;
+    logic [36:0][1:0]      set_pattern;
+    logic [36:0][5:0]      set_next;
+    logic [36:0]           set_last;
+    logic [LANES-1:0][9:0] set_lane_count;
+    logic [LANES-1:0][7:0] set_lane_base;
+    logic [LANES-1:0][5:0] set_lane_head;
+    logic [31:0]           set_word0;
+
+    clock_gate u_gate (
+      .clk         (rx_clk),
+      .enable      ((table_write & (write_set == 1'(s))) | rx_rst),
+      .test_enable (scan_en),
+      .gclk        (set_clk)
+    );
+
+    // ENTRIES
+    always_ff @(posedge set_clk) begin
+      for (int e = 0; e < 37; e++) begin
+        if (write_set == 1'(s) && entry_index == 6'(e)) begin
+          if (entry_assign_we) begin
+            set_lane[e] <= entry_lane;
+            set_count[e] <= entry_count;
+            set_pattern[e] <= entry_pattern;
+          end
+          if (entry_assign_we || entry_start_we) set_first[e] <= entry_first;
+          if (entry_start_we) set_last[e] <= 1'b1;
+          if (entry_user_we) begin
+            set_user[e] <= entry_user;
+            set_gain[e] <= entry_gain;
+          end
+        end
+        if (write_set == 1'(s) && link_we && link_index == 6'(e)) begin
+          set_next[e] <= link_next;
+          set_last[e] <= 1'b0;
+        end
       end
-      if (head_we[l]) lane_head[write_set][l] <= head_wdata;
     end
-    if (word0_we) map_word0[write_set] <= word0_wdata;
+
+    // LANES AND MAP WORD 0
+    always_ff @(posedge set_clk) begin
+      if (write_set == 1'(s)) begin
+        for (int l = 0; l < LANES; l++) begin
+          if (lane_we[l]) begin
+            set_lane_count[l] <= lane_count_wdata;
+            set_lane_base[l] <= lane_base_wdata;
+          end
+          if (head_we[l]) set_lane_head[l] <= head_wdata;
+        end
+        if (word0_we) set_word0 <= word0_wdata;
+      end
+    end
+
+    assign ru_lane[s] = set_lane;
+    assign ru_user[s] = set_user;
+    assign gain[s] = set_gain;
+    assign count[s] = set_count;
+    assign first[s] = set_first;
+    assign pattern[s] = set_pattern;
+    assign next[s] = set_next;
+    assign last[s] = set_last;
+    assign lane_count[s] = set_lane_count;
+    assign lane_base[s] = set_lane_base;
+    assign lane_head[s] = set_lane_head;
+    assign map_word0[s] = set_word0;
   end
 
   // BUILD READ PORT

@@ -30,7 +30,7 @@ module buffer_control #(
 
   output logic [1:0][3:0]            read_en,
   output logic [3:0][7:0]            read_row,
-  output logic [1:0]                 capture,
+  output logic [1:0][3:0]            capture,
 
   output logic [LANES-1:0]           take,
   output logic                       take_buffer,
@@ -170,8 +170,7 @@ module buffer_control #(
       end
       data_valid <= address_valid;
       take <= data_valid;
-      capture[0] <= |read_en[0];
-      capture[1] <= |read_en[1];
+      capture <= read_en;
     end
   end
 

@@ -2,6 +2,7 @@
 module pilot_path (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
   input  logic                  tone_pilot,
   input  logic                  tone_set,
   input  logic [5:0]            tone_ru,
@@ -35,7 +36,18 @@ module pilot_path (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // OUTPUT REGISTER
+  // Pilots come in few beats, so the output register is clocked only when one arrives.
+  logic gclk;
+
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (tone_pilot | rst),
+    .test_enable (scan_en),
+    .gclk        (gclk)
+  );
+
+  always_ff @(posedge gclk) begin
     if (tone_pilot) begin
       pilot_user <= user;
       pilot_tone <= tone_index;

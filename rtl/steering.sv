@@ -4,6 +4,7 @@ module steering #(
 ) (
   input  logic                       clk,
   input  logic                       rst,
+  input  logic                       scan_en,
 
   input  logic                       tone_set,
   input  logic                       tone_last,
@@ -91,7 +92,17 @@ module steering #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The queue entry is read only in the cycle after a collision, so it loads only then.
+  logic queue_clk;
+
+  clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (collide | rst),
+    .test_enable (scan_en),
+    .gclk        (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
     queue_bank <= bank_b;
     queue_row <= row_b;
     queue_buffer <= buffer;
@@ -113,19 +124,42 @@ module steering #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
+  // A bank's row and data are read only with its write enable, so each bank's port register is
+  // clocked only in the cycles that set that enable in one of the buffers. This keeps the write
+  // bus to both buffers still between writes.
+  for (genvar k = 0; k < 4; k++) begin : g_bank
+    logic         load;
+    logic         port_clk;
+
+    assign load = (queued & (queue_bank == 2'(k)))
+                | (a_data & (bank_a == 2'(k)))
+                | (b_data & ~collide & (bank_b == 2'(k)));
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load | rst),
+      .test_enable (scan_en),
+      .gclk        (port_clk)
+    );
+
+    logic [7:0]   row;
+    logic [255:0] data;
+
+    always_ff @(posedge port_clk) begin
       if (queued & (queue_bank == 2'(k))) begin
-        write_row[k] <= queue_row;
-        write_data[k] <= queue_data;
+        row <= queue_row;
+        data <= queue_data;
       end else if (a_data & (bank_a == 2'(k))) begin
-        write_row[k] <= row_a;
-        write_data[k] <= tone_data[255:0];
+        row <= row_a;
+        data <= tone_data[255:0];
       end else begin
-        write_row[k] <= row_b;
-        write_data[k] <= tone_data[511:256];
+        row <= row_b;
+        data <= tone_data[511:256];
       end
     end
+
+    assign write_row[k] = row;
+    assign write_data[k] = data;
   end
 
 endmodule

@@ -1,4 +1,4 @@
-// One symbol buffer of four banks with its gated bank output registers.
+// One symbol buffer of four banks with their gated output registers.
 module symbol_buffer (
   input  logic                 clk,
   input  logic                 rst,
@@ -9,26 +9,28 @@ module symbol_buffer (
   input  logic [3:0][255:0]    write_data,
   input  logic [3:0]           read_en,
   input  logic [3:0][7:0]      read_row,
-  input  logic                 capture,
+  input  logic [3:0]           capture,
   output logic [3:0][255:0]    bank_data
 );
 
-  // OUTPUT CLOCK GATE
-  logic gclk;
-
-  clock_gate u_gate (
-    .clk         (clk),
-    .enable      (capture | rst),
-    .test_enable (scan_en),
-    .gclk        (gclk)
-  );
-
   // BANKS
+  // Each bank's output register has a clock gate of its own, so a bank that no lane read in the
+  // cycle before keeps its register and read bus still.
   for (genvar k = 0; k < 4; k++) begin : g_bank
     logic [255:0] read_data;
+    logic         gclk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (capture[k] | rst),
+      .test_enable (scan_en),
+      .gclk        (gclk)
+    );
 
     sram_256x256 u_bank (
       .clk       (clk),
+      .rst       (rst),
+      .scan_en   (scan_en),
       .ce        (write_en[k] | read_en[k]),
       .we        (write_en[k]),
       .addr      (write_en[k] ? write_row[k] : read_row[k]),

@@ -121,6 +121,7 @@ module tone_extractor #(
   ) u_decoder (
     .rx_clk         (rx_clk),
     .rx_rst         (rx_rst),
+    .scan_en        (scan_en),
     .sigb_valid     (sigb_valid),
     .sigb_ru_alloc  (sigb_ru_alloc),
     .sigb_band      (sigb_band),
@@ -214,6 +215,8 @@ module tone_extractor #(
 
     sram_256x32 u_map (
       .clk       (rx_clk),
+      .rst       (rx_rst),
+      .scan_en   (scan_en),
       .ce        (write | map_re[s]),
       .we        (write),
       .addr      (write ? map_waddr : map_raddr),
@@ -297,6 +300,7 @@ module tone_extractor #(
   pilot_path u_pilot (
     .clk         (rx_clk),
     .rst         (rx_rst),
+    .scan_en     (scan_en),
     .tone_pilot  (tone_pilot),
     .tone_set    (tone_set),
     .tone_ru     (tone_ru),
@@ -318,7 +322,7 @@ module tone_extractor #(
   logic                    done_set;
   logic [1:0][3:0]         read_en;
   logic [3:0][7:0]         read_row;
-  logic [1:0]              capture;
+  logic [1:0][3:0]         capture;
   logic [1:0][3:0][255:0]  bank_data;
 
   steering #(
@@ -326,6 +330,7 @@ module tone_extractor #(
   ) u_steering (
     .clk         (rx_clk),
     .rst         (rx_rst),
+    .scan_en     (scan_en),
     .tone_set    (tone_set),
     .tone_last   (tone_last),
     .a_data      (a_data),
