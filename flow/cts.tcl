@@ -6,12 +6,29 @@ set block [ord::get_db_block]
 # MACRO CLOCK PINS
 # The tree builder would give the SRAMs a tree of their own, clocked ahead of their registers.
 # Their clock pins leave the clock net now and are hung on the register tree once it is built.
+# An SRAM behind a clock gate of its own keeps the gate in its path: the gate's clock input leaves
+# the clock net instead, and is hung on the register tree with the SRAM's leaf buffer behind it.
+proc macro_gate {pin} {
+  set driver [[$pin getNet] getFirstOutput]
+  if {$driver ne "NULL" && [regexp {^ICG} [[[$driver getInst] getMaster] getName]]} {
+    return [$driver getInst]
+  }
+  return ""
+}
+
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set pin [$inst findITerm clk]
-    lappend macro_clocks $pin [$pin getNet]
-    $pin disconnect
+    set gate [macro_gate $pin]
+    if {$gate eq ""} {
+      lappend macro_clocks $pin [$pin getNet] ""
+      $pin disconnect
+    } else {
+      set gate_clock [$gate findITerm CLK]
+      lappend macro_clocks $pin [$gate_clock getNet] $gate
+      $gate_clock disconnect
+    }
   }
 }
 
@@ -85,10 +102,12 @@ proc feeds_by_distance {feeds x y} {
   return [lmap entry [lsort -integer -index 0 $ranked] {lindex $entry 1}]
 }
 
+# A gated SRAM's leaf buffer goes between its gate and its pin, and the gate moves next to the pin,
+# so the gate's clock input takes the buffer's place on the feed.
 set leaf_master [$db findMaster [lindex $macro_leaf_buffers 0]]
 set macro_buffers {}
 set count 0
-foreach {pin root} $macro_clocks {
+foreach {pin root gate} $macro_clocks {
   lassign [$pin getAvgXY] - pin_x pin_y
   if {![info exists feeds_of([$root getName])]} {
     set feeds_of([$root getName]) [register_feeds $root]
@@ -97,10 +116,21 @@ foreach {pin root} $macro_clocks {
   set net [odb::dbNet_create $block macro_clock_$count]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
-  $pin connect $net
+  if {$gate eq ""} {
+    $pin connect $net
+    set entry [$buffer findITerm A]
+  } else {
+    set gated_net [$pin getNet]
+    $pin disconnect
+    $pin connect $net
+    [$buffer findITerm A] connect $gated_net
+    $gate setLocation $pin_x $pin_y
+    $gate setPlacementStatus PLACED
+    set entry [$gate findITerm CLK]
+  }
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
-  lappend macro_buffers $buffer $pin $feeds_of([$root getName])
+  lappend macro_buffers $buffer $pin $feeds_of([$root getName]) $entry
   incr count
 }
 global_connect
@@ -205,10 +235,10 @@ proc fits_slew {feed_pins feed_before path_pins aim} {
   return 1
 }
 
-# Connects the leaf buffer to the feed through repeaters at the given shares of the way, and returns them.
-proc hang_leaf {buffer feed places} {
+# Connects the leaf buffer, or the gate ahead of it, to the feed through repeaters at the given
+# shares of the way, and returns them.
+proc hang_leaf {buffer input feed places} {
   global block db repeater_masters
-  set input [$buffer findITerm A]
   lassign [[$feed getFirstOutput] getAvgXY] - from_x from_y
   lassign [$input getAvgXY] - to_x to_y
   set cells {}
@@ -229,8 +259,8 @@ proc hang_leaf {buffer feed places} {
   return $cells
 }
 
-proc unhang_leaf {buffer cells} {
-  [$buffer findITerm A] disconnect
+proc unhang_leaf {input cells} {
+  $input disconnect
   foreach cell $cells {
     set net [[$cell findITerm Y] getNet]
     odb::dbInst_destroy $cell
@@ -242,7 +272,7 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set repeater_feeds {}
-foreach {buffer pin feeds} $macro_buffers {
+foreach {buffer pin feeds entry} $macro_buffers {
   set macro_pin [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
   lassign [$pin getAvgXY] - pin_x pin_y
   set feeds [feeds_by_distance [concat $feeds $repeater_feeds] $pin_x $pin_y]
@@ -267,13 +297,16 @@ foreach {buffer pin feeds} $macro_buffers {
       foreach places $options {
         set feed_pins [get_pins -of_objects [get_nets [$feed getName]] -filter "direction == input"]
         set feed_before [pin_slews $feed_pins]
-        set cells [hang_leaf $buffer $feed $places]
+        set cells [hang_leaf $buffer $entry $feed $places]
         global_connect
         detailed_placement
         estimate_parasitics -placement
         set clock [get_name [lindex [get_property $macro_pin clocks] 0]]
         set target [macro_clock_target $macro_pin $clock]
         set path_pins [list $macro_pin [get_pins [$buffer getName]/A]]
+        if {[$entry getInst] ne $buffer} {
+          lappend path_pins [get_pins [[$entry getInst] getName]/CLK]
+        }
         foreach cell $cells {
           lappend path_pins [get_pins [$cell getName]/A]
         }
@@ -289,7 +322,7 @@ foreach {buffer pin feeds} $macro_buffers {
             }
           }
         }
-        unhang_leaf $buffer $cells
+        unhang_leaf $entry $cells
       }
     }
   }
@@ -297,7 +330,7 @@ foreach {buffer pin feeds} $macro_buffers {
     error "no feed, leaf buffer and repeaters keep the slew at [get_full_name $macro_pin] within $macro_clock_slew ps"
   }
   lassign $choice gap feed master repeater_master places
-  set cells [hang_leaf $buffer $feed $places]
+  set cells [hang_leaf $buffer $entry $feed $places]
   replace_cell [get_cells [$buffer getName]] [lindex [get_lib_cells */$master] 0]
   foreach cell $cells {
     replace_cell [get_cells [$cell getName]] [lindex [get_lib_cells */$repeater_master] 0]
