@@ -120,8 +120,9 @@ doc/layout.png: $(STAGE_DIR)/final.odb flow/picture.tcl
 		$(filter-out -gui,$(PICTURE)) flow/picture.tcl > $(STAGE_DIR)/picture.log 2>&1
 
 # The pictures of release 1.1's routed outlines, doc/layout_eco.png (the full outline's ECO) and
-# doc/layout_short.png, and of release 1.2's speed grade, doc/layout_fast.png.
-doc/layout_eco.png doc/layout_short.png doc/layout_fast.png: doc/layout_%.png: $(BUILD)/tone_extractor_%/final.odb flow/picture.tcl
+# doc/layout_short.png, of release 1.2's speed grade, doc/layout_fast.png, and of release 1.3's
+# low-power layout, doc/layout_lp.png.
+doc/layout_eco.png doc/layout_short.png doc/layout_fast.png doc/layout_lp.png: doc/layout_%.png: $(BUILD)/tone_extractor_%/final.odb flow/picture.tcl
 	PICTURE_DEF=$(BUILD)/tone_extractor_$*/final.def PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=480 \
 		$(filter-out -gui,$(PICTURE)) flow/picture.tcl > $(BUILD)/tone_extractor_$*/picture.log 2>&1
 
@@ -151,7 +152,7 @@ include scripts/checks.mk
 include scripts/eco.mk
 
 # The outlines that make signoff builds, signs off and checks; a new layout joins the list here.
-OUTLINES := tone_extractor_eco tone_extractor_short tone_extractor_fast
+OUTLINES := tone_extractor_eco tone_extractor_short tone_extractor_fast tone_extractor_lp
 
 # DIGESTS
 # The final DEFs of release 1.0's full outline (rebuilt for the ECO), of release 1.1's two outlines and

@@ -86,9 +86,10 @@ check-clocks:
 PIN_STAGE ?= final
 
 # Release 1.0's full outline against release 1.1's, release 1.1's full outline against the short,
-# and, for the speed grade, release 1.1's full outline against the speed grade's, whose die is the same.
+# and, for the speed grade and the low-power layout, release 1.1's full outline against the layout's
+# own, whose die is the same.
 PIN_PAIRS = tone_extractor:tone_extractor_eco tone_extractor_eco:tone_extractor_short \
-	$(if $(filter tone_extractor_fast,$(DESIGN)),tone_extractor_eco:tone_extractor_fast)
+	$(if $(filter tone_extractor_fast tone_extractor_lp,$(DESIGN)),tone_extractor_eco:$(DESIGN))
 
 check-pins:
 	@$(call run_check,pins,(status=0; for pair in $(PIN_PAIRS); do \
@@ -100,7 +101,7 @@ check-pins:
 # BENCH FIGURES
 # The RTL's figures come from the full outline's sign-off run, and each layout's netlist figures
 # from its own.
-BENCH_RUNS ?= tone_extractor_eco tone_extractor_short tone_extractor_fast
+BENCH_RUNS ?= tone_extractor_eco tone_extractor_short tone_extractor_fast tone_extractor_lp
 
 check-bench:
 	@$(call run_check,bench,python3 scripts/bench_figures.py \
@@ -120,9 +121,21 @@ check-wire:
 	@echo "FAIL $(DESIGN) has no full outline to compare its wire with"; exit 1
 endif
 
+# POWER AGAINST RELEASE 1.1
+# The low-power layout's standard-cell power, sign-off's power less its macro power, is held to 85%
+# of release 1.1's full outline's on the same workload, mode and corner, both read from their
+# sign-off runs. The table gives both runs' power by kind and unit.
+POWER_BASE := tone_extractor_eco
+POWER_CELL_PCT := 85
+
+check-power:
+	@$(call run_check,power,python3 scripts/power_classes.py --run $(BUILD)/signoff/$(DESIGN) --netlist $(CHECK_NETLIST) \
+		--base $(BUILD)/signoff/$(POWER_BASE) --base-netlist $(BUILD)/$(POWER_BASE)/final.v --max-cell-pct $(POWER_CELL_PCT))
+
 # ALL
-# Every check runs even after a miss.
-CHECKS := scan reset reset-run utilization slvt clocks pins bench views $(if $(filter %_short,$(DESIGN)),wire)
+# Every check runs even after a miss. The low-power layout adds its clock-gate and power checks.
+CHECKS := scan reset reset-run utilization slvt clocks pins bench views $(if $(filter %_short,$(DESIGN)),wire) \
+	$(if $(filter %_lp,$(DESIGN)),gates power)
 
 checks:
 	@status=0; \

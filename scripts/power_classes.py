@@ -172,7 +172,14 @@ def load_run(signoff_dir, netlist):
     rows = list(csv.DictReader(open(Path(signoff_dir) / "power" / "instances.tsv"), delimiter="\t"))
     if not rows:
         sys.exit(f"FAIL no instances in {signoff_dir}/power/instances.tsv")
-    figures = json.load(open(Path(signoff_dir) / "report.json"))["figures"]
+    report = json.load(open(Path(signoff_dir) / "report.json"))
+    figures = report["figures"]
+    # The run, mode and corner of the power, as sign-off's power check states them.
+    items = {item["name"]: item["text"] for item in report.get("checks", {}).get("power", {}).get("items", [])}
+    match = re.search(r" on the run (.+?), mode (\S+), corner (\S+)$", items.get("total", ""))
+    if not match:
+        sys.exit(f"FAIL {signoff_dir}/report.json does not say which run, mode and corner gave the power")
+    figures["workload"] = match.groups()
     for key in ("power_mw", "macro_power_mw", "clock_power_mw", "sequential_power_mw", "combinational_power_mw"):
         if key not in figures:
             sys.exit(f"FAIL {signoff_dir}/report.json has no figure {key}")
@@ -185,6 +192,8 @@ def main():
     parser.add_argument("--netlist", required=True, help="its final netlist")
     parser.add_argument("--base", help="sign-off folder of the run to compare with")
     parser.add_argument("--base-netlist", help="that run's final netlist")
+    parser.add_argument("--max-cell-pct", type=float,
+                        help="fail where the standard cells draw more than this share of the base's")
     arguments = parser.parse_args()
 
     (table, kinds), figures = load_run(arguments.run, arguments.netlist)
@@ -193,6 +202,10 @@ def main():
         if not arguments.base_netlist:
             sys.exit("FAIL --base needs --base-netlist")
         (base_table, base_kinds), base_figures = load_run(arguments.base, arguments.base_netlist)
+        if base_figures["workload"] != figures["workload"]:
+            sys.exit(f"FAIL the power comes from {figures['workload']} here and from {base_figures['workload']} "
+                     "in the base")
+    print("power of the run {}, mode {}, corner {}".format(*figures["workload"]))
 
     def line(label, value, base):
         if base_figures is None:
@@ -211,6 +224,12 @@ def main():
     line("standard cells (power_mw less macro_power_mw)", cells, base_cells)
     if base_figures:
         print(f"{'standard cells against the base':<52} {100 * cells / base_cells:8.1f}%")
+        macro_view = kinds.get("SRAM macro (kit view)", 0.0)
+        base_macro_view = base_kinds.get("SRAM macro (kit view)", 0.0)
+        saving = base_figures["power_mw"] - figures["power_mw"]
+        line("SRAM view's power (fixed macro power apart)", macro_view, base_macro_view)
+        if saving > 0:
+            print(f"{'share of the saving in the SRAM view':<52} {100 * (base_macro_view - macro_view) / saving:8.1f}%")
     print()
     print(heading.replace("figure (mW)", "kind (mW)  "))
     for kind in sorted(set(kinds) | set(base_kinds), key=lambda k: -max(kinds.get(k, 0), base_kinds.get(k, 0))):
@@ -222,6 +241,18 @@ def main():
         if max(table.get(key, 0), base_table.get(key, 0)) < 0.05:
             continue
         line(f"{key[0]} / {key[1]}", table.get(key, 0.0), base_table.get(key, 0.0))
+
+    if arguments.max_cell_pct is not None:
+        if not base_figures:
+            sys.exit("FAIL --max-cell-pct needs --base")
+        share = 100 * cells / base_cells
+        print()
+        if share > arguments.max_cell_pct:
+            print(f"FAIL standard cells draw {cells:.2f} mW, {share:.1f}% of the base's {base_cells:.2f} mW, "
+                  f"over {arguments.max_cell_pct:g}%")
+            sys.exit(1)
+        print(f"PASS standard cells draw {cells:.2f} mW, {share:.1f}% of the base's {base_cells:.2f} mW, "
+              f"within {arguments.max_cell_pct:g}%")
 
 
 if __name__ == "__main__":
