@@ -429,3 +429,60 @@ SLVT stays on the cells that repair picked for failing paths (292 cells, 0.48%),
    * - static drop at SS
      - 2.62%
      - 2.22%
+
+
+Clock-gate bounds
+-----------------
+
+Release 1.3 clocks the ten SRAM macros and the registers that change seldom through 30 clock gates, each the kit's ICGx1 inside the wrapper ``clock_gate``.
+A gate's enabled share is the number of rising ``rx_clk`` edges it passes over the number it receives.
+The gate check runs the bench's power workload (``+test=workload +seed=1`` at 0.8928 ns, the whole run) on the RTL and on the layout's netlist with a counting model of the gate, and holds every gate's share to the bound of its row below.
+A row with ``[*]`` covers every index of its group.
+
+We set each bound from the RTL's shares in run gates-1: the highest share of the group, rounded up to the next multiple of 5% and raised by 5 points.
+A gate held open passes every edge and fails far above its bound.
+On the netlist, the check also traces the clock pin of every SRAM macro back through buffers and inverters, and it must reach the gate of the macro's own wrapper.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - clocks
+     - share on the RTL, run gates-1
+     - bound
+   * - ``g_map[*].u_map.u_gate``
+     - tone map macro of set s (fakeram7_256x32)
+     - 27.15%
+     - 35%
+   * - ``g_buffer[*].u_buffer.g_bank[*].u_bank.u_gate``
+     - bank macro k of buffer b (fakeram7_256x256)
+     - 39.57 to 39.70%
+     - 45%
+   * - ``g_buffer[*].u_buffer.g_bank[*].u_gate``
+     - output register of bank k of buffer b
+     - 19.97 to 20.04%
+     - 30%
+   * - ``g_lane[*].u_scaler.u_gate``
+     - crossbar, shift and output registers of lane l
+     - 52.41 to 53.76%
+     - 60%
+   * - ``u_decoder.u_tables.g_set[*].u_gate``
+     - allocation tables of set s
+     - 0.90%
+     - 10%
+   * - ``u_decoder.u_commit.u_gate``
+     - commit copy of the allocation
+     - 0.40%
+     - 10%
+   * - ``u_steering.g_bank[*].u_gate``
+     - row and data register of the write port of bank k
+     - 39.57 to 39.70%
+     - 45%
+   * - ``u_steering.u_queue_gate``
+     - collision queue entry
+     - 0.46%
+     - 10%
+   * - ``u_pilot.u_gate``
+     - pilot output register
+     - 9.68%
+     - 15%
