@@ -146,6 +146,7 @@ model:
 # one after the other: two at once beside other work ran out of memory (run rel11-2). Every step runs
 # after a miss, so one call shows every open item, and the target fails at the end.
 include scripts/checks.mk
+include scripts/gates.mk
 
 # RELEASE 1.1
 include scripts/eco.mk
