@@ -325,7 +325,7 @@ def main():
                 problems += found
                 if gates:
                     problems += check_shares(Path(log).stem, gates, bounds)
-                runs.append((Path(log).stem, set(gates)))
+                    runs.append((Path(log).stem, set(gates)))
             if len(runs) > 1:
                 for label, names in runs[1:]:
                     for name in sorted(names ^ runs[0][1]):
