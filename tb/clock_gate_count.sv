@@ -25,10 +25,20 @@ module ICGx1_ASAP7_75t_L (
 
   // REPORT
   // A bench run must end on its BENCH PASS line, so with +gate_counts=FILE the lines are appended
-  // to that file instead of the log.
+  // to that file instead of the log. Every instance empties the file at time 0, so that the run
+  // itself makes it: appending to a file from outside the run made the simulator print a note,
+  // which once landed after BENCH PASS and failed the run.
+  string path;
+  int    file;
+
+  initial begin
+    if ($value$plusargs("gate_counts=%s", path)) begin
+      file = $fopen(path, "w");
+      $fclose(file);
+    end
+  end
+
   final begin
-    string path;
-    int    file;
     if ($value$plusargs("gate_counts=%s", path)) begin
       file = $fopen(path, "a");
       $fdisplay(file, "GATE %m %0d %0d", passed, edges);
