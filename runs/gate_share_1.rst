@@ -11,8 +11,6 @@ The bench run script passes a run only if its last line is ``BENCH PASS``, and a
 The counting model therefore appends its ``GATE`` lines to the file named by ``+gate_counts``, and the script reads the log and that file together.
 We did not change the bench run script.
 
-The routed netlist of ``tone_extractor_lp`` did not exist yet, so the netlist runs used its synthesized netlist (``CHECK_NETLIST=build/tone_extractor_lp/synth/tone_extractor.v``), where each gate drives its macro's ``clk`` with no buffer.
-
 Runs
 ----
 
@@ -26,8 +24,8 @@ Runs
      - RTL, seed-1 workload with the counting model
      - ``BENCH PASS``, 26,682 edges at every gate, the shares of the bounds table
    * - gates-2
-     - ``make check-gates`` on the RTL and the synthesized netlist
-     - pass, both runs ``BENCH PASS``, 10 macros on their own gates, 6.2 s
+     - ``make check-gates`` on the RTL and the synthesized netlist of ``tone_extractor_lp``
+     - pass, 10 macros clocked by their own gates, 4.5 s
    * - gates-3
      - as gates-2 with a copy of ``rtl/`` whose 256 x 32 wrapper has its enable tied to ``1'b1``
      - fails on both ``g_map`` gates at 100.0%
@@ -38,18 +36,24 @@ Runs
      - trace on a copy with the ``g_map[0]`` macro's ``clk`` on the ``g_map[1]`` gate
      - fails on that macro
    * - gates-6
-     - ``make check-gates`` with the placed netlist of ``tone_extractor_lp``
-     - pass, 9.3 s
+     - ``make check-gates`` with the placed netlist
+     - pass, 5.1 s
+   * - gates-7
+     - ``make check-gates`` with the routed final netlist
+     - pass, every macro reached through its ``macro_clock_buffer_N``, 5.3 s
+   * - gates-8
+     - trace on a copy of the final netlist with ``macro_clock_buffer_8`` fed from the tree net of the ``g_map[0]`` gate's ``CLK``
+     - fails on that macro
 
-The commands of gates-2 and gates-3 were::
+The commands of gates-7 and gates-3 were::
 
-    make check-gates DESIGN=tone_extractor_lp CHECK_STAGE=synth CHECK_NETLIST=build/tone_extractor_lp/synth/tone_extractor.v
+    make check-gates DESIGN=tone_extractor_lp CHECK_NETLIST=build/tone_extractor_lp/final.v
 
     cp -r rtl build/gates_open/rtl
     sed -i "s/(ce | rst)/(1'b1)/" build/gates_open/rtl/sram_256x32.sv
     sed 's|^rtl/|build/gates_open/rtl/|' rtl/files.f > build/gates_open/rtl/files.f
     make check-gates DESIGN=tone_extractor_lp GATES_RTL_LIST=build/gates_open/rtl/files.f \
-        CHECK_DIR=build/gates_open/checks CHECK_NETLIST=build/tone_extractor_lp/synth/tone_extractor.v
+        CHECK_DIR=build/gates_open/checks CHECK_STAGE=synth CHECK_NETLIST=build/tone_extractor_lp/synth/tone_extractor.v
 
 In gates-3 both bench runs passed, since the gate held open changes no function, and the share check failed on the RTL run alone::
 
@@ -59,7 +63,8 @@ In gates-3 both bench runs passed, since the gate held open changes no function,
     FAIL gates_rtl: gate g_map[1].u_map.u_gate is enabled 100.0% of edges, over its bound of 35%
     make: *** [scripts/gates.mk:22: check-gates] Error 1
 
-The netlist copies of gates-4 and gates-5 were made with ``sed '/g_map\[0\]\.u_map\.u_macro/,/);/ s/\.clk(_015603_)/.clk(rx_clk)/'`` (``_015604_`` for gates-5) and checked with ``python3 scripts/gate_share.py --netlist FILE``::
+The netlist copies were made with sed and checked with ``python3 scripts/gate_share.py --netlist FILE``.
+For gates-4 the edit was ``sed '/g_map\[0\]\.u_map\.u_macro/,/);/ s/\.clk(_015603_)/.clk(rx_clk)/'`` (``_015604_`` for gates-5), and for gates-8 ``sed '/macro_clock_buffer_8 /s/\.A(_015603_)/.A(clknet_5_0_0_rx_clk)/'``::
 
     g_map[0].u_map.u_macro: port rx_clk
     FAIL macro g_map[0].u_map.u_macro clk reaches port rx_clk, not gate g_map[0].u_map.u_gate.u_icg
@@ -67,18 +72,22 @@ The netlist copies of gates-4 and gates-5 were made with ``sed '/g_map\[0\]\.u_m
     g_map[0].u_map.u_macro: gate g_map[1].u_map.u_gate.u_icg
     FAIL macro g_map[0].u_map.u_macro clk reaches gate g_map[1].u_map.u_gate.u_icg, not gate g_map[0].u_map.u_gate.u_icg
 
+    g_map[0].u_map.u_macro: port rx_clk through macro_clock_buffer_8, clkbuf_5_0_0_rx_clk, clkbuf_4_0__f_rx_clk,
+        clkbuf_3_0__f_rx_clk, clkbuf_2_0_0_rx_clk, clkbuf_1_0_0_rx_clk, clkbuf_0_rx_clk
+    FAIL macro g_map[0].u_map.u_macro clk reaches port rx_clk, not gate g_map[0].u_map.u_gate.u_icg
+
 RTL and netlist
 ---------------
 
-The netlist runs count 26,688 edges, 6 more than the RTL run, and every gate passes exactly one edge more.
-The shares agree to 0.1 points (``g_lane[2]`` 53.8% on the RTL, 53.7% on the netlist), and we did not look further into the six edges.
+The three netlists give the same counts, 26,688 edges at every gate, 6 more than the RTL, and every gate passes exactly one edge more.
+The shares agree to 0.1 points, and we did not look further into the six edges.
 
 .. list-table::
    :header-rows: 1
 
    * - group
      - share, RTL (gates-1)
-     - share, synthesized netlist (gates-2)
+     - share, final netlist (gates-7)
      - bound
    * - ``g_lane[*].u_scaler.u_gate``
      - 52.4 to 53.8%
@@ -97,11 +106,16 @@ The shares agree to 0.1 points (``g_lane[2]`` 53.8% on the RTL, 53.7% on the net
      - 9.7%
      - 15%
 
+Counts file
+-----------
+
+The first form of the model appended to a counts file that did not exist when the run began.
+On the placed and final netlists the simulator then printed a note about the file, and in two of nine runs the note came after ``BENCH PASS``, so the bench run script failed the run.
+Every instance of the model now empties the file at time 0, so that the run makes it, and 15 runs after the change (five on each netlist) printed no note and passed.
+Runs gates-2 to gates-8 were made with the changed model.
+
 Not checked
 -----------
 
-* The routed netlist of ``tone_extractor_lp`` was not built, so no run traced a macro clock through the tree's ``macro_clock_buffer_N`` on this layout.
-  The trace passed on a copy of the synthesized netlist with a BUF and an HB repeater put between the ``g_map[0]`` gate and its macro.
-  On the speed grade's final netlist, whose macros are clocked from the tree with no gate, it failed on all ten macros after following each through its ``macro_clock_buffer_N`` and the tree buffers to ``rx_clk``.
 * The check is not yet among the project checks that ``make checks`` runs.
-* Gates that synthesis might map to another ICG cell or flavour keep the kit's model and would be missing from the counts, which fails the check. None of the netlists here had one.
+* A gate that synthesis or the router mapped to another ICG cell or flavour would keep the kit's model and be missing from the counts, which fails the check. None of the netlists here had one.
