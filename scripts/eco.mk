@@ -1,10 +1,11 @@
 # RELEASE 1.1: FUNCTIONAL ECO ON THE RELEASED LAYOUT
-# rtl/, tb/ and design.json hold release 1.1. Release 1.0's sources are made from them by one reverse
-# patch, eco/release_1_0.patch, applied to a copy in $(BUILD)/release_1_0/src, from which make rebuilds
-# release 1.0's layout in $(BUILD)/tone_extractor, whose final DEF must keep release 1.0's digest.
-# Release 1.1's RTL is synthesised on its own, in the ECO's build folder, and the ECO stage copies the
-# changed registers' cones into release 1.0's routed database, in $(BUILD)/tone_extractor_eco; the
-# final stage fills and streams it.
+# rtl/ holds release 1.3, and tb/ and design.json release 1.1. Release 1.1's sources are made from them
+# by one reverse patch, eco/release_1_1.patch, applied to a copy in $(BUILD)/release_1_1/src, and release
+# 1.0's from that copy by a second, eco/release_1_0.patch, in $(BUILD)/release_1_0/src. make rebuilds
+# release 1.0's layout from its copy in $(BUILD)/tone_extractor, whose final DEF must keep release 1.0's
+# digest. Release 1.1's RTL is synthesised from its copy in the ECO's build folder, and the ECO stage
+# copies the changed registers' cones into release 1.0's routed database, in $(BUILD)/tone_extractor_eco.
+# The final stage fills and streams it.
 ECO_DESIGN := tone_extractor_eco
 ECO_DIR = $(BUILD)/$(ECO_DESIGN)
 ECO_SYNTH_NETLIST = $(ECO_DIR)/synth/tone_extractor.v
@@ -12,31 +13,77 @@ RELEASE_DIR = $(BUILD)/tone_extractor
 RELEASE_DEF_SHA256 := eco/release_1_0_final_def.sha256
 RELEASE_1_0_SRC = $(BUILD)/release_1_0/src
 RELEASE_1_0_PATCH := eco/release_1_0.patch
+RELEASE_1_1_SRC = $(BUILD)/release_1_1/src
+RELEASE_1_1_PATCH := eco/release_1_1.patch
+RELEASE_1_1_RTL_SHA256 := eco/release_1_1_rtl.sha256
+RELEASE_1_2_COMMIT := 263fdc0
 ECO_LEFS = $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef) \
 	$(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 
-# RELEASE 1.0'S SOURCES
-# The reverse patch changes the RTL, the bench and the bench's list of runs. The copy's file lists and
-# design description name the copy's files, for release 1.0's synthesis and its sign-off configuration.
-release-1.0-src:
-	rm -rf $(RELEASE_1_0_SRC) && mkdir -p $(RELEASE_1_0_SRC) && cp -r rtl tb design.json $(RELEASE_1_0_SRC)/
-	patch -s -p1 --batch -d $(RELEASE_1_0_SRC) --no-backup-if-mismatch < $(RELEASE_1_0_PATCH)
-	sed 's|^rtl/|$(RELEASE_1_0_SRC)/rtl/|' rtl/files.f > $(RELEASE_1_0_SRC)/files.f
-	sed 's|^rtl/|$(RELEASE_1_0_SRC)/rtl/|' rtl/models.f > $(RELEASE_1_0_SRC)/models.f
-	sed -i -e 's|"rtl/|"$(RELEASE_1_0_SRC)/rtl/|' -e 's|"tb/|"$(RELEASE_1_0_SRC)/tb/|' $(RELEASE_1_0_SRC)/design.json
+# COPIES OF EARLIER SOURCES
+# A copy's file lists and design description name the copy's own files, for the synthesis and
+# sign-off configuration of the layouts that read it. The patches are applied without fuzz, so a hunk
+# whose context has changed is rejected rather than placed a few lines off.
+define point_at_copy
+	sed 's|^rtl/|$(1)/rtl/|' $(1)/rtl/files.f > $(1)/files.f
+	sed 's|^rtl/|$(1)/rtl/|' $(1)/rtl/models.f > $(1)/models.f
+	sed -i -e 's|"rtl/|"$(1)/rtl/|' -e 's|"tb/|"$(1)/tb/|' $(1)/design.json
+endef
 
-# Release 1.0's full outline (DESIGN=tone_extractor) is synthesised from the copy and proved against
-# it; every other build reads rtl/. A file list given on the command line still wins. The simulation
+# RELEASE 1.1'S SOURCES
+# The reverse patch changes the RTL only. A change to rtl/ away from the patch's hunks still lets it
+# apply, so the copy is checked against the digests of release 1.1's RTL files.
+release-1.1-src:
+	rm -rf $(RELEASE_1_1_SRC) && mkdir -p $(RELEASE_1_1_SRC) && cp -r rtl tb design.json $(RELEASE_1_1_SRC)/
+	patch -s -p1 --batch --fuzz=0 -d $(RELEASE_1_1_SRC) --no-backup-if-mismatch < $(RELEASE_1_1_PATCH)
+	sed '/^#/d' $(RELEASE_1_1_RTL_SHA256) | (cd $(RELEASE_1_1_SRC) && sha256sum --check --quiet --strict -) \
+		|| { echo "FAIL the copy is not release 1.1's RTL, so the patch is older than rtl/ (make release-1.1-patch)"; exit 1; }
+	$(call point_at_copy,$(RELEASE_1_1_SRC))
+
+# The patch is written again from release 1.2's rtl/ and the working tree's, under its own first
+# paragraph. The prefixes are swapped because -R swaps them back.
+release-1.1-patch:
+	sed '/^diff --git/,$$d' $(RELEASE_1_1_PATCH) > $(RELEASE_1_1_PATCH).new
+	git -c core.quotepath=off diff --no-color --no-ext-diff --no-renames --diff-algorithm=myers -U3 \
+		--src-prefix=b/ --dst-prefix=a/ -R $(RELEASE_1_2_COMMIT) -- rtl/ >> $(RELEASE_1_1_PATCH).new
+	grep -q '^diff --git' $(RELEASE_1_1_PATCH).new \
+		|| { rm $(RELEASE_1_1_PATCH).new; echo "FAIL rtl/ equals release 1.2's, no patch written"; exit 1; }
+	mv $(RELEASE_1_1_PATCH).new $(RELEASE_1_1_PATCH)
+
+# RELEASE 1.0'S SOURCES
+# The reverse patch changes the RTL, the bench and the bench's list of runs. It starts from release
+# 1.1's copy, with the design description's paths set back to the repository's. On rtl/ at release 1.3
+# it still applies, with offsets, and would carry the new clock gates into release 1.0.
+release-1.0-src: release-1.1-src
+	rm -rf $(RELEASE_1_0_SRC) && mkdir -p $(RELEASE_1_0_SRC)
+	cp -r $(RELEASE_1_1_SRC)/rtl $(RELEASE_1_1_SRC)/tb $(RELEASE_1_0_SRC)/
+	sed 's|"$(RELEASE_1_1_SRC)/|"|' $(RELEASE_1_1_SRC)/design.json > $(RELEASE_1_0_SRC)/design.json
+	patch -s -p1 --batch --fuzz=0 -d $(RELEASE_1_0_SRC) --no-backup-if-mismatch < $(RELEASE_1_0_PATCH)
+	$(call point_at_copy,$(RELEASE_1_0_SRC))
+
+# SOURCES OF EACH LAYOUT
+# Release 1.0's full outline (DESIGN=tone_extractor) is synthesised from release 1.0's copy and proved
+# against it, release 1.1's two outlines and the speed grade from release 1.1's. The low-power layout
+# and every other build read rtl/. A file list given on the command line still wins. The simulation
 # and lint targets read rtl/ in every build.
 ifeq ($(DESIGN),tone_extractor)
-$(SYNTH_DIR)/inputs.sha256 $(SYNTH_NETLIST) equiv: RTL_LIST = $(RELEASE_1_0_SRC)/files.f
+RELEASE_SRC = $(RELEASE_1_0_SRC)
+RELEASE_SRC_TARGET = release-1.0-src
+endif
+ifneq ($(filter $(ECO_DESIGN) tone_extractor_short tone_extractor_fast,$(DESIGN)),)
+RELEASE_SRC = $(RELEASE_1_1_SRC)
+RELEASE_SRC_TARGET = release-1.1-src
+endif
+
+ifdef RELEASE_SRC
+$(SYNTH_DIR)/inputs.sha256 $(SYNTH_NETLIST) equiv: RTL_LIST = $(RELEASE_SRC)/files.f
 ifneq ($(origin RTL_LIST),command line)
-$(SYNTH_DIR)/inputs.sha256: release-1.0-src
+$(SYNTH_DIR)/inputs.sha256: $(RELEASE_SRC_TARGET)
 endif
 endif
 
 # RELEASE 1.1'S SYNTHESIS
-# rtl/ as it stands, in the ECO's build folder: the new netlist of the ECO.
+# Release 1.1's copy, in the ECO's build folder, gives the new netlist of the ECO.
 eco-synth:
 	$(MAKE) DESIGN=$(ECO_DESIGN) synth
 
@@ -79,4 +126,4 @@ endif
 eco-final:
 	$(MAKE) DESIGN=$(ECO_DESIGN) final
 
-.PHONY: release-1.0-src eco-synth release-1.0 eco-final
+.PHONY: release-1.1-src release-1.1-patch release-1.0-src eco-synth release-1.0 eco-final
