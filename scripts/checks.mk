@@ -30,11 +30,15 @@ check-scan: $(CELL_MODELS)
 # FOUR-STATE RESET
 # The RTL and the final netlist each come out of reset with no control output unknown.
 RESET_FILES = $(CHECK_DIR)/reset_files.f
-# Release 1.0's full outline has release 1.0's RTL, the reverse-patched copy; the other outlines have rtl/.
+# Release 1.0's full outline has release 1.0's RTL and bench, release 1.1's two outlines and the speed
+# grade have release 1.1's, each from its reverse-patched copy. The low-power layout has rtl/ and tb/.
 RELEASE_1_0_CHECK = $(filter tone_extractor,$(DESIGN))
-RESET_RTL_LIST = $(if $(RELEASE_1_0_CHECK),$(RELEASE_1_0_SRC)/files.f,rtl/files.f)
+RELEASE_1_1_CHECK = $(filter tone_extractor_eco tone_extractor_short tone_extractor_fast,$(DESIGN))
+CHECK_SRC_TARGET = $(if $(RELEASE_1_0_CHECK),release-1.0-src,$(if $(RELEASE_1_1_CHECK),release-1.1-src))
+CHECK_SRC = $(if $(RELEASE_1_0_CHECK),$(RELEASE_1_0_SRC),$(if $(RELEASE_1_1_CHECK),$(RELEASE_1_1_SRC)))
+RESET_RTL_LIST = $(if $(CHECK_SRC),$(CHECK_SRC)/files.f,rtl/files.f)
 
-check-reset: $(CELL_MODELS) $(if $(RELEASE_1_0_CHECK),release-1.0-src)
+check-reset: $(CELL_MODELS) $(CHECK_SRC_TARGET)
 	@$(call run_check,reset,printf '%s\n' $(abspath $(CELL_MODELS)) $(abspath $(CHECK_NETLIST)) > $(RESET_FILES) \
 		&& echo "== RTL" && bash tools/sim_reset.sh $(RESET_RTL_LIST) \
 		&& echo "== $(CHECK_STAGE) netlist" && RESET_CELL_MODELS=1 bash tools/sim_reset.sh $(RESET_FILES))
@@ -47,13 +51,13 @@ check-reset: $(CELL_MODELS) $(if $(RELEASE_1_0_CHECK),release-1.0-src)
 # and the check fails if either does not end in BENCH PASS or the simulator fails or reports errors.
 RESET_RUN := +test=reset_access +seed=11
 RESET_RUN_PERIOD_NS = $(if $(RX_CLK_PERIOD_PS),$(shell awk 'BEGIN { print $(RX_CLK_PERIOD_PS) / 1000 }'),0.8928)
-RESET_RUN_BENCH = $(if $(RELEASE_1_0_CHECK),$(RELEASE_1_0_SRC)/tb,tb)/tone_extractor_tb.sv
+RESET_RUN_BENCH = $(if $(CHECK_SRC),$(CHECK_SRC)/tb,tb)/tone_extractor_tb.sv
 RESET_RUN_RTL_FILES = $(CHECK_DIR)/reset_run_rtl.f
 RESET_RUN_NETLIST_FILES = $(CHECK_DIR)/reset_run_netlist.f
 reset_run = bash tools/sim_bench.sh $(1) tone_extractor_tb $(CHECK_DIR)/reset_run_$(2).log $(RESET_RUN) \
 	+period_ns=$(RESET_RUN_PERIOD_NS)
 
-check-reset-run: $(CELL_MODELS) $(SIM_MODELS) $(if $(RELEASE_1_0_CHECK),release-1.0-src)
+check-reset-run: $(CELL_MODELS) $(SIM_MODELS) $(CHECK_SRC_TARGET)
 	@$(call run_check,reset_run,printf '%s\n' "-f $(RESET_RTL_LIST)" "-f rtl/models.f" $(SIM_MODELS) \
 		$(RESET_RUN_BENCH) > $(RESET_RUN_RTL_FILES) \
 		&& printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(CHECK_NETLIST) $(RESET_RUN_BENCH) > $(RESET_RUN_NETLIST_FILES) \

@@ -3,7 +3,7 @@ design = "build/release_1_0/src/design.json"
 
 # RELEASE 1.0
 # Release 1.0's full outline, rebuilt for the functional ECO of release 1.1. Its RTL, bench and runs
-# are the copy that make reverse-patches from rtl/, tb/ and design.json (make release-1.0-src).
+# are the copy that make reverse-patches from release 1.1's copy (make release-1.0-src).
 
 [files]
 synth = "build/tone_extractor/synth/tone_extractor.v"

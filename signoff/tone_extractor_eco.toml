@@ -1,10 +1,11 @@
 include = "signoff/tone_extractor.limits.toml"
-design = "design.json"
+design = "build/release_1_1/src/design.json"
 
 # RELEASE 1.1
-# The functional ECO on release 1.0's routed layout: the RTL, bench and runs of release 1.1 are rtl/,
-# tb/ and design.json, synthesised in the ECO's build folder, and the patch's cells are copied into
-# release 1.0's database (scripts/eco.mk, flow/eco_function.tcl).
+# The functional ECO on release 1.0's routed layout. Release 1.1's RTL, bench and runs are the copy
+# that make reverse-patches from rtl/, tb/ and design.json (make release-1.1-src). It is synthesised in
+# the ECO's build folder, and the patch's cells are copied into release 1.0's database (scripts/eco.mk,
+# flow/eco_function.tcl).
 [files]
 synth = "build/tone_extractor_eco/synth/tone_extractor.v"
 def = "build/tone_extractor_eco/final.def"

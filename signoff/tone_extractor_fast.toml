@@ -1,8 +1,10 @@
 include = "signoff/tone_extractor_fast.limits.toml"
-design = "design.json"
+design = "build/release_1_1/src/design.json"
 
 # SPEED GRADE
-# Release 1.1's RTL laid out afresh for rx_clk at 781.25 ps, in the full outline's die and pins.
+# Release 1.1's RTL laid out afresh for rx_clk at 781.25 ps, in the full outline's die and pins. Its
+# RTL, bench and runs are release 1.1's copy, which make reverse-patches from rtl/, tb/ and design.json
+# (make release-1.1-src).
 [files]
 synth = "build/tone_extractor_fast/synth/tone_extractor.v"
 def = "build/tone_extractor_fast/final.def"

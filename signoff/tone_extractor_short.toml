@@ -1,10 +1,10 @@
 include = "signoff/tone_extractor.limits.toml"
-design = "design.json"
+design = "build/release_1_1/src/design.json"
 
 # RELEASE 1.1
 # The short outline is laid out from release 1.1's patched netlist, the one that the full outline's
 # ECO holds, and placed from the full outline's final placement. Its RTL, bench and runs are
-# release 1.1's: rtl/, tb/ and design.json.
+# release 1.1's, the copy that make reverse-patches from rtl/, tb/ and design.json (make release-1.1-src).
 [files]
 synth = "build/tone_extractor_eco/synth/tone_extractor.v"
 def = "build/tone_extractor_short/final.def"
