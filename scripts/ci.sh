@@ -1,15 +1,16 @@
 #!/usr/bin/env bash
 # Runs every landing check in turn, goes on past a failure, and ends with a pass/fail count.
-# Release 1.0's sources, made from rtl/, tb/ and design.json (release 1.1) by the reverse patch;
-# release 1.1's bench, coverage and mutants; release 1.0's full outline to placement and its
-# equivalence with release 1.0's RTL; the ECO on release 1.0's layout and the patched netlist's
-# equivalence with rtl/; the short outline, placed from the ECO's layout, to placement; the speed
-# grade to placement and its equivalence with rtl/.
+# Release 1.1's sources, made from rtl/ (release 1.3) by one reverse patch, and release 1.0's from them
+# by a second; the bench, coverage and mutants on release 1.3's RTL; release 1.0's full outline to
+# placement and its equivalence with release 1.0's RTL; the ECO on release 1.0's layout and the patched
+# netlist's equivalence with release 1.1's RTL; the short outline, placed from the ECO's layout, to
+# placement; the speed grade to placement and its equivalence with release 1.1's RTL; the low-power
+# layout to placement and its equivalence with rtl/.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 BUILD=${BUILD:-build}
-CONFIG=signoff/tone_extractor_eco.toml
+CONFIG=signoff/tone_extractor_lp.toml
 passed=0
 failed=0
 failures=()
@@ -52,19 +53,22 @@ early_checks() {
 
 mkdir -p $BUILD
 step model python3 -m model check
-step release-1.0-sources make release-1.0-src
+step sources make release-1.1-src release-1.0-src
 step function function_checks
 step flow make ci-flow
 step equivalence make equiv EQUIV_NETLIST=$BUILD/tone_extractor/place.v EQUIV_NAME=place
 step early early_checks tone_extractor
 step eco make eco-final
-step eco-equivalence make equiv DESIGN=tone_extractor_eco RTL_LIST=rtl/files.f \
+step eco-equivalence make equiv DESIGN=tone_extractor_eco RTL_LIST=$BUILD/release_1_1/src/files.f \
     EQUIV_NETLIST=$BUILD/tone_extractor_eco/patched.v EQUIV_NAME=patched
 step short-flow make short-ci-flow
 step short-early early_checks tone_extractor_short
 step fast-flow make DESIGN=tone_extractor_fast ci-flow
 step fast-equivalence make equiv DESIGN=tone_extractor_fast EQUIV_NETLIST=$BUILD/tone_extractor_fast/place.v EQUIV_NAME=place
 step fast-early early_checks tone_extractor_fast
+step lp-flow make DESIGN=tone_extractor_lp ci-flow
+step lp-equivalence make equiv DESIGN=tone_extractor_lp EQUIV_NETLIST=$BUILD/tone_extractor_lp/place.v EQUIV_NAME=place
+step lp-early early_checks tone_extractor_lp
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
