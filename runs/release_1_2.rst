@@ -7,7 +7,7 @@ It is the build of commit ``66ba32b``.
 Clean run
 ---------
 
-We cloned ``66ba32b`` into a fresh folder (``/var/cache/sado-rux/rel12b``) and ran ``make signoff`` once, uninterrupted, with nothing else running on the machine (run rel12-2).
+We cloned ``66ba32b`` into a fresh folder (a fresh clone, building in the clone's own ``build``) and ran ``make signoff`` once, uninterrupted, with nothing else running on the machine (run rel12-2).
 It took 4,219 s (70 minutes) and exited with status 0.
 
 1. Release 1.0's sources from the reverse patch, release 1.0's full outline to GDS, release 1.1's synthesis and the ECO, the short outline and the speed grade, each from synthesis, and the views of the three release layouts.

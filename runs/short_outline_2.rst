@@ -88,9 +88,9 @@ The path of run 9 already holds a hold buffer::
 Runs
 ----
 
-Every run was made with the release 1.0 inputs, the SRAM check derate and an empty ECO marker list, in ``/var/cache/sado-rux/short-dev/N``. Runs 2 and 3 stopped after placement and were removed, and the others are kept::
+Every run was made with the release 1.0 inputs, the SRAM check derate and an empty ECO marker list, in a development build folder of its own, ``<development build>/N``. Runs 2 and 3 stopped after placement and were removed, and the others are kept::
 
-    make DESIGN=tone_extractor_short BUILD=/var/cache/sado-rux/short-dev/9 \
+    make DESIGN=tone_extractor_short BUILD=<development build>/9 \
       SHORT_NETLIST=build/tone_extractor/synth/tone_extractor.v \
       SHORT_CHAINS=build/tone_extractor/scan_chains.txt \
       SHORT_START_DEF=build/tone_extractor/final.def PNR_THREADS=8 final
@@ -187,7 +187,7 @@ It fails when the scan-input wire is more than 10% over the full outline's or th
 The full outline has no partner, so its ``CHECKS`` leave the check out and ``make check-wire`` on it fails.
 Given release 1.0's short layout, the check fails::
 
-    make DESIGN=tone_extractor_short BUILD=/var/cache/sado-rux/short-dev/wire-check \
+    make DESIGN=tone_extractor_short BUILD=<development build>/wire-check \
       SHORT_START_DEF=build/tone_extractor/final.def CHECK_DEF=build/tone_extractor_short/final.def check-wire
 
     FIGURE short_scan_input_wire_um 248794.8

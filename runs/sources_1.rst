@@ -18,7 +18,7 @@ The copy made by the reverse patch equals ``rtl/``, ``tb/`` and ``design.json`` 
 Digests of the rebuilt layouts
 ------------------------------
 
-The constraint change of ``e8d821a`` (rx_clk period as a setting) and the new file-list paths changed every stage's stamp, so our worktree build (``/var/cache/sado-rux/wt-sources/build``, seeded from run rel11-3) was rebuilt from synthesis: ``make release-1.0`` (2 min 39 s), ``make eco-final`` (1 min 1 s), ``make short-final`` (5 min 10 s), on the working tree that became ``ab02c8c``.
+The constraint change of ``e8d821a`` (rx_clk period as a setting) and the new file-list paths changed every stage's stamp, so our worktree build (the worktree's ``build``, seeded from run rel11-3) was rebuilt from synthesis: ``make release-1.0`` (2 min 39 s), ``make eco-final`` (1 min 1 s), ``make short-final`` (5 min 10 s), on the working tree that became ``ab02c8c``.
 Running the three again at ``ed815af`` redid nothing, and ``make digests`` passed.
 
 .. list-table::
@@ -42,11 +42,11 @@ The final netlists and the ECO's ``final.odb`` are equal to the reference build'
 Digest check seen to fail
 -------------------------
 
-``make digests`` checks the three files; ``make signoff`` calls it once the layouts and views are built, and carries on. In a scratch copy of ``ed815af`` (``git archive``) with the 16th hex digit of the short outline's digest changed from e to f (``c6205af680a7041f...``), ``make digests BUILD=/work/wt-sources/build`` printed::
+``make digests`` checks the three files; ``make signoff`` calls it once the layouts and views are built, and carries on. In a scratch copy of ``ed815af`` (``git archive``) with the 16th hex digit of the short outline's digest changed from e to f (``c6205af680a7041f...``), ``make digests BUILD=<worktree build>`` printed::
 
-    /work/wt-sources/build/tone_extractor/final.def: OK
-    /work/wt-sources/build/tone_extractor_eco/final.def: OK
-    /work/wt-sources/build/tone_extractor_short/final.def: FAILED
+    <worktree build>/tone_extractor/final.def: OK
+    <worktree build>/tone_extractor_eco/final.def: OK
+    <worktree build>/tone_extractor_short/final.def: FAILED
     FAIL a final DEF differs from its recorded digest
     sha256sum: WARNING: 1 computed checksum did NOT match
     make: *** [Makefile:178: digests] Error 1
