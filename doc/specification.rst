@@ -316,8 +316,9 @@ The full outline's core is 276.48 x 276.48 um inside a die of 280.80 x 280.80 um
 From then on an RTL change needs a reason from a report, a review or a failing test, and the frozen netlist stays buildable for the short outline.
 
 Release 1.1 moves the freeze to the commit that brings the change of the interrupt crossing, for the reason that two events of one rx cause within one apb_pclk sample cancelled (the bench test ``irq_events``, failing on release 1.0).
-``rtl/``, ``tb/`` and ``design.json`` hold release 1.1's RTL, bench and list of bench runs.
-Release 1.0's are made from them by one reverse patch, ``eco/release_1_0.patch``, which make applies to a copy, so that make rebuilds release 1.0's layout, whose final DEF keeps its recorded SHA-256 digest.
+Release 1.3's clock gates (commit ``6730e83``) are in ``rtl/``, while ``tb/`` and ``design.json`` stay release 1.1's bench and list of bench runs.
+Release 1.1's RTL is made from ``rtl/`` by one reverse patch, ``eco/release_1_1.patch``, and release 1.0's sources from release 1.1's by a second, ``eco/release_1_0.patch``.
+make applies each to a copy, so that it rebuilds the layouts of releases 1.0 to 1.2, whose final DEFs keep their recorded SHA-256 digests.
 
 Functional ECO
 --------------

@@ -87,12 +87,14 @@ Open, none blocking sign-off:
 
 ## Building and testing
 
-The test command is `make ci`. It runs the reference model's checks, makes release 1.0's sources with the reverse patch, runs the sign-off command's lock, design, bench, coverage and mutant checks on release 1.1's RTL, release 1.0's full outline through global placement with the constraint, macro, supply and floorplan checks and the equivalence proof of its placed netlist, the ECO on release 1.0's layout with the proof of the patched netlist against `rtl/`, the short outline and the speed grade through global placement with the speed grade's equivalence proof, and the sign-off command's early checks on the three placed DEFs. It ends with a line `N passed, N failed` and took 15 minutes on 15 cores (885 s, 13 of 13 steps, on a clean clone of `6ab0b3a` with an empty HOME).
+The test command is `make ci`. It runs the reference model's checks, makes release 1.1's and release 1.0's sources with the reverse patches, runs the sign-off command's lock, design, bench, coverage and mutant checks on release 1.3's RTL (the low-power configuration), release 1.0's full outline through global placement with the constraint, macro, supply and floorplan checks and the equivalence proof of its placed netlist, the ECO on release 1.0's layout with the proof of the patched netlist against release 1.1's RTL, the short outline, the speed grade and the low-power layout through global placement with the proofs of the last two, and the sign-off command's early checks on the four placed DEFs. It ends with a line `N passed, N failed`. At release 1.2 it took 15 minutes on 15 cores (885 s, 13 of 13 steps, on a clean clone of `6ab0b3a` with an empty HOME), and the low-power layout adds three steps ([runs/sources_2.rst](runs/sources_2.rst)).
 
 | command | result |
 |---|---|
 | `make ci` | the landing checks |
 | `make model` | the reference model's bounds over every accepted allocation |
+| `make release-1.1-src` | release 1.1's sources in `build/release_1_1/src`, from `rtl/` by the reverse patch `eco/release_1_1.patch` (`release-1.0-src` makes release 1.0's from them) |
+| `make release-1.1-patch` | the reverse patch written again after a change to `rtl/` |
 | `make release-1.0` | release 1.0's full outline to GDS, checked against release 1.0's final DEF digest |
 | `make eco-final` | release 1.1's full outline: the ECO on release 1.0's layout (`build/tone_extractor_eco/`) |
 | `make short-final` | release 1.1's short outline to GDS (`build/tone_extractor_short/`) |
