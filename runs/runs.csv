@@ -93,3 +93,10 @@ release-short-4,signoff --release of the short outline (layout of signoff-short-
 release-fast-1,signoff --release of the speed grade (layout of signoff-fast-1): SIGNOFF PASS,49050,61.5,0.0,7.7,0,0,,f4143cd,release_1_2.rst
 release-eco-4,signoff --release of the full outline's ECO (layout of signoff-eco-4): SIGNOFF PASS,49036,149.1,0.0,5.8,0,0,,f4143cd,release_1_2.rst
 ci-12,.ci/run on a clean clone of 6ab0b3a with an empty HOME: 13 passed 0 failed in 885 s,49050,,,,,,,6ab0b3a,release_1_2.rst
+src-rel10-2,release 1.0's full outline from the copy patched from release 1.1's (make release-1.0): nothing rebuilt and final DEF SHA-256 equal to the recorded 8894eb28,49142,,,,,,,412eda2,sources_2.rst
+src-eco-2,release 1.1's ECO with release 1.1 synthesised from its patched copy (make eco-final): same netlist and final DEF SHA-256 equal to the recorded 782dd01c,49036,,,,,,,412eda2,sources_2.rst
+src-short-2,release 1.1's short outline (make short-final): final DEF SHA-256 equal to the recorded c6205af6,49036,,,,,,,412eda2,sources_2.rst
+src-fast-2,the speed grade synthesised from release 1.1's patched copy (make DESIGN=tone_extractor_fast final): same netlist and final DEF SHA-256 equal to the recorded 77efe4e7,49050,,,,,,,412eda2,sources_2.rst
+patch-1,make release-1.1-src with one context line of the patch altered: FAIL (hunk rejected); with rtl/ changed outside the hunks: FAIL (digest),,,,,,,,92c62f4,sources_2.rst
+lp-ci-1,the low-power layout's CI steps (flow to placement with floorplan checks; equivalence of the placed netlist with rtl/; early sign-off checks): all three pass,49359,,,,,,,92c62f4,sources_2.rst
+function-lp-1,signoff --only lock design bench coverage mutants on release 1.3's RTL (-j 6): SIGNOFF FAIL (mutants 83.3% against 85%; 9 survivors),49359,,,,,,,92c62f4,sources_2.rst
