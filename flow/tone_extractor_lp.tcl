@@ -18,6 +18,7 @@ set macro_clock_parent_feeds 1
 set sram_hold_derate 1.26      ;# SRAM hold repaired 8 ps above the constraints' 55 ps
 
 # ECO
-# Markers of sign-off DRC on this layout; the full outline's belong to its own placement.
-set eco_drc_points {}
+# Markers of sign-off DRC on this layout; the full outline's belong to its own placement. Run lp-1
+# found one marker of rule V0.M1.AUX.3 on the first routed layout.
+set eco_drc_points {116.99 127.84}
 set eco_slew_margin 20
