@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements, by working concrete cases through it, and each release was read again before the next one (rows 16 to 18 before release 1.1, rows 19 to 22 before release 1.2).
+The plan was reviewed twice against the requirements, by working concrete cases through it, and each release was read again before the next one (rows 16 to 18 before release 1.1, rows 19 to 22 before release 1.2, rows 23 to 27 before release 1.3).
 Each row gives the failing case as found, the change that followed, and the test or run that now covers it.
 Bench runs are named by their ``+test`` plusarg in ``design.json``.
 
@@ -124,3 +124,29 @@ Bench runs are named by their ``+test`` plusarg in ``design.json``.
      - low
      - The project's own checks run it on the RTL and on every final netlist in ``make signoff`` (``check-reset-run``), at each layout's rx_clk period.
      - ``make checks`` of every layout (seen to fail on a netlist with one flop input moved, ``runs/sources_1.rst``)
+   * - 23
+     - The kit's SRAM view charges 1.345 pJ on every clock edge of a macro, access or not, about 30 mW for the ten at 1.12 GHz beside the specification's 33.2 mW. Gating the idle SRAM clocks alone could bring the total under 90.0 mW with no standard cell changed, a saving that rests only on the view's figure.
+     - medium
+     - Release 1.3 holds the standard-cell power (sign-off's power less its macro power) to 85% of release 1.1's on the same workload, and reports the SRAM view's saving apart with its share of the total saving (specification, Power recovery).
+     - ``make check-power`` of ``tone_extractor_lp`` (seen to fail on release 1.1's own run, ``runs/lp_1.rst``)
+   * - 24
+     - A gate ahead of an SRAM meets a clock-tree stage that takes every macro clock pin off its net and hangs it on the nearest register feed: the gate is bypassed and its saving lost, or the stage finds no register feed behind the gate.
+     - high
+     - The stage hangs the gate's clock input on the feed in the pin's place, moves the gate next to the pin and puts the SRAM's leaf buffer between them, with the gate's delay in the aim (specification, Clock tree).
+     - ``make check-gates`` on the final netlist, which traces every SRAM clock pin back to its own gate (seen to fail on a netlist with one SRAM clock fed from the tree, ``runs/gate_share_1.rst``)
+   * - 25
+     - Forcing the crossbar output to zero while no lane takes a tone changes ``lane_data`` while ``lane_valid`` is 0, which the interface holds at its last value and the bench checks.
+     - medium
+     - No output is forced. Every new gate only stops registers whose outputs are not read in the cycles it is closed, and the lane and pilot outputs keep their hold.
+     - every bench run on the RTL and in sign-off's gate simulation of both netlists of ``tone_extractor_lp``
+   * - 26
+     - Power judged at placement has no clock tree and no SRAM clock leaves, the classes that release 1.3 cuts.
+     - medium
+     - Power is judged on the routed layout with the workload's activity, against release 1.1's routed layout read the same way by sign-off. The layout takes about ten minutes from placement to GDS here, so no estimate at an earlier stage was made.
+     - sign-off ``power`` and ``goals`` of ``tone_extractor_lp``; ``make check-power``
+   * - 27
+     - A configuration could name another bench run, or a window of one, as the workload and the lock check would still pass, and two runs are named ``workload``.
+     - medium
+     - The locked limits of ``tone_extractor_lp`` fix the workload to the run ``test=workload,seed=1``, whole, and the power check compares runs only where both name the same run, mode and corner.
+     - ``signoff lock``; ``make check-power`` (seen to fail against the speed grade's run at 0.78125 ns, ``runs/lp_1.rst``)
+

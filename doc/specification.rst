@@ -134,6 +134,7 @@ Memories
 The macros are single-port with one cycle of read latency.
 An access with ``ce_in`` high and ``we_in`` low reads the row; with ``we_in`` high it writes it and the read data are not used.
 The design uses read data only in the cycle after a read, because the kit's model gives unknown data after a cycle without ``ce_in``.
+From release 1.3 each macro's clock runs through a gate in its wrapper that its chip enable opens, so a macro sees a clock edge only in a cycle with an access, and its read data hold between accesses.
 The project's simulation models overwrite on a write, where the kit's model ORs the new data into the row.
 
 The macros have a typical timing view only, which every corner reads.
@@ -240,6 +241,7 @@ While a domain is in reset, every clock gate of that domain is enabled, so that 
 The modes are ``func`` and ``shift``. Shift holds ``scan_en`` and ``test_mode`` at 1 and runs both clocks at 100 MHz.
 The design has full scan in 16 chains, each in one clock domain, and no chain ends on the first stage of a synchroniser.
 Clock gates sit one per symbol buffer and one per lane, with ``scan_en`` on their test enable.
+Release 1.3 adds gates on every SRAM clock and on the registers that change seldom, 30 in all, each under the same two rules (Power recovery).
 
 Sizing
 ------
@@ -300,6 +302,8 @@ Each macro clock pin then hangs on that tree through a leaf buffer of its own at
 The leaf buffer is fed from the net nearest the pin among those that feed the registers' leaf buffers, so that the macro sits at the registers' depth in the tree.
 Of the sizes that keep 48 ps of slew at SS on the macro pin, on the leaf buffer's input and on the feed's other pins, the one that clocks the macro nearest the mean register arrival is taken.
 Where no feed is near enough (the south-east banks lie about 100 um from the nearest one), a repeater is placed part of the way along, and its feed may then be one level further up, so that the macro is not clocked a whole stage late.
+From release 1.3 each macro's clock pin is driven by its own gate.
+The stage then hangs the gate's clock input on the feed in the pin's place, moves the gate next to the pin and puts the leaf buffer between the gate and the pin, so the gate stays in the macro's clock path and its delay counts toward the aim.
 
 Every pin of both trees is held to a transition of 60 ps at every corner (``set_max_transition -clock_path`` in both modes).
 Sign-off holds the register clock pins to 60 ps at TT, and the same figure applied to buffers, gates and leaf buffers at SS keeps a pin at TT near 45 ps, since ASAP7 slews at SS run about 1.3 times those at TT.
@@ -431,6 +435,104 @@ SLVT stays on the cells that repair picked for failing paths (292 cells, 0.48%),
      - 2.62%
      - 2.22%
 
+
+Power recovery
+--------------
+
+Release 1.3 adds ``tone_extractor_lp``, the full outline at 1.12 GHz in its die and with its pins, with the power at the workload (the seed-1 ``workload`` run, whole, at SS) brought from release 1.1's 100.0 mW to at most 90.0 mW.
+Its standard cells, sign-off's power less the macro power, must draw at most 85% of release 1.1's, so that the saving does not rest on the SRAM view alone.
+The function at the ports, the latency of 10 cycles and the symbol of 512 cycles are release 1.1's, and the bench is release 1.1's.
+
+Release 1.1 drew 100.0 mW, of which 65.9 mW in the macros (33.2 mW of the specification's fixed macro power and 32.7 mW of the kit's SRAM view) and 34.1 mW in the standard cells (``runs/power_1.rst``).
+Leakage was 2.1 mW, so the power is switching: the SRAM view charges every clock edge of a macro whether it is accessed or not, each flop draws about 1.2 uW from its clock pin alone, and the steering write bus reloaded the input beat every cycle whether a bank was written or not.
+The measured classes decided the changes, all of which went into the first layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - what it clocks
+     - open when
+   * - one per SRAM, in the wrapper
+     - the macro's clock pin
+     - the macro's chip enable is high
+   * - one per allocation set
+     - that set's RU table, segment lists, lane figures and map word 0
+     - the build writes that set
+   * - one for the commit copy
+     - the rx copy of the user list, gains, count and build flag
+     - the copy is taken or cleared
+   * - one per bank in ``steering``
+     - that bank's write row and data
+     - the next cycle writes that bank in either buffer
+   * - one for the collision queue
+     - the queued tone, its bank, row and buffer
+     - two tones of a beat meet in one bank
+   * - one per bank in each buffer, in place of one per buffer
+     - that bank's output register
+     - a lane read that bank in the cycle before
+   * - one for the pilot output
+     - the pilot tag and data outputs
+     - a pilot arrives
+
+Each gate is also open while the rx domain is in reset and in scan shift through its test enable, as the earlier gates are, and each enable comes from registers within one or two gates, so it meets the gate's setup at SS like any register input.
+The scaler and crossbar registers stay behind the lane gates, which the lanes keep open about half of the time.
+The FFT input and classifier registers carry a valid beat in 93% of cycles, so a gate would stop them in 7% only, and the allocation build's registers draw under 0.8 mW, so they were left as they were.
+No output is forced to a value while it is idle: the lane and pilot outputs hold while their valid is 0, as the interface gives.
+
+The layout keeps the full outline's floorplan, pins, power grid and tree structure, and the speed grade's two hold settings (SRAM clock leaves aimed at their writers at FF, SRAM hold repaired 8 ps above the constraints).
+The clock-tree stage keeps each SRAM's gate in its clock path (Clock tree).
+No class of the power report called for a macro move, and the wide nets that the gates quieted stay where the full outline's placement put them.
+
+Power is judged on the routed layout, with the workload's activity, against release 1.1's routed layout read the same way by sign-off.
+The table gives the change of each class, from sign-off's ``power/instances.tsv`` of both runs by ``scripts/power_classes.py``.
+
+.. list-table:: Power at the workload, SS (mW), release 1.1 against release 1.3 (run lp-2)
+   :header-rows: 1
+
+   * - class
+     - release 1.1
+     - release 1.3
+     - change
+   * - SRAM view, eight banks and two maps (SRAM clock gates)
+     - 32.74
+     - 12.69
+     - -20.05
+   * - allocation table and commit copy registers (their gates)
+     - 4.70
+     - 0.18
+     - -4.52
+   * - clock tree buffers (fewer leaves clocked every cycle)
+     - 4.81
+     - 2.63
+     - -2.18
+   * - steering write-port registers, write bus buffers, logic and hold buffers (port and queue gates)
+     - 7.10
+     - 3.79
+     - -3.31
+   * - bank output registers (a gate per bank)
+     - 1.48
+     - 1.03
+     - -0.45
+   * - pilot output registers (pilot gate)
+     - 0.31
+     - 0.05
+     - -0.26
+   * - everything else, the 30 clock gates included
+     - 15.67
+     - 14.94
+     - -0.73
+   * - fixed macro power
+     - 33.20
+     - 33.20
+     - 0
+   * - total
+     - 100.02
+     - 68.52
+     - -31.50
+
+The standard cells fell from 34.08 mW to 22.63 mW, 66.4% of release 1.1's.
+The SRAM view's clock energy gave 20.05 mW, 63.6% of the saving, and that figure rests on the kit's view, which charges an idle clock edge as much as an access.
 
 Clock-gate bounds
 -----------------
