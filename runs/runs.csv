@@ -100,3 +100,7 @@ src-fast-2,the speed grade synthesised from release 1.1's patched copy (make DES
 patch-1,make release-1.1-src with one context line of the patch altered: FAIL (hunk rejected); with rtl/ changed outside the hunks: FAIL (digest),,,,,,,,92c62f4,sources_2.rst
 lp-ci-1,the low-power layout's CI steps (flow to placement with floorplan checks; equivalence of the placed netlist with rtl/; early sign-off checks): all three pass,49359,,,,,,,92c62f4,sources_2.rst
 function-lp-1,signoff --only lock design bench coverage mutants on release 1.3's RTL (-j 6): SIGNOFF FAIL (mutants 83.3% against 85%; 9 survivors),49359,,,,,,,92c62f4,sources_2.rst
+lp-1,low-power layout to GDS with every change of the plan; whole sign-off: SIGNOFF FAIL (drc: one marker; record: no row; mutants 25 of 30),49349,133.4,0.0,6.0,0,1,33030,cd03571,lp_1.rst
+lp-2,the marker in the ECO stage's list; whole sign-off: 28 passed; record missing; mutants open (power 68.5 mW),49349,133.3,0.0,6.0,0,0,33030,c4df1fc,lp_1.rst
+lp-checks-2,make DESIGN=tone_extractor_lp checks on lp-2 (scan; reset; reset run; utilization; SLVT; clocks; pins; bench; views; gates; power): all pass,49349,,,,,,,c4df1fc,lp_1.rst
+mut92-1,make check-gates with mutant 92 of the control draw in a copy of rtl/: bench passes and the set gates fail at 42.0% and 58.3% against 10%,49349,,,,,,,c4df1fc,mutants_lp_1.rst
