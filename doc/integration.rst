@@ -2,8 +2,8 @@ Integration notes
 =================
 
 The tone extractor is a flat hard block in ASAP7 with ten SRAM macros, eight ``fakeram7_256x256`` and two ``fakeram7_256x32``.
-It comes in two outlines laid out from one frozen netlist, ``tone_extractor`` and ``tone_extractor_short``, and from release 1.2 in a faster speed grade of the full outline, ``tone_extractor_fast``.
-All three have the same ports, modes and port budgets.
+It comes in two outlines laid out from one frozen netlist, ``tone_extractor`` and ``tone_extractor_short``, from release 1.2 in a faster speed grade of the full outline, ``tone_extractor_fast``, and from release 1.3 in a low-power layout of the full outline, ``tone_extractor_lp``.
+All four have the same ports, modes and port budgets.
 The short outline keeps the width and gives up the south 11.34 um of the die.
 Its west, east and north pins keep their offsets from the north-west corner.
 Its south pins keep their order and their offsets from the south-west corner, which puts them 11.34 um further north, closer to the north edge than in the full outline.
@@ -34,6 +34,20 @@ What the chip sees differently:
 * Scan: 16 chains as in the other outlines, stitched by location on the speed grade's own placement, so its chain order and test patterns are its own. Chain 3 is the one on ``apb_pclk`` (863 flip-flops).
 * Views: ``make DESIGN=tone_extractor_fast views`` writes them into ``build/tone_extractor_fast/views/`` under the file names ``tone_extractor_fast.*``; the cell in them is ``tone_extractor``. The timing views and constraints carry the 0.78125 ns period.
 * Pins: none moved. The pin comparison found all 1,746 pins of the speed grade at the positions of release 1.1's full outline (``make DESIGN=tone_extractor_fast check-pins``), and sign-off's ``[frozen]`` check holds its pins, pin order, die and core to that layout.
+
+Release 1.3: the low-power layout
+---------------------------------
+
+``tone_extractor_lp`` takes the full outline's slot at the same 1.12 GHz: the same die, core, pins and supply pins, so the chip can take it in place of release 1.1's full outline without a change of floorplan.
+Its behaviour at the ports is release 1.1's (``ID`` reads 0x5458_0203), and it draws less power because 30 clock gates stop the SRAM clocks and the seldom-written registers in idle cycles (the specification's power recovery section).
+What the chip sees differently:
+
+* Power: 68.5 mW at the workload at SS against 100.0 mW for release 1.1's full outline. The standard cells draw 22.6 mW against 34.1 mW; the rest is the specification's 33.2 mW of macro power and 12.7 mW of the SRAM view, whose saving rests on the kit's view charging an idle clock edge as much as an access. The figures are from run lp-2 and are estimates, as in the other layouts.
+* Static drop: 1.43% (9.0 mV) at SS against 2.22%, which leaves the chip's grid 1.57% of the 3% over this layout.
+* Clock arrival: the mean register arrival of ``rx_clk`` is 332.8 / 246.2 / 196.8 ps at SS / TT / FF and of ``apb_pclk`` 136.6 / 99.5 / 78.7 ps, about 28 ps and 23 ps later at SS than in release 1.1's full outline, because the tree now passes the gates; the port budgets count from that mean as before.
+* Scan: 16 chains as in the other layouts, stitched by location on this layout's own placement, so its chain order and test patterns are its own (13,491 flip-flops, six more than release 1.1's, with chain 3 on ``apb_pclk``). Every clock gate, those of the SRAMs included, is open in scan shift through ``scan_en``, and ``test_mode`` still holds the SRAM chip enables low.
+* Views: ``make DESIGN=tone_extractor_lp views`` writes them into ``build/tone_extractor_lp/views/`` under the file names ``tone_extractor_lp.*``; the cell in them is ``tone_extractor``. The timing views hold the clock gates inside the block, so the top sees only the ports' arcs and checks.
+* Pins: none moved. The pin comparison found all 1,746 pins at the positions of release 1.1's full outline (``make DESIGN=tone_extractor_lp check-pins``), and sign-off's ``[frozen]`` check holds the pins, pin order, die and core to that layout.
 
 Outlines
 --------
@@ -183,9 +197,11 @@ The block takes the share it measured at sign-off, and the top level may use the
      - 2.62% (16.5 mV of 630 mV)
    * - ``tone_extractor_fast``
      - 2.62% (16.5 mV of 630 mV)
+   * - ``tone_extractor_lp``
+     - 1.43% (9.0 mV of 630 mV)
 
-This leaves the chip's grid 0.78% over the full outline and 0.38% over the short one and the speed grade.
-The figures come from the release sign-off runs of each layout (the speed grade's from run rel12-2, at 109.1 mW against 100.0 mW), at the workload's power with the specification's macro power, so they are estimates.
+This leaves the chip's grid 0.78% over the full outline, 0.38% over the short one and the speed grade, and 1.57% over the low-power layout.
+The figures come from the release sign-off runs of each layout (the speed grade's from run rel12-2, at 109.1 mW against 100.0 mW, and the low-power layout's from run lp-2, at 68.5 mW), at the workload's power with the specification's macro power, so they are estimates.
 
 Clocks
 ------
@@ -390,7 +406,7 @@ The chain report ``build/<outline>/scan_chains.txt`` gives each chain's clock, l
 Hand-off views
 --------------
 
-``make DESIGN=tone_extractor_eco views`` writes the views of release 1.1's full outline into ``build/tone_extractor_eco/views/``, ``make short-views`` those of the short outline into ``build/tone_extractor_short/views/``, and ``make DESIGN=tone_extractor_fast views`` those of release 1.2's speed grade into ``build/tone_extractor_fast/views/``; ``make views`` still writes release 1.0's full outline into ``build/tone_extractor/views/``.
+``make DESIGN=tone_extractor_eco views`` writes the views of release 1.1's full outline into ``build/tone_extractor_eco/views/``, ``make short-views`` those of the short outline into ``build/tone_extractor_short/views/``, ``make DESIGN=tone_extractor_fast views`` those of release 1.2's speed grade into ``build/tone_extractor_fast/views/``, and ``make DESIGN=tone_extractor_lp views`` those of release 1.3's low-power layout into ``build/tone_extractor_lp/views/``; ``make views`` still writes release 1.0's full outline into ``build/tone_extractor/views/``.
 Each comes from the final layout of its outline.
 
 .. list-table::
