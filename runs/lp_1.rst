@@ -61,9 +61,12 @@ Sign-off figures of lp-2
    * - hold, func, SS / TT / FF (ps)
      - +17.4 / +11.7 / +6.0
      - +10.1 / +15.1 / +5.8
-   * - setup, shift, SS (ps)
-     - +677.6
-     - +676.5
+   * - setup, shift, SS / TT / FF (ps)
+     - +677.6 / +745.6 / +782.4
+     - +676.5 / +746.1 / +784.7
+   * - hold, shift, SS / TT / FF (ps)
+     - +17.4 / +11.7 / +6.0
+     - +10.1 / +15.1 / +5.8
    * - static drop at SS
      - 1.43% (9.0 mV)
      - 2.22% (14.0 mV)

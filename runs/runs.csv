@@ -104,3 +104,7 @@ lp-1,low-power layout to GDS with every change of the plan; whole sign-off: SIGN
 lp-2,the marker in the ECO stage's list; whole sign-off: 28 passed; record missing; mutants open (power 68.5 mW),49349,133.3,0.0,6.0,0,0,33030,c4df1fc,lp_1.rst
 lp-checks-2,make DESIGN=tone_extractor_lp checks on lp-2 (scan; reset; reset run; utilization; SLVT; clocks; pins; bench; views; gates; power): all pass,49349,,,,,,,c4df1fc,lp_1.rst
 mut92-1,make check-gates with mutant 92 of the control draw in a copy of rtl/: bench passes and the set gates fail at 42.0% and 58.3% against 10%,49349,,,,,,,c4df1fc,mutants_lp_1.rst
+gates-1,the seed-1 workload on release 1.3's RTL with the counting gate model: 26682 edges at every gate; the shares that set the bounds,49359,,,,,,,f024905,gate_share_1.rst
+gates-3,make check-gates with the 256x32 wrapper's gate held open in a copy of rtl/: FAIL on both map gates at 100.0% against 35%,49359,,,,,,,4053c60,gate_share_1.rst
+gates-7,make check-gates on lp-1's final netlist: pass; every SRAM clock through its buffer to its own gate,49349,,,,,,,da27e09,gate_share_1.rst
+gates-8,the trace on a copy of the final netlist with one SRAM leaf buffer fed from the tree: FAIL on that macro,49349,,,,,,,da27e09,gate_share_1.rst
