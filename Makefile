@@ -156,13 +156,14 @@ include scripts/eco.mk
 OUTLINES := tone_extractor_eco tone_extractor_short tone_extractor_fast tone_extractor_lp
 
 # DIGESTS
-# The final DEFs of release 1.0's full outline (rebuilt for the ECO), of release 1.1's two outlines and
-# of release 1.2's speed grade keep the SHA-256 digests recorded in eco/, each file's one line that is
-# not a comment.
+# The final DEFs of release 1.0's full outline (rebuilt for the ECO), of release 1.1's two outlines, of
+# release 1.2's speed grade and of release 1.3's low-power layout keep the SHA-256 digests recorded in
+# eco/, each file's one line that is not a comment.
 DIGESTS := tone_extractor:eco/release_1_0_final_def.sha256 \
 	tone_extractor_eco:eco/release_1_1_eco_final_def.sha256 \
 	tone_extractor_short:eco/release_1_1_short_final_def.sha256 \
-	tone_extractor_fast:eco/release_1_2_fast_final_def.sha256
+	tone_extractor_fast:eco/release_1_2_fast_final_def.sha256 \
+	tone_extractor_lp:eco/release_1_3_lp_final_def.sha256
 
 digests:
 	@status=0; \

@@ -108,3 +108,9 @@ gates-1,the seed-1 workload on release 1.3's RTL with the counting gate model: 2
 gates-3,make check-gates with the 256x32 wrapper's gate held open in a copy of rtl/: FAIL on both map gates at 100.0% against 35%,49359,,,,,,,4053c60,gate_share_1.rst
 gates-7,make check-gates on lp-1's final netlist: pass; every SRAM clock through its buffer to its own gate,49349,,,,,,,da27e09,gate_share_1.rst
 gates-8,the trace on a copy of the final netlist with one SRAM leaf buffer fed from the tree: FAIL on that macro,49349,,,,,,,da27e09,gate_share_1.rst
+ci-13,.ci/run on a clean clone of 5b50b43 with only PATH and an empty HOME: 16 passed 0 failed in 1008 s,49349,,,,,,,5b50b43,release_1_3.rst
+rel13-1,make signoff on a clean clone of 5b50b43: five layouts rebuilt; four released digests equal; exit 0 in 5672 s,49349,,,,,,,5b50b43,release_1_3.rst
+signoff-eco-5,whole sign-off of the full outline's ECO in rel13-1 with --record: SIGNOFF PASS,49036,149.1,0.0,5.8,0,0,32899,5b50b43,release_1_3.rst
+signoff-short-9,whole sign-off of the short outline in rel13-1 with --record: SIGNOFF PASS,49036,166.7,0.0,6.8,0,0,32855,5b50b43,release_1_3.rst
+signoff-fast-2,whole sign-off of the speed grade in rel13-1 with --record: SIGNOFF PASS,49050,61.5,0.0,7.7,0,0,32873,5b50b43,release_1_3.rst
+signoff-lp-1,whole sign-off of the low-power layout in rel13-1 with --record: SIGNOFF OPEN (mutants 25 of 30; 68.5 mW),49349,133.3,0.0,6.0,0,0,33030,5b50b43,release_1_3.rst
