@@ -114,3 +114,7 @@ signoff-eco-5,whole sign-off of the full outline's ECO in rel13-1 with --record:
 signoff-short-9,whole sign-off of the short outline in rel13-1 with --record: SIGNOFF PASS,49036,166.7,0.0,6.8,0,0,32855,5b50b43,release_1_3.rst
 signoff-fast-2,whole sign-off of the speed grade in rel13-1 with --record: SIGNOFF PASS,49050,61.5,0.0,7.7,0,0,32873,5b50b43,release_1_3.rst
 signoff-lp-1,whole sign-off of the low-power layout in rel13-1 with --record: SIGNOFF OPEN (mutants 25 of 30; 68.5 mW),49349,133.3,0.0,6.0,0,0,33030,5b50b43,release_1_3.rst
+release-eco-5,signoff --release on rel13-1's ECO layout: SIGNOFF PASS (30 passed),49036,149.1,0.0,5.8,0,0,32899,5b50b43,release_1_3.rst
+release-short-5,signoff --release on rel13-1's short outline: SIGNOFF PASS (30 passed),49036,166.7,0.0,6.8,0,0,32855,5b50b43,release_1_3.rst
+release-fast-2,signoff --release on rel13-1's speed grade: SIGNOFF PASS (30 passed),49050,61.5,0.0,7.7,0,0,32873,5b50b43,release_1_3.rst
+release-lp-1,signoff --release on rel13-1's low-power layout: SIGNOFF FAIL (mutants; 29 passed),49349,133.3,0.0,6.0,0,0,33030,5b50b43,release_1_3.rst

@@ -7,15 +7,15 @@ It is delivered in four layouts: `tone_extractor`, 280.80 x 280.80 um at 1.12 GH
 
 <img src="doc/layout_eco.png" width="200" alt="Routed layout of release 1.1's full outline: eight symbol-buffer banks in two rows around the spine, tone maps in the west band"> <img src="doc/layout_short.png" width="200" alt="Routed layout of release 1.1's short outline: the same macro rows, the die 11.34 um shorter"> <img src="doc/layout_fast.png" width="200" alt="Routed layout of release 1.2's speed grade: the full outline's floorplan laid out again at 1.28 GHz"> <img src="doc/layout_lp.png" width="200" alt="Routed layout of release 1.3's low-power layout: the full outline's floorplan laid out again with its clock gates">
 
-The routed layouts: release 1.1's full outline, release 1.1's short outline, release 1.2's speed grade and release 1.3's low-power layout, left to right, drawn from final DEFs that the clean run @RUN@ rebuilt, by `make doc/layout_eco.png doc/layout_short.png doc/layout_fast.png doc/layout_lp.png`. `doc/layout.png` is release 1.0's full outline (`make doc/layout.png`).
+The routed layouts: release 1.1's full outline, release 1.1's short outline, release 1.2's speed grade and release 1.3's low-power layout, left to right, drawn from final DEFs that the clean run rel13-1 rebuilt, by `make doc/layout_eco.png doc/layout_short.png doc/layout_fast.png doc/layout_lp.png`. `doc/layout.png` is release 1.0's full outline (`make doc/layout.png`).
 
 ## Release 1.3
 
-Release 1.3 is the build of commit `@COMMIT@`; the later commits change only documents and run records.
+Release 1.3 is the build of commit `5b50b43`; the later commits change only documents, run records and the digest list, which now also holds the low-power layout's final DEF, checked on that run's build.
 Three layouts are **signed off**. The low-power layout `tone_extractor_lp` is **not signed off**: it passes every sign-off check but the mutant check, which stays open (below), so its verdict is SIGNOFF OPEN.
 
-- One clean, uninterrupted `make signoff` of `@COMMIT@` on a fresh clone (run @RUN@, @MINUTES@ minutes, exit status 0) rebuilt release 1.0's full outline as the ECO's start, applied the ECO, laid out the short outline, the speed grade and the low-power layout, built the views of all four, checked the four released final DEF digests, and ran sign-off with `--record` on all four: SIGNOFF PASS on `tone_extractor_eco`, `tone_extractor_short` and `tone_extractor_fast` (@SIGNOFF_RUNS@), SIGNOFF OPEN on `tone_extractor_lp` (@SIGNOFF_LP@). The project's own checks then passed on all four, the clock-gate and power checks of the low-power layout among them.
-- `signoff run --release` @RELEASE_LINE@
+- One clean, uninterrupted `make signoff` of `5b50b43` on a fresh clone (run rel13-1, 95 minutes, exit status 0) rebuilt release 1.0's full outline as the ECO's start, applied the ECO, laid out the short outline, the speed grade and the low-power layout, built the views of all four, checked the four released final DEF digests, and ran sign-off with `--record` on all four: SIGNOFF PASS on `tone_extractor_eco`, `tone_extractor_short` and `tone_extractor_fast` (signoff-eco-5, signoff-short-9, signoff-fast-2), SIGNOFF OPEN on `tone_extractor_lp` (signoff-lp-1), with the mutant check as its only open item. The project's own checks then passed on all four, the clock-gate and power checks of the low-power layout among them.
+- `signoff run --release` passed on the three signed-off configurations on the layouts of that run, against the committed record (release-eco-5, release-short-5, release-fast-2). On `tone_extractor_lp` it failed on the mutant check alone, since a release run takes no open item (release-lp-1).
 - The runs are recorded in [runs/release_1_3.rst](runs/release_1_3.rst); the figures below come from them.
 
 What changed since release 1.2:
@@ -59,7 +59,7 @@ Release 1.3, from the runs above. `tone_extractor` is the full outline's ECO (`t
 | short outline's wire against the full outline's, scan inputs / total | <= +10% / +5% | - | -11.8% / -0.3% | - | - | scripts/wire_bound.py |
 | ECO: cells added / removed / moved | goals of the ECO | 168 / 46 / 0 (at most 200 / 50 / 0) | - | - | - | sign-off frozen and goals |
 | scan flush through every chain | 16 chains | 16 chains, 13485 flops | 16 chains, 13485 flops | 16 chains, 13485 flops | 16 chains, 13491 flops | scripts/scan_flush.py |
-| final DEF digest | recorded SHA-256 | equal | equal | equal | (not released before) | make digests |
+| final DEF digest | recorded SHA-256 | equal | equal | equal | recorded from rel13-1 | make digests |
 
 Figures marked as estimates rest on the kit's typical-only SRAM views and the specification's macro power.
 
