@@ -56,7 +56,7 @@ exit status 2. ``make signoff OUTLINES= BUILD=...`` in the same copy (no layouts
 Reset run from a known start
 ----------------------------
 
-``check-reset-run`` (in ``CHECKS``, so in ``make signoff``'s own checks of each outline in ``OUTLINES``) runs the bench with ``+test=reset_access +seed=11 +period_ns=`` the outline's rx_clk period, through ``tools/sim_bench.sh``: Poppy from registers and memories at 0 (``--x-initial 0 -initreg 0``), as Verilator starts without ``+verilator+rand+reset``. On the RTL it reads the behavioural clock gate; on the final netlist the kit's cell models from ``scripts/cell_models.py``. It fails on a non-zero exit, an error report, a ``BENCH FAIL`` or a last line other than ``BENCH PASS``.
+``check-reset-run`` (in ``CHECKS``, so in ``make signoff``'s own checks of each outline in ``OUTLINES``) runs the bench with ``+test=reset_access +seed=11 +period_ns=`` the outline's rx_clk period, through ``tools/sim_bench.sh``: the simulator from registers and memories at 0, as Verilator starts without ``+verilator+rand+reset``. On the RTL it reads the behavioural clock gate; on the final netlist the kit's cell models from ``scripts/cell_models.py``. It fails on a non-zero exit, an error report, a ``BENCH FAIL`` or a last line other than ``BENCH PASS``.
 
 .. list-table::
    :header-rows: 1
