@@ -9,7 +9,7 @@ Clean run
 
 We cloned ``5b50b43`` into a fresh folder and ran ``make signoff`` once, uninterrupted (run rel13-1).
 It took 5,672 s (95 minutes) and exited with status 0.
-CI (``.ci/run`` on a second fresh clone of the same commit, with only PATH and an empty HOME) ran beside it during its first 17 minutes and passed 16 of 16 steps in 1,008 s (run ci-13).
+CI (``.ci/run`` on a second fresh clone of the same commit, with only PATH and an empty HOME) ran beside it during its first 17 minutes and passed 16 of 16 steps in 1,008 s (run ci-13). It passed again alone on a fresh clone of ``f511d45``, which adds only records, documents and the digest list, in 985 s (run ci-13b).
 
 1. Release 1.1's and release 1.0's sources from the reverse patches, release 1.0's full outline to GDS, release 1.1's synthesis and the ECO, the short outline, the speed grade and the low-power layout, each from synthesis, and the views of the four release layouts.
 2. ``make digests``::

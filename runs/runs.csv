@@ -118,3 +118,4 @@ release-eco-5,signoff --release on rel13-1's ECO layout: SIGNOFF PASS (30 passed
 release-short-5,signoff --release on rel13-1's short outline: SIGNOFF PASS (30 passed),49036,166.7,0.0,6.8,0,0,32855,5b50b43,release_1_3.rst
 release-fast-2,signoff --release on rel13-1's speed grade: SIGNOFF PASS (30 passed),49050,61.5,0.0,7.7,0,0,32873,5b50b43,release_1_3.rst
 release-lp-1,signoff --release on rel13-1's low-power layout: SIGNOFF FAIL (mutants; 29 passed),49349,133.3,0.0,6.0,0,0,33030,5b50b43,release_1_3.rst
+ci-13b,.ci/run on a clean clone of f511d45 with only PATH and an empty HOME: 16 passed 0 failed in 985 s,49349,,,,,,,f511d45,release_1_3.rst

@@ -88,7 +88,7 @@ Open:
 
 ## Building and testing
 
-The test command is `make ci`. It runs the reference model's checks, makes release 1.1's and release 1.0's sources with the reverse patches, runs the sign-off command's lock, design, bench, coverage and mutant checks on release 1.3's RTL (the low-power configuration), release 1.0's full outline through global placement with the constraint, macro, supply and floorplan checks and the equivalence proof of its placed netlist, the ECO on release 1.0's layout with the proof of the patched netlist against release 1.1's RTL, the short outline, the speed grade and the low-power layout through global placement with the proofs of the last two, and the sign-off command's early checks on the four placed DEFs. It ends with a line `N passed, N failed`. At release 1.3 it took 17 minutes on 15 cores (1,008 s, 16 of 16 steps, on a clean clone of `5b50b43` with only PATH and an empty HOME, beside the first layouts of the clean `make signoff`).
+The test command is `make ci`. It runs the reference model's checks, makes release 1.1's and release 1.0's sources with the reverse patches, runs the sign-off command's lock, design, bench, coverage and mutant checks on release 1.3's RTL (the low-power configuration), release 1.0's full outline through global placement with the constraint, macro, supply and floorplan checks and the equivalence proof of its placed netlist, the ECO on release 1.0's layout with the proof of the patched netlist against release 1.1's RTL, the short outline, the speed grade and the low-power layout through global placement with the proofs of the last two, and the sign-off command's early checks on the four placed DEFs. It ends with a line `N passed, N failed`. At release 1.3 it took 17 minutes on 15 cores (1,008 s, 16 of 16 steps, on a clean clone of `5b50b43` with only PATH and an empty HOME, beside the first layouts of the clean `make signoff`; 985 s alone on a clean clone of `f511d45`). The function step's verdict is SIGNOFF PARTIAL with the mutant check open, which the step accepts.
 
 | command | result |
 |---|---|
