@@ -241,6 +241,7 @@ For each lane with data tones in the allocation, the lane carries the lane's ton
 A lane with no tones in the allocation stays idle.
 Outside a tone, ``lane_valid``, ``lane_first`` and ``lane_last`` are 0 and the lane's tag and data outputs hold their last values.
 Likewise the pilot tag and data outputs hold while ``pilot_valid`` is 0.
+The one exception is the start of an rx reset, when tones and pilots already on their way may still reach the tag and data outputs with valid 0 (see "Outputs in an rx reset" under Resets).
 
 The first tone of every lane with tones appears at most 11 rx_clk cycles after the cycle in which the symbol's last beat is on the ports; the delivered design takes 10.
 A balanced allocation (the 996-tone RU) drains in 327 cycles with three lanes.
@@ -397,7 +398,7 @@ Resets
 Each reset is asynchronous at its pin and passes a two-flop synchroniser in its own domain, which delays both of its edges.
 The registers themselves reset synchronously.
 So a domain is in reset from the second rising edge of its clock after the pin falls until the second rising edge after the pin rises, and its registers take their reset values at the third edge after the pin falls.
-The lane and pilot outputs are idle from then on.
+The lane and pilot outputs in and after an rx reset are given in the next subsection.
 Both clocks must run while either reset is asserted, and each reset must be held for at least 8 cycles of apb_pclk (80 ns), which also covers 80 cycles of rx_clk.
 While a domain is in reset, every clock gate in that domain is enabled, so that gated registers take their reset value.
 
@@ -407,7 +408,7 @@ While a domain is in reset, every clock gate in that domain is enabled, so that 
    * - reset
      - outcome
    * - ``rx_rst_n`` alone
-     - the symbol in flight and both symbol buffers are dropped, lanes and pilots go idle, both allocation sets become invalid, a pending rebuild is dropped, the rx copy of the user list and of ``SIGB_GAIN`` is cleared (a SIG-B build uses gain 0 until the next commit), and ``IRQ_STATUS.RXRST`` is set once the reset ends; APB registers keep their values, and ``STATUS.ARMED`` and ``STATUS.ACTIVE`` fall
+     - the symbol in flight and both symbol buffers are dropped, lanes and pilots go idle as "Outputs in an rx reset" gives, both allocation sets become invalid, a pending rebuild is dropped, the rx copy of the user list and of ``SIGB_GAIN`` is cleared (a SIG-B build uses gain 0 until the next commit), and ``IRQ_STATUS.RXRST`` is set once the reset ends; APB registers keep their values, and ``STATUS.ARMED`` and ``STATUS.ACTIVE`` fall
    * - ``apb_presetn`` alone
      - all APB registers return to their reset values and ``irq`` falls; a commit whose copy the rx domain has not yet confirmed, three rx cycles after taking it, is cancelled, and a confirmed copy is built; the running PPDU goes on with its allocation set
    * - both
@@ -416,9 +417,41 @@ While a domain is in reset, every clock gate in that domain is enabled, so that 
 Reset values: ``STATUS`` 0, ``IRQ_STATUS`` 0, ``IRQ_ENABLE`` 0, ``USER_COUNT`` 0, ``SIGB_GAIN`` 0, ``USER`` 0.
 
 No port accepts a transfer while the logic behind it is in reset.
-During an rx reset, beats and SIG-B subfields are ignored and the lane and pilot outputs are idle.
+During an rx reset, beats and SIG-B subfields are ignored.
 During an APB reset, ``apb_pready`` is 0 and accesses are not performed; a commit request is not raised.
 A beat, subfield or APB access in the first cycle after its reset ends is accepted normally.
+
+Outputs in an rx reset
+~~~~~~~~~~~~~~~~~~~~~~
+
+Edges are the rising edges of rx_clk counted from the fall of ``rx_rst_n`` in functional mode: edge 1 is the first edge that samples the pin low.
+Until edge 2 the outputs go on as without a reset, so a tone or pilot of the symbol in flight may still appear with its valid bit set; it is not part of any later symbol.
+From edge 3 every output group follows the table, through the rest of the reset and after it, until the first tone or pilot of a symbol whose first beat is accepted after the reset.
+Nothing at these outputs marks the end of the reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - outputs
+     - edges 3 to 5
+     - from edge 6, and after the reset
+   * - ``lane_valid``, ``lane_first``, ``lane_last``
+     - 0
+     - 0 until the lane's first tone of a symbol accepted after the reset
+   * - ``lane_user``, ``lane_tone``, ``lane_data``
+     - may change: tones that had been read from a symbol buffer before the reset acted still pass through the lane's output stages, with valid 0, and are dropped
+     - hold their values from edge 5 until the lane's next tone
+   * - ``pilot_valid``
+     - 0
+     - 0 until the first pilot of a beat accepted after the reset
+   * - ``pilot_user``, ``pilot_tone``, ``pilot_data``
+     - may change at edge 3 only: a pilot whose beat came before the reset acted still reaches the output register, with ``pilot_valid`` 0, and is dropped; from edge 4 they hold
+     - hold until the next pilot
+
+So the tag and data outputs of both streams are fixed from edge 6 of the reset until the stream's next valid tone, whatever the inputs do meanwhile, and their values then are those of the last tone or pilot that reached the outputs, valid or dropped.
+After power-up they hold values without meaning from edge 6 of the first rx reset until the first tone or pilot.
+A reset shorter than the 80 rx_clk cycles above is outside this description.
 
 Scan and test
 -------------
