@@ -456,10 +456,8 @@ module tone_extractor_tb;
         lane_queue[lane].delete();
         lane_pending[lane].delete();
         lane_busy[lane] = 0;
-        lane_seen[lane] = 0;
       end
       pilot_queue.delete();
-      pilot_seen = 0;
     endfunction
 
     static function bit rx_accepting();
@@ -590,6 +588,79 @@ module tone_extractor_tb;
           end
         end
       end
+    endfunction
+
+    // RESET OUTPUT CHECKS
+    static function void hold_lane(int lane);
+      lane_seen[lane] = 1;
+      lane_user_held[lane] = lane_user[6*lane +: 6];
+      lane_tone_held[lane] = lane_tone[10*lane +: 10];
+      lane_data_held[lane] = lane_data[256*lane +: 256];
+    endfunction
+
+    static function void hold_pilot();
+      pilot_seen = 1;
+      pilot_user_held = pilot_user;
+      pilot_tone_held = pilot_tone;
+      pilot_data_held = pilot_data;
+    endfunction
+
+    static function void check_lane_held(int lane, string when);
+      logic [5:0] user;
+      logic [9:0] t;
+      user = lane_user[6*lane +: 6];
+      t = lane_tone[10*lane +: 10];
+      if (lane_seen[lane] && (user !== lane_user_held[lane] || t !== lane_tone_held[lane] || lane_data[256*lane +: 256] !== lane_data_held[lane]))
+        fail($sformatf("lane %0d: outputs moved %s (user %0d tone %0d, held user %0d tone %0d)",
+                       lane, when, user, t, lane_user_held[lane], lane_tone_held[lane]));
+    endfunction
+
+    static function void check_pilot_held(string when);
+      if (pilot_seen && (pilot_user !== pilot_user_held || pilot_tone !== pilot_tone_held || pilot_data !== pilot_data_held))
+        fail($sformatf("pilot outputs moved %s (user %0d tone %0d, held user %0d tone %0d)",
+                       when, pilot_user, pilot_tone, pilot_user_held, pilot_tone_held));
+    endfunction
+
+    // Edge n of a reset is rx cycle rx_reset_assert_cycle + n, because the pin falls just after
+    // the edge of the cycle that asserts it. The power-up reset counts from cycle 0.
+    static function void check_reset_outputs();
+      int edge_number;
+      string when;
+      edge_number = rx_cycle - rx_reset_assert_cycle;
+      when = rx_reset_low ? $sformatf("at edge %0d of the rx reset asserted in cycle %0d", edge_number, rx_reset_assert_cycle)
+                          : $sformatf("%0d cycles after the rx reset was released", rx_cycle - rx_reset_release_cycle);
+
+      // edges 1 and 2, as without a reset; tones there are not checked
+      if (rx_reset_low && edge_number <= 2) begin
+        if (!output_checks) return;
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (lane_valid[lane]) begin
+            hold_lane(lane);
+          end else begin
+            if (lane_first[lane] !== 0 || lane_last[lane] !== 0)
+              fail($sformatf("lane %0d: first %b last %b outside a tone %s", lane, lane_first[lane], lane_last[lane], when));
+            check_lane_held(lane, when);
+          end
+        end
+        if (pilot_valid) hold_pilot();
+        else check_pilot_held(when);
+        return;
+      end
+
+      // valid bits
+      if (rx_reset_low && (lane_valid !== 0 || lane_first !== 0 || lane_last !== 0 || pilot_valid !== 0))
+        fail($sformatf("lane_valid %b first %b last %b pilot_valid %b during the rx reset asserted in cycle %0d",
+                       lane_valid, lane_first, lane_last, pilot_valid, rx_reset_assert_cycle));
+      if (!rx_reset_low && (lane_valid !== 0 || lane_first !== 0 || lane_last !== 0 || pilot_valid !== 0))
+        fail("lane or pilot output valid while the rx reset is released");
+
+      // tags and data: lanes settle by edge 5, the pilot at edge 3
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (edge_number <= 5) hold_lane(lane);
+        else check_lane_held(lane, when);
+      end
+      if (edge_number == 3) hold_pilot();
+      else check_pilot_held(when);
     endfunction
 
     static function void drop_lane_symbol(int lane);
@@ -929,8 +1000,8 @@ module tone_extractor_tb;
     static task rx_reset_assert();
       rx_step();
       rx_inputs.rx_rst_n = 0;
+      if (!rx_reset_low) rx_reset_assert_cycle = rx_cycle;
       rx_reset_low = 1;
-      rx_reset_assert_cycle = rx_cycle;
       rx_epoch++;
       flush_expectations();
       active_case = -1;
@@ -2133,21 +2204,14 @@ module tone_extractor_tb;
   endclass
 
   // OUTPUT MONITORS
+  // The reset checks run from power-up, so that the hold after the first reset is checked too.
   always @(negedge rx_clk) begin
-    if (output_checks) begin
-      if (scan_out !== 16'h0) steps::fail("scan_out not 0 in functional mode");
-      if (rx_reset_low || rx_cycle < rx_reset_release_cycle + 3) begin
-        // outputs may still move until the synchronised reset has acted, three edges after the pin falls
-        if (rx_reset_low && rx_cycle >= rx_reset_assert_cycle + 3
-            && (lane_valid !== 0 || lane_first !== 0 || lane_last !== 0 || pilot_valid !== 0))
-          steps::fail($sformatf("lane_valid %b first %b last %b pilot_valid %b during the rx reset asserted in cycle %0d",
-                                lane_valid, lane_first, lane_last, pilot_valid, rx_reset_assert_cycle));
-        if (!rx_reset_low && (lane_valid !== 0 || lane_first !== 0 || lane_last !== 0 || pilot_valid !== 0))
-          steps::fail("lane or pilot output valid while the rx reset is released");
-      end else begin
-        steps::check_lanes();
-        steps::check_pilots();
-      end
+    if (output_checks && scan_out !== 16'h0) steps::fail("scan_out not 0 in functional mode");
+    if (rx_reset_low || rx_cycle < rx_reset_release_cycle + 3) begin
+      steps::check_reset_outputs();
+    end else if (output_checks) begin
+      steps::check_lanes();
+      steps::check_pilots();
     end
   end
 
