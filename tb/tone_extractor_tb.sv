@@ -2286,6 +2286,7 @@ module tone_extractor_tb;
     if (test_name == "workload") $display("FIGURE symbol_cycles %0d", worst_symbol_interval);
     $display("%s: %0d lane tones and %0d pilots checked, longest pilot delay %0d cycles",
              test_name, tones_checked, pilots_checked, worst_pilot_delay);
+    $display("%s: %0d rx_clk cycles", test_name, rx_cycle);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %s: %0d errors", test_name, errors);
     $finish;
