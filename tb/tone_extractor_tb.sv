@@ -1080,6 +1080,44 @@ module tone_extractor_tb;
       both_reset_release();
     endtask
 
+    static function void rx_noise();
+      rx_inputs.fft_valid = 1'($urandom);
+      rx_inputs.fft_sym_start = 1'($urandom);
+      rx_inputs.fft_ppdu_start = 1'($urandom);
+      rx_inputs.fft_data = {random_tone(), random_tone()};
+      rx_inputs.sigb_valid = 1'($urandom);
+      rx_inputs.sigb_ru_alloc = 8'($urandom);
+      rx_inputs.sigb_band = 2'($urandom);
+      rx_inputs.sigb_center_26 = 1'($urandom);
+      rx_inputs.sigb_last = 1'($urandom);
+    endfunction
+
+    // An rx reset of the minimum length with every ignored input moving. Edges 1 and 2 still take
+    // their inputs, so they get the next two beats of a symbol being received, or no beat. Edges 3
+    // to the first after the release sample noise, and the second after it, still in reset, idle.
+    static task rx_reset_noisy(bit in_symbol);
+      realtime asserted;
+      rx_reset_assert();
+      asserted = $realtime;
+      for (int k = 0; k < 2; k++) begin
+        if (k > 0) rx_step();
+        rx_inputs.fft_valid = in_symbol;
+        rx_inputs.fft_sym_start = 0;
+        rx_inputs.fft_ppdu_start = 0;
+        rx_inputs.fft_data = {random_tone(), random_tone()};
+      end
+      do begin
+        rx_step();
+        rx_noise();
+      end while ($realtime - asserted < 80ns);
+      rx_reset_release();
+      rx_noise();
+      rx_step();
+      rx_inputs.fft_valid = 0;
+      rx_inputs.sigb_valid = 0;
+      rx_inputs.sigb_last = 0;
+    endtask
+
     // Both return one edge ahead, so that a driver task, which starts with an edge, or an APB
     // access, which starts at once, puts its transfer into the first accepted cycle.
     static task rx_wait_accepting();
@@ -1460,6 +1498,8 @@ module tone_extractor_tb;
     static task test_resets();
       logic [31:0] status;
       int base;
+      int readout_offsets [6] = '{3, 4, 8, 150, 329, 330};  // idle cycles between the last beat and the reset
+      int pilot_beats [3] = '{15, 16, 17};                  // beats before the reset; beat 16 holds a pilot
 
       // rx reset alone; SIG-B subfields during the reset are ignored
       arm(CASE_TRIGGER_26);
@@ -1582,6 +1622,44 @@ module tone_extractor_tb;
       if (status[2:0] !== 0) fail($sformatf("STATUS %b after an rx reset in test mode, expected 0", status[2:0]));
       rx_inputs.test_mode = 0;
       rx_wait(20);
+      check_irq();
+
+      // noisy inputs while idle
+      rx_reset_noisy(0);
+      rx_wait_accepting();
+      rx_wait(20);
+      check_irq();
+
+      // noisy inputs during a read-out, from just before its first read to its last
+      load_user_table(CASE_TRIGGER_996);
+      foreach (readout_offsets[i]) begin
+        commit(1);
+        wait_armed(CASE_TRIGGER_996);
+        send_ppdu(1);
+        fft_idle(readout_offsets[i]);
+        rx_reset_noisy(0);
+        rx_wait_accepting();
+        rx_wait(20);
+        check_irq();
+      end
+
+      // noisy inputs with pilots on their way and the previous symbol's read-out running
+      load_user_table(CASE_TRIGGER_26);
+      foreach (pilot_beats[i]) begin
+        commit(1);
+        wait_armed(CASE_TRIGGER_26);
+        send_ppdu(1);
+        send_symbol(0, pilot_beats[i]);
+        rx_reset_noisy(1);
+        rx_wait_accepting();
+        rx_wait(20);
+        check_irq();
+      end
+      commit(1);
+      wait_armed(CASE_TRIGGER_26);
+      send_ppdu(1);
+      fft_idle(1);
+      drain();
       check_irq();
     endtask
 
