@@ -1,7 +1,7 @@
 import random
 
 from . import allocation as alloc
-from . import check
+from . import check, streams
 
 HEADER_WORDS = 64
 CASE_WORDS = HEADER_WORDS + 1024
@@ -36,6 +36,7 @@ def case_list(rng):
 
     index = check.trigger_index
     all_gains = [(-8 + n) % 16 - 8 for n in range(40)]
+
     cases = [
         sigb_case("sigb 106, 52 and 26-tone RUs with the centre RU", {0: 2, 1: 64, 2: 128, 3: 15}, 1, all_gains),
         sigb_case("sigb 242-tone RUs, one without users", {0: 192, 1: 113, 2: 195, 3: 199}, 1, gains()),
@@ -113,6 +114,21 @@ def case_words(number, case, lanes):
             tones[t] = ((allocation.tone_class[t] << 16) | (allocation.tone_lane[t] << 12)
                         | (allocation.tone_user[t] << 4) | nibble(allocation.tone_gain[t]))
     return header + tones, allocation
+
+
+def show(lanes, seed=2, out=print):
+    """Each accepted case's lane loads, the lane of each RU table entry and the beats whose data
+    tones collide, as (beat, bank)."""
+    rng = random.Random(seed)
+    for number, case in enumerate(case_list(rng)):
+        allocation = build(case, lanes)
+        if allocation is None:
+            continue
+        out("case %d: %s" % (number, case["name"]))
+        out("  lanes %s, entry lanes %s" % (allocation.lane_count, "".join(str(p.lane) for p in allocation.parts)))
+        hits = streams.collisions(allocation)
+        banks = sorted({bank for _, bank in hits})
+        out("  collisions in banks %s: %s" % (banks, hits) if hits else "  no collisions")
 
 
 def write(path, lanes, seed=2):

@@ -71,6 +71,18 @@ def write_queues(allocation):
     return deepest, sum(backlog), collisions, conflicts
 
 
+def collisions(allocation):
+    """The beats whose two data tones fall in one bank, each as (beat, bank)."""
+    hits = []
+    for beat in range(512):
+        t0, t1 = 2 * beat, 2 * beat + 1
+        if allocation.tone_class[t0] == DATA and allocation.tone_class[t1] == DATA:
+            bank = allocation.bank_row(t0)[0]
+            if bank == allocation.bank_row(t1)[0]:
+                hits.append((beat, bank))
+    return hits
+
+
 def pilots_per_beat(allocation):
     return max(sum(allocation.tone_class[t] == PILOT for t in (2 * b, 2 * b + 1)) for b in range(512))
 
