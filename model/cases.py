@@ -1,7 +1,7 @@
 import random
 
 from . import allocation as alloc
-from . import check, streams
+from . import check, plan, streams
 
 HEADER_WORDS = 64
 CASE_WORDS = HEADER_WORDS + 1024
@@ -36,6 +36,11 @@ def case_list(rng):
 
     index = check.trigger_index
     all_gains = [(-8 + n) % 16 - 8 for n in range(40)]
+
+    def with_52(pairs):
+        covered = set().union(*(plan.positions(52, q) for q in pairs))
+        rus = [(52, q) for q in pairs] + [(26, n) for n in range(1, 38) if n not in covered]
+        return [(index(size, n), 63 - k, k % 16 - 8) for k, (size, n) in enumerate(rus)]
 
     cases = [
         sigb_case("sigb 106, 52 and 26-tone RUs with the centre RU", {0: 2, 1: 64, 2: 128, 3: 15}, 1, all_gains),
@@ -78,6 +83,15 @@ def case_list(rng):
         trigger_case("reject RU index 68", [(index(26, 1), 1, 0), (68, 2, 0)]),
         trigger_case("reject overlapping RUs", [(index(106, 1), 1, 0), (index(26, 2), 2, 0)]),
         trigger_case("reject 484 over a 242", [(index(242, 4), 1, 0), (index(484, 2), 2, 0)]),
+    ]
+    # Directed cases follow the random ones, so that the generator's draws above stay the same.
+    collide = [(106, 1), (106, 2), (26, 10), (26, 11), (26, 12), (26, 14), (106, 4), (26, 19), (242, 3),
+               (52, 13), (52, 14), (106, 8)]
+    cases += [
+        trigger_case("trigger 242, 106, 52 and 26-tone RUs, with three lanes colliding in banks 0 and 3",
+                     [(index(size, n), 10 + k, (5 * k) % 16 - 8) for k, (size, n) in enumerate(collide)]),
+        trigger_case("trigger two 52-tone RUs and 33 26-tone RUs", with_52([3, 12])),
+        trigger_case("trigger one 52-tone RU and 35 26-tone RUs", with_52([8])),
     ]
     return cases
 
