@@ -4,7 +4,7 @@ module tone_extractor_tb;
   localparam int LANES = 3;
   localparam int HEADER_WORDS = 64;
   localparam int CASE_WORDS = HEADER_WORDS + 1024;
-  localparam int CASE_COUNT = 28;
+  localparam int CASE_COUNT = 31;
   localparam int LATENCY_BOUND = 11;
   localparam int PILOT_BOUND = 8;
   localparam int BUILD_CYCLES = 1950;
@@ -23,6 +23,9 @@ module tone_extractor_tb;
   localparam int CASE_RANDOM_LAST = 16;
   localparam int CASE_REJECT_FIRST = 17;
   localparam int CASE_REJECT_LAST = 27;
+  localparam int CASE_TRIGGER_COLLISIONS = 28;
+  localparam int CASE_TRIGGER_TWO_52 = 29;
+  localparam int CASE_TRIGGER_ONE_52 = 30;
 
   // header words
   localparam int WORD_NUMBER = 0;
@@ -1193,6 +1196,7 @@ module tone_extractor_tb;
     static task test_paths();
       int order [9] = '{CASE_SIGB_MIXED, CASE_TRIGGER_26, CASE_SIGB_242, CASE_TRIGGER_996, CASE_SIGB_484,
                         CASE_TRIGGER_242, CASE_SIGB_996, CASE_TRIGGER_484, CASE_SIGB_52};
+      int mixes [3] = '{CASE_TRIGGER_TWO_52, CASE_TRIGGER_ONE_52, CASE_TRIGGER_26};
       logic [31:0] status;
       arm(order[0]);
       send_ppdu(2);
@@ -1205,6 +1209,28 @@ module tone_extractor_tb;
         drain();
         read_status(status);
         if (status[2:0] !== 3'b100) fail($sformatf("STATUS %b after PPDU, expected ACTIVE alone", status[2:0]));
+        check_irq();
+      end
+
+      // queued writes in banks 0 and 3; the cases above queue them in banks 1 and 2
+      arm(CASE_TRIGGER_COLLISIONS);
+      send_ppdu(1);
+      fft_idle(1);
+      drain();
+      check_irq();
+
+      // RU entries 23 and up on every lane, and part sizes that change from build to build. Each
+      // allocation is built again while its first PPDU runs, so the second build goes into the
+      // other set, and each set takes the three allocations in turn.
+      foreach (mixes[i]) begin
+        arm(mixes[i]);
+        send_ppdu(1);
+        fft_idle(1);
+        commit(1);
+        wait_armed(mixes[i]);
+        send_ppdu(1);
+        fft_idle(1);
+        drain();
         check_irq();
       end
     endtask
