@@ -633,7 +633,7 @@ module tone_extractor_tb;
       when = rx_reset_low ? $sformatf("at edge %0d of the rx reset asserted in cycle %0d", edge_number, rx_reset_assert_cycle)
                           : $sformatf("%0d cycles after the rx reset was released", rx_cycle - rx_reset_release_cycle);
 
-      // edges 1 and 2, as without a reset; tones there are not checked
+      // edges 1 and 2 run as without a reset, and their tones are not checked
       if (rx_reset_low && edge_number <= 2) begin
         if (!output_checks) return;
         for (int lane = 0; lane < LANES; lane++) begin
@@ -657,7 +657,7 @@ module tone_extractor_tb;
       if (!rx_reset_low && (lane_valid !== 0 || lane_first !== 0 || lane_last !== 0 || pilot_valid !== 0))
         fail("lane or pilot output valid while the rx reset is released");
 
-      // tags and data: lanes settle by edge 5, the pilot at edge 3
+      // tags and data, which settle by edge 5 on the lanes and at edge 3 on the pilot stream
       for (int lane = 0; lane < LANES; lane++) begin
         if (edge_number <= 5) hold_lane(lane);
         else check_lane_held(lane, when);
@@ -1096,8 +1096,9 @@ module tone_extractor_tb;
     endfunction
 
     // An rx reset of the minimum length with every ignored input moving. Edges 1 and 2 still take
-    // their inputs, so they get the next two beats of a symbol being received, or no beat. Edges 3
-    // to the first after the release sample noise, and the second after it, still in reset, idle.
+    // their inputs, so they get the next two beats of a symbol being received, or no beat. From
+    // edge 3 to the first edge after the release the inputs are noise, and at the second, the last
+    // one in reset, they are idle.
     static task rx_reset_noisy(bit in_symbol);
       realtime asserted;
       rx_reset_assert();
@@ -1212,7 +1213,7 @@ module tone_extractor_tb;
         check_irq();
       end
 
-      // queued writes in banks 0 and 3; the cases above queue them in banks 1 and 2
+      // queued writes in banks 0 and 3, after those in banks 1 and 2 above
       arm(CASE_TRIGGER_COLLISIONS);
       send_ppdu(1);
       fft_idle(1);
@@ -1525,7 +1526,7 @@ module tone_extractor_tb;
       logic [31:0] status;
       int base;
       int readout_offsets [6] = '{3, 4, 8, 150, 329, 330};  // idle cycles between the last beat and the reset
-      int pilot_beats [3] = '{15, 16, 17};                  // beats before the reset; beat 16 holds a pilot
+      int pilot_beats [3] = '{15, 16, 17};                  // beats before the reset, with a pilot in beat 16
 
       // rx reset alone; SIG-B subfields during the reset are ignored
       arm(CASE_TRIGGER_26);
