@@ -311,6 +311,7 @@ module tone_extractor_tb;
   bit apb_reset_low;
   int apb_reset_assert_cycle;
   int apb_ready_cycle;
+  int sigb_last_cycle;         // rx cycle in which the sigb_last port was last high
 
   int worst_latency;
   int worst_symbol_interval;
@@ -811,6 +812,7 @@ module tone_extractor_tb;
       rx_inputs.sigb_ru_alloc = 8'(code);
       rx_inputs.sigb_last = last;
       rx_inputs.sigb_center_26 = last ? centre : 1'($urandom);
+      if (last) sigb_last_cycle = rx_cycle;
     endtask
 
     // One band is first sent with another code, which the later subfield must override.
@@ -840,6 +842,7 @@ module tone_extractor_tb;
       rx_inputs.sigb_ru_alloc = 8'($urandom);
       rx_inputs.sigb_band = 2'($urandom);
       rx_inputs.sigb_center_26 = centre;
+      sigb_last_cycle = rx_cycle;
       sigb_idle(1);
     endtask
 
@@ -1497,6 +1500,33 @@ module tone_extractor_tb;
       fft_idle(1);
       wait_armed(CASE_SIGB_MIXED);
       send_ppdu(1);
+      fft_idle(1);
+      drain();
+      check_irq();
+
+      // LINK WRITE RESET
+      // The rx reset meets a segment-list link write of the SIG-B build in set 1, which was
+      // measured on the design to come 162 cycles after sigb_last.
+      rx_reset_pulse();
+      rx_wait_accepting();
+      arm(CASE_TRIGGER_26);
+      send_ppdu(1);
+      fft_idle(1);
+      drain();
+
+      load_user_table(CASE_SIGB_MIXED);
+      commit(0);
+      send_sigb(CASE_SIGB_MIXED, 0);
+      while (rx_cycle < sigb_last_cycle + 161) rx_step();
+      rx_reset_pulse();
+      if (verbose) $display("%s: sigb_last in rx cycle %0d, rx reset asserted in cycle %0d", test_name, sigb_last_cycle, rx_reset_assert_cycle);
+      if (rx_reset_assert_cycle != sigb_last_cycle + 162)
+        fail($sformatf("rx reset asserted in cycle %0d, %0d cycles after sigb_last, expected 162",
+                       rx_reset_assert_cycle, rx_reset_assert_cycle - sigb_last_cycle));
+      rx_wait_accepting();
+
+      arm(CASE_TRIGGER_26);
+      send_ppdu(2);
       fft_idle(1);
       drain();
       check_irq();
