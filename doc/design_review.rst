@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements, by working concrete cases through it, and each release was read again before the next one (rows 16 to 18 before release 1.1, rows 19 to 22 before release 1.2, rows 23 to 27 before release 1.3).
+The plan was reviewed twice against the requirements, by working concrete cases through it, and each release was read again before the next one (rows 16 to 18 before release 1.1, rows 19 to 22 before release 1.2, rows 23 to 27 before release 1.3, rows 28 to 31 when release 1.3 was read again before its completion).
 Each row gives the failing case as found, the change that followed, and the test or run that now covers it.
 Bench runs are named by their ``+test`` plusarg in ``design.json``.
 
@@ -149,4 +149,23 @@ Bench runs are named by their ``+test`` plusarg in ``design.json``.
      - medium
      - The locked limits of ``tone_extractor_lp`` fix the workload to the run ``test=workload,seed=1``, whole, and the power check compares runs only where both name the same run, mode and corner.
      - ``signoff lock``; ``make check-power`` (seen to fail against the speed grade's run at 0.78125 ns, ``runs/lp_1.rst``)
-
+   * - 28
+     - The bench never checked the lane and pilot tag and data outputs in the cycles of an rx reset, and the interface did not say whether "idle" keeps their hold. Two mutants of release 1.3 change them only there.
+     - medium
+     - The interface gives every output group's behaviour in each cycle of an rx reset and after it (Interface, Outputs in an rx reset), taken from the RTL of both releases, which are equal at the ports. The bench checks it in every cycle from the power-up reset on, with resets placed during read-out, with a pilot on its way and while idle, and with every ignored input moving.
+     - every bench run's output monitor; resets in bench ``resets`` (seeds 7 and 8); seen to fail on mutants 15 and 101 (``runs/mutants_lp_2.rst``)
+   * - 29
+     - No run reached a collision's queued tone into bank 0, a lane bit of RU entry 23 in set 1, set 1's count condition or set 0's last flags, logic that release 1.1 has too.
+     - medium
+     - Three directed cases from the reference model: one whose beats collide in banks 3 and 0, two that with the 37 26-tone RUs put RU entries 23 to 34 on every lane, each built into both sets. The count and last-flag mutants change nothing at the ports, for the reasons in the run record.
+     - bench ``paths`` (mutants 3 and 24 caught); ``runs/mutants_lp_2.rst``
+   * - 30
+     - A mutant on set 0's link write was called possibly equivalent because a one-minute proof did not finish, and an undecided proof is no result.
+     - low
+     - A run places an rx reset in the cycle of a set-1 link write and then uses set 0 again. The mutated write is made and then overwritten by the next build of set 0 before any read, so the mutant stays a survivor, listed with that reason.
+     - bench ``review``; ``runs/mutants_lp_2.rst``
+   * - 31
+     - In the clean run rel13-1 the locked files were placed beside the clone after the run had started, so two record runs judged no lock.
+     - low
+     - The locked files are placed beside the clone before the clean run starts.
+     - the lock check in every record and release run of rel13-2 (``runs/release_1_3.rst``)

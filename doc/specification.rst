@@ -320,7 +320,7 @@ The full outline's core is 276.48 x 276.48 um inside a die of 280.80 x 280.80 um
 From then on an RTL change needs a reason from a report, a review or a failing test, and the frozen netlist stays buildable for the short outline.
 
 Release 1.1 moves the freeze to the commit that brings the change of the interrupt crossing, for the reason that two events of one rx cause within one apb_pclk sample cancelled (the bench test ``irq_events``, failing on release 1.0).
-Release 1.3's clock gates (commit ``6730e83``) are in ``rtl/``, while ``tb/`` and ``design.json`` stay release 1.1's bench and list of bench runs.
+Release 1.3's clock gates (commit ``6730e83``) are in ``rtl/``. ``tb/`` and ``design.json`` hold one bench and one list of bench runs for both releases, which release 1.3 extended with the output checks of an rx reset and with directed cases, and which pass on the RTL of both.
 Release 1.1's RTL is made from ``rtl/`` by one reverse patch, ``eco/release_1_1.patch``, and release 1.0's sources from release 1.1's by a second, ``eco/release_1_0.patch``.
 make applies each to a copy, so that it rebuilds the layouts of releases 1.0 to 1.2, whose final DEFs keep their recorded SHA-256 digests.
 
@@ -441,7 +441,7 @@ Power recovery
 
 Release 1.3 adds ``tone_extractor_lp``, the full outline at 1.12 GHz in its die and with its pins, with the power at the workload (the seed-1 ``workload`` run, whole, at SS) brought from release 1.1's 100.0 mW to at most 90.0 mW.
 Its standard cells, sign-off's power less the macro power, must draw at most 85% of release 1.1's, so that the saving does not rest on the SRAM view alone.
-The function at the ports, the latency of 10 cycles and the symbol of 512 cycles are release 1.1's, and the bench is release 1.1's.
+The function at the ports, the latency of 10 cycles and the symbol of 512 cycles are release 1.1's, and one bench serves both releases.
 
 Release 1.1 drew 100.0 mW, of which 65.9 mW in the macros (33.2 mW of the specification's fixed macro power and 32.7 mW of the kit's SRAM view) and 34.1 mW in the standard cells (``runs/power_1.rst``).
 Leakage was 2.1 mW, so the power is switching: the SRAM view charges every clock edge of a macro whether it is accessed or not, each flop draws about 1.2 uW from its clock pin alone, and the steering write bus reloaded the input beat every cycle whether a bank was written or not.

@@ -119,3 +119,6 @@ release-short-5,signoff --release on rel13-1's short outline: SIGNOFF PASS (30 p
 release-fast-2,signoff --release on rel13-1's speed grade: SIGNOFF PASS (30 passed),49050,61.5,0.0,7.7,0,0,32873,5b50b43,release_1_3.rst
 release-lp-1,signoff --release on rel13-1's low-power layout: SIGNOFF FAIL (mutants; 29 passed),49349,133.3,0.0,6.0,0,0,33030,5b50b43,release_1_3.rst
 ci-13b,.ci/run on a clean clone of f511d45 with only PATH and an empty HOME: 16 passed 0 failed in 985 s,49349,,,,,,,f511d45,release_1_3.rst
+function-lp-2,signoff --only bench coverage mutants on release 1.3's RTL with the extended bench: all 28 of 30 (93.3%); control 17 of 20 (85%); coverage 98.8% / 97.3%,49359,,,,,,,8e9f311,mutants_lp_2.rst
+function-eco-2,signoff --only bench coverage mutants on release 1.1's RTL with the extended bench: all 29 of 30 (96.7%); control 19 of 20 (95%),49036,,,,,,,8e9f311,mutants_lp_2.rst
+gatesim-lp-2,signoff --only gatesim on rel13-1's low-power netlists with the extended bench: 24 of 24 runs pass from four starts,49349,,,,,,,8e9f311,mutants_lp_2.rst

@@ -1,5 +1,5 @@
 # RELEASE 1.1: FUNCTIONAL ECO ON THE RELEASED LAYOUT
-# rtl/ holds release 1.3, and tb/ and design.json release 1.1. Release 1.1's sources are made from them
+# rtl/ holds release 1.3, and tb/ and design.json the bench of both releases. Release 1.1's sources are made from them
 # by one reverse patch, eco/release_1_1.patch, applied to a copy in $(BUILD)/release_1_1/src, and release
 # 1.0's from that copy by a second, eco/release_1_0.patch, in $(BUILD)/release_1_0/src. make rebuilds
 # release 1.0's layout from its copy in $(BUILD)/tone_extractor, whose final DEF must keep release 1.0's
