@@ -48,6 +48,7 @@ What the chip sees differently:
 * Scan: 16 chains as in the other layouts, stitched by location on this layout's own placement, so its chain order and test patterns are its own (13,491 flip-flops, six more than release 1.1's, with chain 3 on ``apb_pclk``). Every clock gate, those of the SRAMs included, is open in scan shift through ``scan_en``, and ``test_mode`` still holds the SRAM chip enables low.
 * Views: ``make DESIGN=tone_extractor_lp views`` writes them into ``build/tone_extractor_lp/views/`` under the file names ``tone_extractor_lp.*``; the cell in them is ``tone_extractor``. The timing views hold the clock gates inside the block, so the top sees only the ports' arcs and checks.
 * Pins: none moved. The pin comparison found all 1,746 pins at the positions of release 1.1's full outline (``make DESIGN=tone_extractor_lp check-pins``), and sign-off's ``[frozen]`` check holds the pins, pin order, die and core to that layout.
+* Outputs in an rx reset: the interface now states what each lane and pilot output does in every cycle of an rx reset and after it. Nothing changed in any layout: tones and pilots already on their way may still reach the tag and data outputs, with valid 0, at edges 3 to 5 after ``rx_rst_n`` falls, and from edge 6 every output holds until the next valid tone. This holds for all four layouts, whose RTL is equal at the ports, and the bench checks it in every cycle on each of them.
 
 Outlines
 --------

@@ -122,3 +122,13 @@ ci-13b,.ci/run on a clean clone of f511d45 with only PATH and an empty HOME: 16 
 function-lp-2,signoff --only bench coverage mutants on release 1.3's RTL with the extended bench: all 28 of 30 (93.3%); control 17 of 20 (85%); coverage 98.8% / 97.3%,49359,,,,,,,8e9f311,mutants_lp_2.rst
 function-eco-2,signoff --only bench coverage mutants on release 1.1's RTL with the extended bench: all 29 of 30 (96.7%); control 19 of 20 (95%),49036,,,,,,,8e9f311,mutants_lp_2.rst
 gatesim-lp-2,signoff --only gatesim on rel13-1's low-power netlists with the extended bench: 24 of 24 runs pass from four starts,49349,,,,,,,8e9f311,mutants_lp_2.rst
+ci-13c,.ci/run on a clean clone of 248d034 with only PATH and an empty HOME beside rel13-2's first layouts: 16 passed 0 failed in 1035 s,49349,,,,,,,248d034,release_1_3.rst
+rel13-2,make signoff on a clean clone of 248d034 with the locked files beside it: five layouts rebuilt; five digests equal; exit 0 in 6170 s,49349,,,,,,,248d034,release_1_3.rst
+signoff-eco-6,whole sign-off of the full outline's ECO in rel13-2 with --record: SIGNOFF PASS (mutants 29 of 30),49036,149.1,0.0,5.8,0,0,32899,248d034,release_1_3.rst
+signoff-short-10,whole sign-off of the short outline in rel13-2 with --record: SIGNOFF PASS (mutants 29 of 30),49036,166.7,0.0,6.8,0,0,32855,248d034,release_1_3.rst
+signoff-fast-3,whole sign-off of the speed grade in rel13-2 with --record: SIGNOFF PASS (mutants 29 of 30),49050,61.5,0.0,7.7,0,0,32873,248d034,release_1_3.rst
+signoff-lp-2,whole sign-off of the low-power layout in rel13-2 with --record: SIGNOFF PASS (mutants 28 of 30; 68.5 mW),49349,133.3,0.0,6.0,0,0,33030,248d034,release_1_3.rst
+release-eco-6,signoff --release on rel13-2's ECO layout: SIGNOFF PASS (30 passed),49036,149.1,0.0,5.8,0,0,32899,248d034,release_1_3.rst
+release-short-6,signoff --release on rel13-2's short outline: SIGNOFF PASS (30 passed),49036,166.7,0.0,6.8,0,0,32855,248d034,release_1_3.rst
+release-fast-3,signoff --release on rel13-2's speed grade: SIGNOFF PASS (30 passed),49050,61.5,0.0,7.7,0,0,32873,248d034,release_1_3.rst
+release-lp-2,signoff --release on rel13-2's low-power layout: SIGNOFF PASS (30 passed),49349,133.3,0.0,6.0,0,0,33030,248d034,release_1_3.rst
