@@ -11,6 +11,7 @@ Clean run rel13-2
 We cloned ``248d034`` into a fresh folder, placed the locked files beside it, and then ran ``make signoff`` once, uninterrupted (run rel13-2).
 It took 6,170 s (103 minutes) and exited with status 0.
 CI (``.ci/run`` on a second fresh clone of the same commit, with only PATH and an empty HOME) ran beside its first layouts and passed 16 of 16 steps in 1,035 s (run ci-13c).
+CI on the clean clone of ``7af25bd``, the commit that records this run, passed 16 of 16 steps in 1,324 s, alone on the machine (run ci-13d).
 
 1. Release 1.1's and release 1.0's sources from the reverse patches, release 1.0's full outline to GDS, release 1.1's synthesis and the ECO, the short outline, the speed grade and the low-power layout, each from synthesis, and the views of the four release layouts.
 2. ``make digests``, with the low-power layout's digest recorded from rel13-1::

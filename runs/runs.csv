@@ -132,3 +132,4 @@ release-eco-6,signoff --release on rel13-2's ECO layout: SIGNOFF PASS (30 passed
 release-short-6,signoff --release on rel13-2's short outline: SIGNOFF PASS (30 passed),49036,166.7,0.0,6.8,0,0,32855,248d034,release_1_3.rst
 release-fast-3,signoff --release on rel13-2's speed grade: SIGNOFF PASS (30 passed),49050,61.5,0.0,7.7,0,0,32873,248d034,release_1_3.rst
 release-lp-2,signoff --release on rel13-2's low-power layout: SIGNOFF PASS (30 passed),49349,133.3,0.0,6.0,0,0,33030,248d034,release_1_3.rst
+ci-13d,.ci/run on a clean clone of 7af25bd with only PATH and an empty HOME: 16 passed 0 failed in 1324 s,49349,,,,,,,7af25bd,release_1_3.rst
