@@ -35,7 +35,15 @@ module apb_regs #(
   output logic              ack_alloc
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5458_0200 | 32'(LANES);
+  localparam logic [3:0] VERSION = 4'd2;
+
+  logic [3:0]  version;
+  logic [31:0] id_value;
+
+  // ID
+  // The version bits come from tie cells, so a later metal change can set a new version.
+  id_version #(.VALUE(VERSION)) u_version (.version(version));
+  assign id_value = {16'h5458, 4'h0, version, 4'h0, 4'(LANES)};
 
   localparam int DONE = 0;
   localparam int NOMAP = 1;
@@ -186,7 +194,7 @@ module apb_regs #(
   always_comb begin
     read_data = '0;
     case (word)
-      10'h000: read_data = ID_VALUE;
+      10'h000: read_data = id_value;
       10'h001: read_data = {29'd0, active_sync, busy, armed_sync};
       10'h002: read_data = {27'd0, irq_status};
       10'h003: read_data = {27'd0, irq_enable};

@@ -8,6 +8,7 @@ rtl/alloc_tables.sv
 rtl/alloc_build.sv
 rtl/alloc_commit.sv
 rtl/alloc_decoder.sv
+rtl/id_version.sv
 rtl/apb_regs.sv
 rtl/fft_input.sv
 rtl/tone_classifier.sv
