@@ -92,7 +92,7 @@ LAYOUTS_BY_EIGHT = {
 
 def decode_subfield(code):
     """Return (kind, layout): kind is '20', '242', '484' or '996', each with a trailing '-' when
-    the RU has no users; layout is the 20 MHz list of sizes for kind '20'."""
+    the subfield gives the RU no users of its own; layout is the 20 MHz list of sizes for kind '20'."""
     if code < 16:
         return "20", LAYOUTS_0_15[code]
     if code < 96:
@@ -143,12 +143,24 @@ def place_20(channel, layout):
     return rus
 
 
-def sigb_rus(subfields, centre):
-    """subfields maps band to code, as the last repeat of each band left it."""
+def sigb_rus(subfields, centre, shared_users=True):
+    """subfields maps band to code, as the last repeat of each band left it. With shared_users,
+    codes 114 and 115 signal a 484 or 996-tone RU whose users may come from the other content
+    channel (release 1.4). Without it they are RUs without users, and every subchannel of the RU
+    must give the same kind (releases 1.0 to 1.3)."""
     for band in range(4):
         if band not in subfields:
             raise Rejected("subchannel %d missing" % band)
     kinds = {band: decode_subfield(subfields[band]) for band in range(4)}
+
+    def signalled(bands, size):
+        if shared_users:
+            return all(kinds[b][0].startswith(size) for b in bands)
+        return all(kinds[b][0] == kinds[bands[0]][0] for b in bands)
+
+    def with_users(bands):
+        return any(not kinds[b][0].endswith("-") for b in bands)
+
     rus = []
     for band in range(4):
         kind, layout = kinds[band]
@@ -157,16 +169,16 @@ def sigb_rus(subfields, centre):
         elif kind.startswith("242"):
             rus.append(Ru(242, band + 1, has_users=not kind.endswith("-")))
         elif kind.startswith("484"):
-            partner = band ^ 1
-            if kinds[partner][0] != kind:
+            pair = [band & 2, (band & 2) + 1]
+            if not signalled(pair, "484"):
                 raise Rejected("484-tone RU not signalled on both subchannels")
             if band % 2 == 0:
-                rus.append(Ru(484, band // 2 + 1, has_users=not kind.endswith("-")))
+                rus.append(Ru(484, band // 2 + 1, has_users=with_users(pair)))
         else:
-            if any(kinds[b][0] != kind for b in range(4)):
+            if not signalled(range(4), "996"):
                 raise Rejected("996-tone RU not signalled on all subchannels")
             if band == 0:
-                rus.append(Ru(996, 1, has_users=not kind.endswith("-")))
+                rus.append(Ru(996, 1, has_users=with_users(range(4))))
     if centre:
         rus.append(Ru(26, plan.CENTRE_RU))
     check_overlap(rus)
@@ -287,8 +299,8 @@ def build(rus, lanes):
     return allocation
 
 
-def from_sigb(subfields, centre, sigb_gain, lanes):
-    rus = number_sigb_users(sigb_rus(subfields, centre), sigb_gain)
+def from_sigb(subfields, centre, sigb_gain, lanes, shared_users=True):
+    rus = number_sigb_users(sigb_rus(subfields, centre, shared_users), sigb_gain)
     return build(rus, lanes)
 
 

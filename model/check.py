@@ -1,3 +1,4 @@
+import itertools
 import random
 import time
 from collections import Counter
@@ -72,7 +73,7 @@ def class_vector(kind, layout):
     return ZERO
 
 
-def sigb_vectors():
+def sigb_vectors(shared_users=True):
     """Count vectors of every accepted SIG-B combination, with the number of code combinations
     (four subfields and the centre bit) behind each."""
     classes = sigb_classes()
@@ -83,18 +84,27 @@ def sigb_vectors():
             if big_a or big_b:
                 continue
             half[add(class_vector(kind_a, layout_a), class_vector(kind_b, layout_b))] += n_a * n_b
-    for kind in ("484", "484-"):
-        n = sum(m for (k, _), m in classes.items() if k == kind)
-        half[class_vector(kind, None)] += n * n
+    full_sizes = Counter()
+    for size in ("484", "996"):
+        with_users = sum(m for (k, _), m in classes.items() if k == size)
+        without = sum(m for (k, _), m in classes.items() if k == size + "-")
+        subchannels = 2 if size == "484" else 4
+        if shared_users:
+            counts = {unit(int(size)): (with_users + without) ** subchannels - without ** subchannels,
+                      ZERO: without ** subchannels}
+        else:
+            counts = {unit(int(size)): with_users ** subchannels, ZERO: without ** subchannels}
+        if size == "484":
+            half.update(counts)
+        else:
+            full_sizes.update(counts)
     full = Counter()
     for va, na in half.items():
         for vb, nb in half.items():
             base = add(va, vb)
             full[base] += na * nb
             full[add(base, unit(26))] += na * nb
-    for kind in ("996", "996-"):
-        n = sum(m for (k, _), m in classes.items() if k == kind)
-        full[class_vector(kind, None)] += n ** 4
+    full.update(full_sizes)
     return full
 
 
@@ -117,14 +127,16 @@ VALID_CODES = [c for c in range(256) if not (116 <= c <= 127 or c >= 216)]
 
 
 def random_sigb(rng):
-    kind = rng.random()
-    if kind < 0.05:
-        code = rng.randrange(208, 216)
-        return {b: code for b in range(4)}, 0
+    """Each subchannel of a 484 or 996-tone RU draws its own code, with or without users. A draw
+    without such an RU takes the generator's numbers as before, which keeps the bench's random
+    SIG-B cases and with them the workload runs' stimulus."""
+    if rng.random() < 0.05:
+        return {b: rng.choice([115] + list(range(208, 216))) for b in range(4)}, 0
     subfields = {}
     for half in (0, 2):
         if rng.random() < 0.15:
-            subfields[half] = subfields[half + 1] = rng.choice([114] + list(range(200, 208)))
+            for band in (half, half + 1):
+                subfields[band] = rng.choice([114] + list(range(200, 208)))
         else:
             for band in (half, half + 1):
                 subfields[band] = rng.choice([c for c in VALID_CODES if c < 114 or 128 <= c < 200] + [113])
@@ -198,6 +210,39 @@ def uniform_triggers():
     return lists
 
 
+# 484 AND 996-TONE CODES
+# Codes around the 484 and 996-tone RUs on every subchannel, with and without the centre bit.
+EDGE_CODES = (0, 112, 113, 114, 115, 192, 200, 207, 208, 215)
+
+
+def edge_combinations(mixes, out=print):
+    """Every combination of the edge codes that release 1.4 accepts must have its RU size mix among
+    the counted ones, and every one that the release 1.3 decode accepts must decode to the same RUs
+    and users in release 1.4."""
+    failures = []
+    accepted = unshared = 0
+    for codes in itertools.product(EDGE_CODES, repeat=4):
+        subfields = dict(enumerate(codes))
+        for centre in (0, 1):
+            try:
+                rus = alloc.number_sigb_users(alloc.sigb_rus(subfields, centre), list(range(40)))
+                accepted += 1
+                if vector(ru.size for ru in rus if ru.has_users) not in mixes:
+                    failures.append("codes %r, centre %d: RU size mix not counted" % (codes, centre))
+            except alloc.Rejected:
+                rus = None
+            try:
+                old = alloc.number_sigb_users(alloc.sigb_rus(subfields, centre, shared_users=False), list(range(40)))
+                unshared += 1
+            except alloc.Rejected:
+                continue
+            if rus != old:
+                failures.append("codes %r, centre %d: the release 1.3 decode gives other RUs or users" % (codes, centre))
+    out("codes %s on four subchannels: %d of %d accepted, %d by the release 1.3 decode"
+        % (", ".join(map(str, EDGE_CODES)), accepted, 2 * len(EDGE_CODES) ** 4, unshared))
+    return failures[:3]
+
+
 class Worst:
     def __init__(self):
         self.value = None
@@ -225,9 +270,15 @@ def run(samples=1500, seed=1, out=print):
         failures.append("odd pilot tone")
 
     sigb = sigb_vectors()
+    unshared = sigb_vectors(shared_users=False)
     trigger = trigger_vectors()
     out("SIG-B: %d accepted subfield combinations (codes and centre bit), %d distinct RU size mixes"
         % (sum(sigb.values()), len(sigb)))
+    out("SIG-B, releases 1.0 to 1.3: %d accepted combinations, %d distinct RU size mixes"
+        % (sum(unshared.values()), len(unshared)))
+    if any(unshared[v] > sigb[v] for v in unshared):
+        failures.append("the release 1.3 decode accepts a mix more often than release 1.4's")
+    failures += edge_combinations(sigb, out)
     out("trigger: %d distinct RU size mixes over every non-overlapping RU set" % len(trigger))
     missing = set(v for v in sigb if v != ZERO) - trigger
     if missing:
