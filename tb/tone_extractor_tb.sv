@@ -4,10 +4,14 @@ module tone_extractor_tb;
   localparam int LANES = 3;
   localparam int HEADER_WORDS = 64;
   localparam int CASE_WORDS = HEADER_WORDS + 1024;
-  localparam int CASE_COUNT = 31;
+  localparam int CASE_COUNT = 48;
   localparam int LATENCY_BOUND = 11;
   localparam int PILOT_BOUND = 8;
   localparam int BUILD_CYCLES = 1950;
+
+  // RELEASE
+  // 1 from release 1.4, whose codes 114 and 115 leave the RU's users to the other content channel
+  localparam bit SIGB_SHARED_USERS = 0;
 
   // case numbers, in the order of the generator
   localparam int CASE_SIGB_MIXED = 0;
@@ -26,6 +30,8 @@ module tone_extractor_tb;
   localparam int CASE_TRIGGER_COLLISIONS = 28;
   localparam int CASE_TRIGGER_TWO_52 = 29;
   localparam int CASE_TRIGGER_ONE_52 = 30;
+  localparam int CASE_SHARED_FIRST = 31;
+  localparam int CASE_SHARED_LAST = 47;
 
   // header words
   localparam int WORD_NUMBER = 0;
@@ -35,6 +41,7 @@ module tone_extractor_tb;
   localparam int WORD_CENTRE = 4;
   localparam int WORD_USER_COUNT = 5;
   localparam int WORD_SUBFIELD = 6;
+  localparam int WORD_ACCEPTED_UNSHARED = 10;   // accepted with 114 and 115 as RUs without users
   localparam int WORD_USER = 12;
   localparam int WORD_SIGB_GAIN = 52;
   localparam int KIND_SIGB = 1;
@@ -401,7 +408,7 @@ module tone_extractor_tb;
     endfunction
 
     static function bit case_accepted(int number);
-      return header(number, WORD_ACCEPTED) == 1;
+      return header(number, SIGB_SHARED_USERS ? WORD_ACCEPTED : WORD_ACCEPTED_UNSHARED) == 1;
     endfunction
 
     static function logic [3:0] sigb_gain_of(int number, int user);
@@ -1942,6 +1949,19 @@ module tone_extractor_tb;
         send_ppdu(1);
         fft_idle(1);
         wait_armed(CASE_TRIGGER_242);
+        send_ppdu(1);
+        fft_idle(1);
+        drain();
+        check_irq();
+      end
+
+      // 484 and 996-tone RUs whose subchannels differ on users, and the rejections that stay. A
+      // rejected case leaves nothing armed, so its PPDU runs on the set before it.
+      apb_expect(REG_ID, ID_VALUE);
+      for (int number = CASE_SHARED_FIRST; number <= CASE_SHARED_LAST; number++) begin
+        request_build(number);
+        if (case_accepted(number)) wait_armed(number);
+        else expect_not_armed(BUILD_CYCLES);
         send_ppdu(1);
         fft_idle(1);
         drain();
