@@ -262,16 +262,58 @@ The next PPDU's allocation set is built from one of two sources.
 Subfields may come in any order, and a later subfield for the same subchannel overrides an earlier one.
 ``sigb_last`` alone starts the build, with the subfields received since the previous ``sigb_last``.
 The subfields are decoded as in Table 27-26 of IEEE Std 802.11ax-2021, with each 20 MHz subchannel's RUs placed in the 80 MHz tone plan.
-A 484-tone RU must be signalled on both subchannels of its half and a 996-tone RU on all four.
-The user-count bits of a subfield are ignored, so one RU carries one user tag.
-Codes 113 to 115 mark an RU without users, whose tones are null.
+The user-count bits of a subfield are ignored, so an RU with users carries one user tag.
+An RU without users has null tones and takes no user number.
 Users are numbered 0, 1, 2 and on in ascending tone order of their RUs, the centre 26-tone RU included where it falls.
 That number is the user tag, and the gain shift is ``SIGB_GAIN`` of that number as last copied by a commit.
+
+The codes of the RUs of 242 tones and more are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - RU
+     - users in this subfield
+   * - 113
+     - 242-tone RU
+     - none, and the RU has no users
+   * - 192 to 199
+     - 242-tone RU
+     - one
+   * - 114
+     - 484-tone RU
+     - none here, as the RU's users may be in the other content channel
+   * - 200 to 207
+     - 484-tone RU
+     - one
+   * - 115
+     - 996-tone RU
+     - none here, as the RU's users may be in the other content channel
+   * - 208 to 215
+     - 996-tone RU
+     - one
+
+Subchannels 0 and 2 are in content channel 1 and subchannels 1 and 3 in content channel 2, so the two subchannels of a half always come from different content channels.
+A 484-tone RU is signalled when both subchannels of its half give a 484-tone code, 114 or 200 to 207.
+It has users, and one user tag, when either of the two gives 200 to 207, and its tones are null when both give 114.
+A single-user 484-tone RU therefore arrives as 114 and 200 to 207 in either order.
+Likewise a 996-tone RU is signalled when all four subchannels give a 996-tone code, 115 or 208 to 215, and has users when any of them gives 208 to 215.
+
+Releases 1.0 to 1.3 and the base layout A0 read 114 and 115 as RUs without users and accept a 484 or 996-tone RU only when all its subchannels give codes of one kind, with users or without.
+They reject a 484-tone RU whose two subchannels differ on users, such as 114 and 200, and a 996-tone RU whose four do.
+Allocations whose subchannels agree decode the same in every release.
 
 **Trigger user list.** The MAC writes ``USER_COUNT`` and the entries ``USER[0]`` to ``USER[USER_COUNT-1]``, each with its RU index, user tag and gain shift, then writes ``COMMIT``.
 The RU index is bits B7 to B1 of the trigger frame's RU Allocation subfield for 80 MHz: 0 to 36 for 26-tone RUs, 37 to 52 for 52-tone, 53 to 60 for 106-tone, 61 to 64 for 242-tone, 65 and 66 for 484-tone and 67 for the 996-tone RU.
 
-An allocation is rejected, with ``IRQ_STATUS.ALLOC`` set and nothing armed, when a subfield is reserved (116 to 127, 216 to 255), a subchannel is missing at ``sigb_last``, a 484 or 996-tone RU is not signalled on all its subchannels, ``USER_COUNT`` is 0 or above 37, an RU index is above 67, or two RUs overlap.
+An allocation is rejected, with ``IRQ_STATUS.ALLOC`` set and nothing armed, when any of these holds:
+
+* a subfield is reserved (116 to 127, 216 to 255), or a subchannel is missing at ``sigb_last``
+* a 484-tone code stands beside a code of another kind in its half, or a 996-tone code is given on fewer than four subchannels
+* the centre 26-tone bit comes with a 996-tone RU
+* ``USER_COUNT`` is 0 or above 37, or an RU index is above 67
+* two RUs overlap
 
 Allocation sets and their order
 -------------------------------
@@ -328,7 +370,7 @@ All registers are 32 bits on apb_pclk. Unlisted bits read 0 and ignore writes; u
    * - 0x000
      - ``ID``
      - RO
-     - 0x5458_0203: block code 0x5458, LANES in [3:0], version 2 in [11:8] (1 in release 1.0)
+     - 0x5458_0303: block code 0x5458, LANES in [3:0], version in [11:8], 3 in release 1.4 (see below)
    * - 0x004
      - ``STATUS``
      - RO
@@ -360,6 +402,24 @@ All registers are 32 bits on apb_pclk. Unlisted bits read 0 and ignore writes; u
 
 ``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``, registered on apb_pclk.
 A W1C write in the same cycle as a new event leaves the bit set.
+
+The version field tells software which SIG-B decode and interrupt crossing the block has.
+
+.. list-table:: ``ID`` by release, with three lanes
+   :header-rows: 1
+
+   * - release
+     - version
+     - ``ID``
+   * - 1.4
+     - 3
+     - 0x5458_0303
+   * - 1.1 to 1.3, and the base layout A0
+     - 2
+     - 0x5458_0203
+   * - 1.0
+     - 1
+     - 0x5458_0103
 
 Interrupt events
 ~~~~~~~~~~~~~~~~

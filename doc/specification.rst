@@ -206,6 +206,17 @@ A build runs in four steps, all in the rx domain.
 
 The build is sequential and takes at most 1,400 cycles, which the interface description allows for.
 
+From SIG-B, step 1 reads the RUs of 484 and 996 tones over their subchannels, as Table 27-26 of IEEE Std 802.11ax-2021 gives them from release 1.4 on.
+The two subchannels of a half are carried by different content channels, and code 114 or 115 says that the RU's users, if any, are in the other one.
+
+* A half gives a 484-tone RU when both its subchannels give 114 or 200 to 207. The RU has users when either code is 200 to 207, and none when both are 114.
+* The four subchannels give a 996-tone RU when each gives 115 or 208 to 215. The RU has users when any code is 208 to 215.
+* A 484-tone code beside a code of another kind in its half, a 996-tone code on fewer than four subchannels and the centre 26-tone bit with a 996-tone RU are rejected in step 2.
+
+An RU without users takes no user number, and its tones are null in the map.
+Up to release 1.3 the decoder took 114 and 115 as RUs without users and required codes of one kind over an RU's subchannels, so it rejected (114, 200) and (115, 115, 208, 115), for example.
+The reference model keeps that decode as a setting (``shared_users=False``), and each case of the bench carries its outcome under both decodes, of which the bench's ``SIGB_SHARED_USERS`` picks one. So one bench and one set of cases serve both.
+
 Clocks, resets and modes
 ------------------------
 
