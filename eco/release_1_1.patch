@@ -1,15 +1,12 @@
-Release 1.1's RTL from release 1.3's. rtl/ holds release 1.3, and this one patch takes it back to
-release 1.1 (the five clock gates of release 1.1 in place of the thirty of release 1.3). tb/ and
-design.json are still release 1.1's, so the patch leaves them alone.
-make applies it to a copy (scripts/eco.mk, release-1.1-src), which release 1.1's outlines and the
-speed grade are synthesised, proved and checked from, and from which release-1.0-src makes release
-1.0's sources with eco/release_1_0.patch. It is the reverse of commit 6730e83's change to rtl/,
-written by git diff 6730e83 6730e83~1 -- rtl/.
-After a further change to rtl/, make release-1.1-patch writes the patch again from rtl/ of the
-release 1.2 commit 263fdc0 and the working tree's rtl/, and keeps this paragraph. A new file in rtl/
-must be added to git first, because git diff leaves untracked files out. Until the patch is written
-again, release-1.1-src fails, either on a rejected hunk or on the digests of release 1.1's RTL files
-in eco/release_1_1_rtl.sha256.
+Release 1.1's RTL from release 1.3's. This patch takes release 1.3's RTL back to release 1.1 (the
+five clock gates of release 1.1 in place of the thirty of release 1.3). The bench and its runs are
+the same in both, so the patch leaves them alone.
+make applies it to a copy of release 1.3's sources (scripts/eco.mk, release-1.1-src), from which
+release 1.1's outlines and the speed grade are synthesised, proved and checked, and from which
+release-1.0-src makes release 1.0's sources with eco/release_1_0.patch. It is the reverse of commit
+6730e83's change to rtl/, written by git diff 6730e83 6730e83~1 -- rtl/. Release 1.3's RTL no longer
+changes, and the copy is checked against the digests of release 1.1's RTL files in
+eco/release_1_1_rtl.sha256.
 
 diff --git a/rtl/alloc_commit.sv b/rtl/alloc_commit.sv
 index d5ad847..693f37d 100644

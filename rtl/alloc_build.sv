@@ -142,11 +142,9 @@ module alloc_build
       sigb_error |= field[c].reserved;
     end
     for (int c = 0; c < 4; c++) begin
-      if (field[c].kind == KIND_484)
-        sigb_error |= field[c ^ 1].kind != KIND_484 || field[c ^ 1].users != field[c].users;
+      if (field[c].kind == KIND_484) sigb_error |= field[c ^ 1].kind != KIND_484;
       if (field[c].kind == KIND_996)
-        for (int b = 0; b < 4; b++)
-          sigb_error |= field[b].kind != KIND_996 || field[b].users != field[c].users;
+        for (int b = 0; b < 4; b++) sigb_error |= field[b].kind != KIND_996;
       if (field[c].kind == KIND_20) begin
         for (int k = 0; k < 9; k++) sigb_present[small_index(c, k)] = field[c].ru26[k];
         for (int q = 0; q < 4; q++) sigb_present[int'(FIRST_52) + 4 * c + q] = field[c].ru52[q];
@@ -154,9 +152,12 @@ module alloc_build
       end
       if (field[c].kind == KIND_242) sigb_present[int'(FIRST_242) + c] = field[c].users;
     end
-    sigb_present[FIRST_484] = field[0].kind == KIND_484 && field[0].users;
-    sigb_present[FIRST_484 + 1] = field[2].kind == KIND_484 && field[2].users;
-    sigb_present[RU_996] = field[0].kind == KIND_996 && field[0].users;
+    // Codes 114 and 115 carry no users in their own content channel, and the other one may
+    // (Table 27-26), so a 484 or 996-tone RU has users when any of its subchannels gives some.
+    sigb_present[FIRST_484] = field[0].kind == KIND_484 && (field[0].users || field[1].users);
+    sigb_present[FIRST_484 + 1] = field[2].kind == KIND_484 && (field[2].users || field[3].users);
+    sigb_present[RU_996] = field[0].kind == KIND_996
+        && (field[0].users || field[1].users || field[2].users || field[3].users);
     sigb_present[CENTRE_26] = sigb_center;
     // the 996-tone RU covers the centre position, with or without users
     sigb_error |= sigb_center && field[0].kind == KIND_996;

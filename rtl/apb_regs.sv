@@ -35,7 +35,7 @@ module apb_regs #(
   output logic              ack_alloc
 );
 
-  localparam logic [3:0] VERSION = 4'd2;
+  localparam logic [3:0] VERSION = 4'd3;
 
   logic [3:0]  version;
   logic [31:0] id_value;

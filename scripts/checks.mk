@@ -31,11 +31,16 @@ check-scan: $(CELL_MODELS)
 # The RTL and the final netlist each come out of reset with no control output unknown.
 RESET_FILES = $(CHECK_DIR)/reset_files.f
 # Release 1.0's full outline has release 1.0's RTL and bench, release 1.1's two outlines and the speed
-# grade have release 1.1's, each from its reverse-patched copy. The low-power layout has rtl/ and tb/.
+# grade have release 1.1's, the low-power layout release 1.3's and the base layout A0 its own, each
+# from its reverse-patched copy. The metal revision A1 has rtl/ and tb/.
 RELEASE_1_0_CHECK = $(filter tone_extractor,$(DESIGN))
 RELEASE_1_1_CHECK = $(filter tone_extractor_eco tone_extractor_short tone_extractor_fast,$(DESIGN))
-CHECK_SRC_TARGET = $(if $(RELEASE_1_0_CHECK),release-1.0-src,$(if $(RELEASE_1_1_CHECK),release-1.1-src))
-CHECK_SRC = $(if $(RELEASE_1_0_CHECK),$(RELEASE_1_0_SRC),$(if $(RELEASE_1_1_CHECK),$(RELEASE_1_1_SRC)))
+RELEASE_1_3_CHECK = $(filter tone_extractor_lp,$(DESIGN))
+RELEASE_A0_CHECK = $(filter tone_extractor_a0,$(DESIGN))
+CHECK_SRC_TARGET = $(if $(RELEASE_1_0_CHECK),release-1.0-src,$(if $(RELEASE_1_1_CHECK),release-1.1-src,$\
+	$(if $(RELEASE_1_3_CHECK),release-1.3-src,$(if $(RELEASE_A0_CHECK),release-a0-src))))
+CHECK_SRC = $(if $(RELEASE_1_0_CHECK),$(RELEASE_1_0_SRC),$(if $(RELEASE_1_1_CHECK),$(RELEASE_1_1_SRC),$\
+	$(if $(RELEASE_1_3_CHECK),$(RELEASE_1_3_SRC),$(if $(RELEASE_A0_CHECK),$(RELEASE_A0_SRC)))))
 RESET_RTL_LIST = $(if $(CHECK_SRC),$(CHECK_SRC)/files.f,rtl/files.f)
 
 check-reset: $(CELL_MODELS) $(CHECK_SRC_TARGET)
@@ -51,7 +56,8 @@ check-reset: $(CELL_MODELS) $(CHECK_SRC_TARGET)
 # and the check fails if either does not end in BENCH PASS or the simulator fails or reports errors.
 RESET_RUN := +test=reset_access +seed=11
 RESET_RUN_PERIOD_NS = $(if $(RX_CLK_PERIOD_PS),$(shell awk 'BEGIN { print $(RX_CLK_PERIOD_PS) / 1000 }'),0.8928)
-RESET_RUN_BENCH = $(if $(CHECK_SRC),$(CHECK_SRC)/tb,tb)/tone_extractor_tb.sv
+CHECK_BENCH = $(if $(CHECK_SRC),$(CHECK_SRC)/tb,tb)/tone_extractor_tb.sv
+RESET_RUN_BENCH = $(CHECK_BENCH)
 RESET_RUN_RTL_FILES = $(CHECK_DIR)/reset_run_rtl.f
 RESET_RUN_NETLIST_FILES = $(CHECK_DIR)/reset_run_netlist.f
 reset_run = bash tools/sim_bench.sh $(1) tone_extractor_tb $(CHECK_DIR)/reset_run_$(2).log $(RESET_RUN) \
@@ -90,10 +96,11 @@ check-clocks:
 PIN_STAGE ?= final
 
 # Release 1.0's full outline against release 1.1's, release 1.1's full outline against the short,
-# and, for the speed grade and the low-power layout, release 1.1's full outline against the layout's
-# own, whose die is the same.
+# and, for the speed grade, the low-power layout and both layouts of release 1.4, release 1.1's full
+# outline against the layout's own, whose die is the same.
+FULL_DIE_LAYOUTS := tone_extractor_fast tone_extractor_lp tone_extractor_a0 tone_extractor_a1
 PIN_PAIRS = tone_extractor:tone_extractor_eco tone_extractor_eco:tone_extractor_short \
-	$(if $(filter tone_extractor_fast tone_extractor_lp,$(DESIGN)),tone_extractor_eco:$(DESIGN))
+	$(if $(filter $(FULL_DIE_LAYOUTS),$(DESIGN)),tone_extractor_eco:$(DESIGN))
 
 check-pins:
 	@$(call run_check,pins,(status=0; for pair in $(PIN_PAIRS); do \
@@ -105,7 +112,8 @@ check-pins:
 # BENCH FIGURES
 # The RTL's figures come from the full outline's sign-off run, and each layout's netlist figures
 # from its own.
-BENCH_RUNS ?= tone_extractor_eco tone_extractor_short tone_extractor_fast tone_extractor_lp
+BENCH_RUNS ?= tone_extractor_eco tone_extractor_short tone_extractor_fast tone_extractor_lp \
+	tone_extractor_a0 tone_extractor_a1
 
 check-bench:
 	@$(call run_check,bench,python3 scripts/bench_figures.py \
@@ -137,9 +145,10 @@ check-power:
 		--base $(BUILD)/signoff/$(POWER_BASE) --base-netlist $(BUILD)/$(POWER_BASE)/final.v --max-cell-pct $(POWER_CELL_PCT))
 
 # ALL
-# Every check runs even after a miss. The low-power layout adds its clock-gate and power checks.
+# Every check runs even after a miss. The low-power layout and both layouts of release 1.4, which
+# keep its targets, add the clock-gate and power checks, and A0 the spare-cell report.
 CHECKS := scan reset reset-run utilization slvt clocks pins bench views $(if $(filter %_short,$(DESIGN)),wire) \
-	$(if $(filter %_lp,$(DESIGN)),gates power)
+	$(if $(filter %_lp %_a0 %_a1,$(DESIGN)),gates power) $(if $(filter %_a0 %_a1,$(DESIGN)),spares)
 
 checks:
 	@status=0; \

@@ -1,11 +1,12 @@
-# RELEASE 1.1: FUNCTIONAL ECO ON THE RELEASED LAYOUT
-# rtl/ holds release 1.3, and tb/ and design.json the bench of both releases. Release 1.1's sources are made from them
-# by one reverse patch, eco/release_1_1.patch, applied to a copy in $(BUILD)/release_1_1/src, and release
-# 1.0's from that copy by a second, eco/release_1_0.patch, in $(BUILD)/release_1_0/src. make rebuilds
-# release 1.0's layout from its copy in $(BUILD)/tone_extractor, whose final DEF must keep release 1.0's
-# digest. Release 1.1's RTL is synthesised from its copy in the ECO's build folder, and the ECO stage
-# copies the changed registers' cones into release 1.0's routed database, in $(BUILD)/tone_extractor_eco.
-# The final stage fills and streams it.
+# EARLIER RELEASES FROM THE NEWEST SOURCES
+# rtl/ holds release 1.4, and tb/ and design.json the bench of every release. Each earlier release's
+# sources are made by reverse patches applied to copies, newest first: the base layout A0's from rtl/ by
+# eco/release_a0.patch, release 1.3's from A0's by eco/release_1_3.patch, release 1.1's from 1.3's by
+# eco/release_1_1.patch and release 1.0's from 1.1's by eco/release_1_0.patch, each in
+# $(BUILD)/release_*/src. make rebuilds release 1.0's layout from its copy in $(BUILD)/tone_extractor,
+# whose final DEF must keep release 1.0's digest. Release 1.1's RTL is synthesised from its copy in the
+# ECO's build folder, and the ECO stage copies the changed registers' cones into release 1.0's routed
+# database, in $(BUILD)/tone_extractor_eco. The final stage fills and streams it.
 ECO_DESIGN := tone_extractor_eco
 ECO_DIR = $(BUILD)/$(ECO_DESIGN)
 ECO_SYNTH_NETLIST = $(ECO_DIR)/synth/tone_extractor.v
@@ -16,7 +17,11 @@ RELEASE_1_0_PATCH := eco/release_1_0.patch
 RELEASE_1_1_SRC = $(BUILD)/release_1_1/src
 RELEASE_1_1_PATCH := eco/release_1_1.patch
 RELEASE_1_1_RTL_SHA256 := eco/release_1_1_rtl.sha256
-RELEASE_1_2_COMMIT := 263fdc0
+RELEASE_1_3_SRC = $(BUILD)/release_1_3/src
+RELEASE_1_3_PATCH := eco/release_1_3.patch
+RELEASE_1_3_RTL_SHA256 := eco/release_1_3_rtl.sha256
+RELEASE_A0_SRC = $(BUILD)/release_a0/src
+RELEASE_A0_PATCH := eco/release_a0.patch
 ECO_LEFS = $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef) \
 	$(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 
@@ -30,42 +35,52 @@ define point_at_copy
 	sed -i -e 's|"rtl/|"$(1)/rtl/|' -e 's|"tb/|"$(1)/tb/|' $(1)/design.json
 endef
 
-# RELEASE 1.1'S SOURCES
-# The reverse patch changes the RTL only. A change to rtl/ away from the patch's hunks still lets it
-# apply, so the copy is checked against the digests of release 1.1's RTL files.
-release-1.1-src:
-	rm -rf $(RELEASE_1_1_SRC) && mkdir -p $(RELEASE_1_1_SRC) && cp -r rtl tb design.json $(RELEASE_1_1_SRC)/
-	patch -s -p1 --batch --fuzz=0 -d $(RELEASE_1_1_SRC) --no-backup-if-mismatch < $(RELEASE_1_1_PATCH)
-	sed '/^#/d' $(RELEASE_1_1_RTL_SHA256) | (cd $(RELEASE_1_1_SRC) && sha256sum --check --quiet --strict -) \
-		|| { echo "FAIL the copy is not release 1.1's RTL, so the patch is older than rtl/ (make release-1.1-patch)"; exit 1; }
-	$(call point_at_copy,$(RELEASE_1_1_SRC))
+# A0'S SOURCES
+# Release 1.3's function with the ID version field from tie cells, and the bench set to release 1.3.
+release-a0-src:
+	rm -rf $(RELEASE_A0_SRC) && mkdir -p $(RELEASE_A0_SRC) && cp -r rtl tb design.json $(RELEASE_A0_SRC)/
+	patch -s -p1 --force --fuzz=0 -d $(RELEASE_A0_SRC) --no-backup-if-mismatch < $(RELEASE_A0_PATCH)
+	$(call point_at_copy,$(RELEASE_A0_SRC))
 
-# The patch is written again from release 1.2's rtl/ and the working tree's, under its own first
-# paragraph. The prefixes are swapped because -R swaps them back.
-release-1.1-patch:
-	sed '/^diff --git/,$$d' $(RELEASE_1_1_PATCH) > $(RELEASE_1_1_PATCH).new
-	git -c core.quotepath=off diff --no-color --no-ext-diff --no-renames --diff-algorithm=myers -U3 \
-		--src-prefix=b/ --dst-prefix=a/ -R $(RELEASE_1_2_COMMIT) -- rtl/ >> $(RELEASE_1_1_PATCH).new
-	grep -q '^diff --git' $(RELEASE_1_1_PATCH).new \
-		|| { rm $(RELEASE_1_1_PATCH).new; echo "FAIL rtl/ equals release 1.2's, no patch written"; exit 1; }
-	mv $(RELEASE_1_1_PATCH).new $(RELEASE_1_1_PATCH)
+# RELEASE 1.3'S SOURCES
+# The low-power layout's digest rests on these, so the copy is checked against release 1.3's RTL.
+release-1.3-src: release-a0-src
+	rm -rf $(RELEASE_1_3_SRC) && mkdir -p $(RELEASE_1_3_SRC)
+	cp -r $(RELEASE_A0_SRC)/rtl $(RELEASE_A0_SRC)/tb $(RELEASE_1_3_SRC)/
+	sed 's|"$(RELEASE_A0_SRC)/|"|' $(RELEASE_A0_SRC)/design.json > $(RELEASE_1_3_SRC)/design.json
+	patch -s -p1 --force --fuzz=0 -d $(RELEASE_1_3_SRC) --no-backup-if-mismatch < $(RELEASE_1_3_PATCH)
+	sed '/^#/d' $(RELEASE_1_3_RTL_SHA256) | (cd $(RELEASE_1_3_SRC) && sha256sum --check --quiet --strict -) \
+		|| { echo "FAIL the copy is not release 1.3's RTL"; exit 1; }
+	$(call point_at_copy,$(RELEASE_1_3_SRC))
+
+# RELEASE 1.1'S SOURCES
+# The reverse patch changes the RTL only. A change to the sources away from the patch's hunks still
+# lets it apply, so the copy is checked against the digests of release 1.1's RTL files.
+release-1.1-src: release-1.3-src
+	rm -rf $(RELEASE_1_1_SRC) && mkdir -p $(RELEASE_1_1_SRC)
+	cp -r $(RELEASE_1_3_SRC)/rtl $(RELEASE_1_3_SRC)/tb $(RELEASE_1_1_SRC)/
+	sed 's|"$(RELEASE_1_3_SRC)/|"|' $(RELEASE_1_3_SRC)/design.json > $(RELEASE_1_1_SRC)/design.json
+	patch -s -p1 --force --fuzz=0 -d $(RELEASE_1_1_SRC) --no-backup-if-mismatch < $(RELEASE_1_1_PATCH)
+	sed '/^#/d' $(RELEASE_1_1_RTL_SHA256) | (cd $(RELEASE_1_1_SRC) && sha256sum --check --quiet --strict -) \
+		|| { echo "FAIL the copy is not release 1.1's RTL, so the patch is older than rtl/ (make)"; exit 1; }
+	$(call point_at_copy,$(RELEASE_1_1_SRC))
 
 # RELEASE 1.0'S SOURCES
 # The reverse patch changes the RTL, the bench and the bench's list of runs. It starts from release
-# 1.1's copy, with the design description's paths set back to the repository's. On rtl/ at release 1.3
-# it still applies, with offsets, and would carry the new clock gates into release 1.0.
+# 1.1's copy, with the design description's paths set back to the repository's.
 release-1.0-src: release-1.1-src
 	rm -rf $(RELEASE_1_0_SRC) && mkdir -p $(RELEASE_1_0_SRC)
 	cp -r $(RELEASE_1_1_SRC)/rtl $(RELEASE_1_1_SRC)/tb $(RELEASE_1_0_SRC)/
 	sed 's|"$(RELEASE_1_1_SRC)/|"|' $(RELEASE_1_1_SRC)/design.json > $(RELEASE_1_0_SRC)/design.json
-	patch -s -p1 --batch --fuzz=0 -d $(RELEASE_1_0_SRC) --no-backup-if-mismatch < $(RELEASE_1_0_PATCH)
+	patch -s -p1 --force --fuzz=0 -d $(RELEASE_1_0_SRC) --no-backup-if-mismatch < $(RELEASE_1_0_PATCH)
 	$(call point_at_copy,$(RELEASE_1_0_SRC))
 
 # SOURCES OF EACH LAYOUT
 # Release 1.0's full outline (DESIGN=tone_extractor) is synthesised from release 1.0's copy and proved
-# against it, release 1.1's two outlines and the speed grade from release 1.1's. The low-power layout
-# and every other build read rtl/. A file list given on the command line still wins. The simulation
-# and lint targets read rtl/ in every build.
+# against it, release 1.1's two outlines and the speed grade from release 1.1's, the low-power layout
+# from release 1.3's and the base layout A0 from its own. The metal revision A1 and every other build
+# read rtl/. A file list given on the command line still wins. The simulation and lint targets read
+# rtl/ in every build.
 ifeq ($(DESIGN),tone_extractor)
 RELEASE_SRC = $(RELEASE_1_0_SRC)
 RELEASE_SRC_TARGET = release-1.0-src
@@ -73,6 +88,14 @@ endif
 ifneq ($(filter $(ECO_DESIGN) tone_extractor_short tone_extractor_fast,$(DESIGN)),)
 RELEASE_SRC = $(RELEASE_1_1_SRC)
 RELEASE_SRC_TARGET = release-1.1-src
+endif
+ifeq ($(DESIGN),tone_extractor_lp)
+RELEASE_SRC = $(RELEASE_1_3_SRC)
+RELEASE_SRC_TARGET = release-1.3-src
+endif
+ifeq ($(DESIGN),tone_extractor_a0)
+RELEASE_SRC = $(RELEASE_A0_SRC)
+RELEASE_SRC_TARGET = release-a0-src
 endif
 
 ifdef RELEASE_SRC
@@ -126,4 +149,4 @@ endif
 eco-final:
 	$(MAKE) DESIGN=$(ECO_DESIGN) final
 
-.PHONY: release-1.1-src release-1.1-patch release-1.0-src eco-synth release-1.0 eco-final
+.PHONY: release-a0-src release-1.3-src release-1.1-src release-1.0-src eco-synth release-1.0 eco-final

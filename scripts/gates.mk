@@ -4,9 +4,9 @@
 # bounds, and on the netlist each SRAM clock must come from its own wrapper's gate. The check fails
 # if either run fails.
 GATES_RUN := +test=workload +seed=1 +period_ns=0.8928
-GATES_RTL_LIST ?= rtl/files.f
+GATES_RTL_LIST ?= $(RESET_RTL_LIST)
 GATES_MODEL := tb/clock_gate_count.sv
-GATES_BENCH := tb/tone_extractor_tb.sv
+GATES_BENCH = $(CHECK_BENCH)
 GATES_RTL_FILES = $(CHECK_DIR)/gates_rtl.f
 GATES_NETLIST_FILES = $(CHECK_DIR)/gates_netlist.f
 GATES_CELL_MODELS = $(CHECK_DIR)/gates_cell_models.v
@@ -18,8 +18,8 @@ gates_run = rm -f $(call gates_counts,$(2)) && bash tools/sim_bench.sh $(1) tone
 $(GATES_CELL_MODELS): $(CELL_MODELS)
 	sed '/^module ICGx1_ASAP7_75t_L\b/,/^endmodule/d' $< > $@
 
-check-gates: $(GATES_CELL_MODELS)
-	@$(call run_check,gates,printf '%s\n' "-f $(GATES_RTL_LIST)" "-f rtl/models.f" $(GATES_MODEL) $(GATES_BENCH) \
+check-gates: $(GATES_CELL_MODELS) $(SIM_TIE_MODELS) $(CHECK_SRC_TARGET)
+	@$(call run_check,gates,printf '%s\n' "-f $(GATES_RTL_LIST)" "-f rtl/models.f" $(SIM_TIE_MODELS) $(GATES_MODEL) $(GATES_BENCH) \
 		> $(GATES_RTL_FILES) \
 		&& printf '%s\n' $(GATES_CELL_MODELS) $(MACRO_MODELS) $(CHECK_NETLIST) $(GATES_MODEL) $(GATES_BENCH) \
 		> $(GATES_NETLIST_FILES) \

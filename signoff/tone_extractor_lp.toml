@@ -1,9 +1,9 @@
 include = "signoff/tone_extractor_lp.limits.toml"
-design = "design.json"
+design = "build/release_1_3/src/design.json"
 
 # LOW POWER
-# Release 1.3's RTL, with clock gates on the SRAMs and on the idle registers, laid out afresh at
-# 1.12 GHz in the full outline's die and pins.
+# Release 1.3's RTL (its reverse-patched copy of the sources), with clock gates on the SRAMs and on
+# the idle registers, laid out afresh at 1.12 GHz in the full outline's die and pins.
 [files]
 synth = "build/tone_extractor_lp/synth/tone_extractor.v"
 def = "build/tone_extractor_lp/final.def"

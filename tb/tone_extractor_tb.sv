@@ -11,7 +11,7 @@ module tone_extractor_tb;
 
   // RELEASE
   // 1 from release 1.4, whose codes 114 and 115 leave the RU's users to the other content channel
-  localparam bit SIGB_SHARED_USERS = 0;
+  localparam bit SIGB_SHARED_USERS = 1;
 
   // case numbers, in the order of the generator
   localparam int CASE_SIGB_MIXED = 0;
@@ -61,7 +61,7 @@ module tone_extractor_tb;
   localparam logic [11:0] REG_USER_COUNT = 12'h014;
   localparam logic [11:0] REG_SIGB_GAIN = 12'h020;
   localparam logic [11:0] REG_USER = 12'h100;
-  localparam logic [31:0] ID_VALUE = 32'h5458_0200 | LANES;
+  localparam logic [31:0] ID_VALUE = 32'h5458_0300 | LANES;
   localparam int IRQ_DONE = 1;
   localparam int IRQ_NOMAP = 2;
   localparam int IRQ_RXRST = 4;
