@@ -9,7 +9,8 @@ seed=${2:-1}
 work=$(mktemp -d /tmp/sim_reset.XXXXXX)
 trap 'rm -rf "$work"' EXIT
 
-# The ASAP7 kit model has no ICGx1_ASAP7_75t_L, so a behavioural one stands in.
+# The ASAP7 kit model has no ICGx1_ASAP7_75t_L, so a behavioural one stands in. The RTL's tie
+# cells get behavioural models too, since the RTL is simulated without the kit's cell models.
 if [ "${RESET_CELL_MODELS:-0}" = 1 ]; then
   : > "$work/icg_model.sv"
 else
@@ -18,6 +19,12 @@ module ICGx1_ASAP7_75t_L (output logic GCLK, input logic ENA, input logic SE, in
   logic enable_latched;
   always_latch if (!CLK) enable_latched = ENA | SE;
   assign GCLK = CLK & enable_latched;
+endmodule
+module TIEHIx1_ASAP7_75t_L (output logic H);
+  assign H = 1'b1;
+endmodule
+module TIELOx1_ASAP7_75t_L (output logic L);
+  assign L = 1'b0;
 endmodule
 MODEL
 fi

@@ -42,6 +42,10 @@ synth: $(SYNTH_NETLIST)
 PNR_THREADS := 8
 PNR = laypnr -no_init -no_splash -threads $(PNR_THREADS) -exit
 
+# METAL-ONLY PATCH
+# Synthesis maps a patch module onto the spare cells' masters alone.
+MAP_PATCH = gatesyn tools/map_patch.tcl
+
 # PICTURES
 # laypnr draws no picture, so the open OpenROAD renders the layout from a DEF (save_image).
 PICTURE = env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -no_settings -threads 4 -exit
@@ -86,11 +90,16 @@ SIM_SEED ?= 1
 SIM_ARGS ?=
 
 # The kit has no model of its clock gate, so the four-state reset script's behavioural one stands in,
-# and the bench's timescale is the one that the design description gives.
-SIM_MODELS = $(BUILD)/sim/icg_model.sv
+# with its models of the tie cells that the RTL instantiates, and the bench's timescale is the one that
+# the design description gives.
+SIM_TIE_MODELS = $(BUILD)/sim/tie_models.sv
+SIM_MODELS = $(BUILD)/sim/icg_model.sv $(SIM_TIE_MODELS)
 
-$(SIM_MODELS): tools/sim_reset.sh
+$(BUILD)/sim/icg_model.sv: tools/sim_reset.sh
 	mkdir -p $(@D) && sed -n '/^module ICGx1_ASAP7_75t_L/,/^endmodule/p' $< > $@
+
+$(SIM_TIE_MODELS): tools/sim_reset.sh
+	mkdir -p $(@D) && sed -n '/^module TIE/,/^endmodule/p' $< > $@
 
 sim: $(SIM_MODELS)
 	$(SIM) --timescale 1ns/1ps -f $(RTL_LIST) $(BENCH_FILES) $(SIM_MODELS) --top $(BENCH_TOP) --seed $(SIM_SEED) $(SIM_ARGS)
