@@ -2,7 +2,7 @@
 # set before the include: DESIGN BUILD, and RX_CLK_PERIOD_PS where the layout sets its own period
 # variables: TOP RTL_FILES FUNC_SDC SYNTH_DIR SYNTH_NETLIST SYNTH_STAGES SYNTH_PARAMETERS
 #            PNR PICTURE SIM EQUIV_NETLIST EQUIV_NAME
-# targets: synth equiv sim lint tool-versions
+# targets: synth equiv equiv-paired sim lint tool-versions
 
 DESIGN ?= tone_extractor
 BUILD ?= build
@@ -81,6 +81,22 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	cd "$$(realpath $(EQUIV_DIR))" && eqcheck --config job.yaml > verdict.txt 2>&1 || { tail -20 verdict.txt; exit 1; }
 	grep Verdict $(EQUIV_DIR)/verdict.txt
 
+# PAIRED EQUIVALENCE
+# A netlist against another with the same registers, register by register, such as a metal-only
+# patch against the synthesis of the new RTL, which make equiv proves against the RTL itself.
+PAIRED_GOLDEN ?= $(SYNTH_NETLIST)
+PAIRED_NAME ?= paired
+PAIRED_DIR = $(BUILD)/$(DESIGN)/equiv/$(PAIRED_NAME)
+
+equiv-paired: $(EQUIV_NETLIST) $(PAIRED_GOLDEN)
+	rm -rf $(PAIRED_DIR) && mkdir -p $(PAIRED_DIR)/in
+	python3 tools/remove_ports.py $(PAIRED_GOLDEN) $(PAIRED_DIR)/in/golden.v $(TOP) $(EQUIV_REMOVED)
+	python3 tools/remove_ports.py $(EQUIV_NETLIST) $(PAIRED_DIR)/in/net.v $(TOP) $(EQUIV_REMOVED)
+	sed -e "s|@DESIGN@|$(TOP)|" -e "s|@LIBS@|$(call quoted,$(EQUIV_LIBS))|" -e "s|@CLOCKS@|$(call quoted,$(EQUIV_CLOCKS))|" \
+		tools/eqcheck_paired.yaml > $(PAIRED_DIR)/job.yaml
+	cd "$$(realpath $(PAIRED_DIR))" && eqcheck --config job.yaml > verdict.txt 2>&1 || { tail -20 verdict.txt; exit 1; }
+	grep Verdict $(PAIRED_DIR)/verdict.txt
+
 # SIMULATION
 SIM_THREADS := 4
 SIM = poppy sim --threads $(SIM_THREADS)
@@ -116,4 +132,4 @@ tool-versions:
 
 FORCE:
 
-.PHONY: synth equiv sim lint tool-versions FORCE
+.PHONY: synth equiv equiv-paired sim lint tool-versions FORCE
