@@ -33,7 +33,16 @@ check_setup -verbose -no_clock -loops -generated_clocks > $build_dir/reports/che
 set report [open $build_dir/reports/check_setup.rpt]
 set findings [string trim [read $report]]
 close $report
-if {$findings ne ""} {
+
+# Spare flip-flops have their clock tied, so their pins are left out; a count line stands only for
+# the names listed under it.
+set findings [join [lmap line [split $findings \n] {
+  if {[string match "$spare_prefix*" [string trim $line]] || [regexp {^Warning: There (is|are) \d+ } $line]} {
+    continue
+  }
+  set line
+}] \n]
+if {[string trim $findings] ne ""} {
   lappend failures "check_setup reports:\n$findings"
 }
 
@@ -59,7 +68,9 @@ check_setup -verbose -unconstrained_endpoints > $build_dir/reports/check_endpoin
 set report [open $build_dir/reports/check_endpoints.rpt]
 foreach line [split [string trim [read $report]] \n] {
   if {[regexp {^\s+(\S+)$} $line -> name]} {
-    if {[bounded_from_input $name]} {
+    if {[string match "$spare_prefix*" $name]} {
+      continue
+    } elseif {[bounded_from_input $name]} {
       puts "Bounded from an asynchronous input: $name"
     } else {
       lappend failures "unconstrained endpoint: $name"

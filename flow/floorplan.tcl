@@ -155,6 +155,22 @@ tapcell -distance $tap_distance \
   -halo_width_x $macro_halo \
   -halo_width_y $macro_halo
 
+if {$spare_plan ne ""} {
+  source $root_dir/$spare_plan
+  source $flow_dir/spares.tcl
+}
+
+# KEPT CELLS
+# Cells that a later metal change rewires, such as the ID version field's ties, stay as synthesised.
+foreach pattern $kept_cells {
+  set kept [get_cells -quiet $pattern]
+  if {[llength $kept] == 0} {
+    error "no cell matches the kept pattern $pattern"
+  }
+  set_dont_touch $kept
+  puts "Kept: [llength $kept] cells match $pattern"
+}
+
 source $flow_dir/pins.tcl
 
 # SCAN FLOPS

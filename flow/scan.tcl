@@ -4,7 +4,7 @@ proc scan_swap_flops {block enable_port} {
   set swapped 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![regsub {^DFFHQN} [$master getName] SDFH twin]} {
+    if {[string match "$::spare_prefix*" [$inst getName]] || ![regsub {^DFFHQN} [$master getName] SDFH twin]} {
       continue
     }
     set connections {}

@@ -16,6 +16,12 @@ set pair_gap 20.0
 set macro_halo 2.16
 set tap_distance 25
 
+# SPARE CELLS
+set spare_plan ""              ;# file that sets spare_clusters, x y centres in um
+set spare_prefix spare_
+set spare_masters {}
+set kept_cells {}               ;# patterns of cells kept for a later metal change
+
 # PINS
 set side_window {0.075 0.888}  ;# below the north edge, as shares of the full core height
 set north_window {0.10 0.50}   ;# from the west edge, as shares of the core width
