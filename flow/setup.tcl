@@ -40,7 +40,7 @@ if {$previous_stage eq ""} {
 }
 
 # CONSTRAINTS
-if {$previous_stage in {cts route eco}} {
+if {$previous_stage in {cts route eco metal}} {
   set ::clock_tree_built 1
 }
 foreach sdc $sdc_files {
