@@ -53,12 +53,13 @@ SHIFT_SDC = constraints/shift.sdc
 # STAGE INPUTS
 # Each stage is redone only when the content of one of its inputs changes, not its date.
 COMMON_INPUTS = flow/setup.tcl flow/layer_rc.tcl $(SETTINGS) $(sort $(wildcard constraints/*.sdc)) $(REPAIR_HOOK)
-floorplan_INPUTS = $(NETLIST) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl
+floorplan_INPUTS = $(NETLIST) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl flow/spares.tcl \
+	$(wildcard flow/$(DESIGN)_spares.tcl)
 place_INPUTS = $(STAGE_DIR)/floorplan.odb flow/place.tcl flow/scan.tcl
 cts_INPUTS = $(STAGE_DIR)/place.odb flow/cts.tcl $(CTS_HOOK)
 route_INPUTS = $(STAGE_DIR)/cts.odb flow/route.tcl $(SHIFT_SDC)
 eco_INPUTS = $(STAGE_DIR)/route.odb flow/eco.tcl
-final_INPUTS = $(STAGE_DIR)/eco.odb flow/final.tcl $(SHIFT_SDC)
+final_INPUTS = $(STAGE_DIR)/eco.odb flow/final.tcl flow/final_reports.tcl $(SHIFT_SDC)
 
 $(STAGE_DIR)/%.sha256: FORCE
 	@mkdir -p $(@D)
@@ -120,9 +121,10 @@ doc/layout.png: $(STAGE_DIR)/final.odb flow/picture.tcl
 		$(filter-out -gui,$(PICTURE)) flow/picture.tcl > $(STAGE_DIR)/picture.log 2>&1
 
 # The pictures of release 1.1's routed outlines, doc/layout_eco.png (the full outline's ECO) and
-# doc/layout_short.png, of release 1.2's speed grade, doc/layout_fast.png, and of release 1.3's
-# low-power layout, doc/layout_lp.png.
-doc/layout_eco.png doc/layout_short.png doc/layout_fast.png doc/layout_lp.png: doc/layout_%.png: $(BUILD)/tone_extractor_%/final.odb flow/picture.tcl
+# doc/layout_short.png, of release 1.2's speed grade, doc/layout_fast.png, of release 1.3's
+# low-power layout, doc/layout_lp.png, and of release 1.4's base A0 and metal revision A1.
+doc/layout_eco.png doc/layout_short.png doc/layout_fast.png doc/layout_lp.png doc/layout_a0.png doc/layout_a1.png: \
+		doc/layout_%.png: $(BUILD)/tone_extractor_%/final.odb flow/picture.tcl
 	PICTURE_DEF=$(BUILD)/tone_extractor_$*/final.def PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=480 \
 		$(filter-out -gui,$(PICTURE)) flow/picture.tcl > $(BUILD)/tone_extractor_$*/picture.log 2>&1
 
@@ -152,8 +154,12 @@ include scripts/gates.mk
 # RELEASE 1.1
 include scripts/eco.mk
 
+# RELEASE 1.4
+include scripts/metal.mk
+
 # The outlines that make signoff builds, signs off and checks; a new layout joins the list here.
-OUTLINES := tone_extractor_eco tone_extractor_short tone_extractor_fast tone_extractor_lp
+OUTLINES := tone_extractor_eco tone_extractor_short tone_extractor_fast tone_extractor_lp tone_extractor_a0 \
+	tone_extractor_a1
 
 # DIGESTS
 # The final DEFs of release 1.0's full outline (rebuilt for the ECO), of release 1.1's two outlines, of
@@ -179,6 +185,9 @@ signoff:
 		$(MAKE) DESIGN=$$outline final views || status=1; \
 	done; \
 	$(MAKE) digests || status=1; \
+	$(MAKE) DESIGN=tone_extractor_a0_trial final || status=1; \
+	signoff run signoff/tone_extractor_a0_trial.toml --only frozen --out $(BUILD)/signoff/tone_extractor_a0_trial \
+		|| status=1; \
 	for outline in $(OUTLINES); do \
 		signoff run signoff/$$outline.toml --record || status=1; \
 	done; \

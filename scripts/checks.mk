@@ -144,11 +144,30 @@ check-power:
 	@$(call run_check,power,python3 scripts/power_classes.py --run $(BUILD)/signoff/$(DESIGN) --netlist $(CHECK_NETLIST) \
 		--base $(BUILD)/signoff/$(POWER_BASE) --base-netlist $(BUILD)/$(POWER_BASE)/final.v --max-cell-pct $(POWER_CELL_PCT))
 
+# SPARE CELLS
+# The spare cells of A0 and A1 by cell and cluster, and every control register's distance to its
+# nearest cluster, held to the specification's 40 um.
+SPARE_MAX_UM := 40
+
+check-spares:
+	@$(call run_check,spares,python3 scripts/spare_report.py --def $(CHECK_DEF) --max-um $(SPARE_MAX_UM) \
+		--csv $(CHECK_DIR)/spare_distances.csv)
+
+# MASK CHANGE LIST
+# A1's GDS against A0's, layer by layer: only metal and via layers may differ.
+MASK_BASE_GDS ?= $(BUILD)/tone_extractor_a0/final.gds
+
+check-masks:
+	@$(call run_check,masks,MASK_BASE=$(MASK_BASE_GDS) MASK_REVISION=$(STAGE_DIR)/final.gds \
+		MASK_LAYERS=$(KIT_DIR)/KLayout/asap7.lyp MASK_OUT=$(STAGE_DIR)/masks.txt klayout -zz -r scripts/mask_list.py)
+
 # ALL
 # Every check runs even after a miss. The low-power layout and both layouts of release 1.4, which
-# keep its targets, add the clock-gate and power checks, and A0 the spare-cell report.
+# keep its targets, add the clock-gate and power checks, A0 and A1 the spare-cell report, and A1 the
+# mask change list.
 CHECKS := scan reset reset-run utilization slvt clocks pins bench views $(if $(filter %_short,$(DESIGN)),wire) \
-	$(if $(filter %_lp %_a0 %_a1,$(DESIGN)),gates power) $(if $(filter %_a0 %_a1,$(DESIGN)),spares)
+	$(if $(filter %_lp %_a0 %_a1,$(DESIGN)),gates power) $(if $(filter %_a0 %_a1,$(DESIGN)),spares) \
+	$(if $(filter %_a1,$(DESIGN)),masks)
 
 checks:
 	@status=0; \

@@ -1,16 +1,16 @@
 #!/usr/bin/env bash
 # Runs every landing check in turn, goes on past a failure, and ends with a pass/fail count.
-# Release 1.1's sources, made from rtl/ (release 1.3) by one reverse patch, and release 1.0's from them
-# by a second; the bench, coverage and mutants on release 1.3's RTL; release 1.0's full outline to
-# placement and its equivalence with release 1.0's RTL; the ECO on release 1.0's layout and the patched
-# netlist's equivalence with release 1.1's RTL; the short outline, placed from the ECO's layout, to
-# placement; the speed grade to placement and its equivalence with release 1.1's RTL; the low-power
-# layout to placement and its equivalence with rtl/.
+# The earlier releases' sources, made from rtl/ (release 1.4) by reverse patches; the bench, coverage
+# and mutants on release 1.4's RTL; release 1.0's full outline to placement and its equivalence with
+# release 1.0's RTL; the ECO on release 1.0's layout and the patched netlist's equivalence with release
+# 1.1's RTL; the short outline, placed from the ECO's layout, to placement; the speed grade, the
+# low-power layout and A0 to placement with their equivalence proofs; A0 to its routed layout, and
+# A1's metal-only patch on it, proved before routing and then routed.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 BUILD=${BUILD:-build}
-CONFIG=signoff/tone_extractor_lp.toml
+CONFIG=signoff/tone_extractor_a1.toml
 passed=0
 failed=0
 failures=()
@@ -69,6 +69,11 @@ step fast-early early_checks tone_extractor_fast
 step lp-flow make DESIGN=tone_extractor_lp ci-flow
 step lp-equivalence make equiv DESIGN=tone_extractor_lp EQUIV_NETLIST=$BUILD/tone_extractor_lp/place.v EQUIV_NAME=place
 step lp-early early_checks tone_extractor_lp
+step a0-flow make DESIGN=tone_extractor_a0 ci-flow
+step a0-equivalence make equiv DESIGN=tone_extractor_a0 EQUIV_NETLIST=$BUILD/tone_extractor_a0/place.v EQUIV_NAME=place
+step a0-early early_checks tone_extractor_a0
+step a1-patch make DESIGN=tone_extractor_a1 $BUILD/tone_extractor_a1/patched.proof
+step a1-route make DESIGN=tone_extractor_a1 $BUILD/tone_extractor_a1/final.odb
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
