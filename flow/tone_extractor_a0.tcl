@@ -32,6 +32,9 @@ set sram_hold_derate 1.26      ;# SRAM hold repaired 8 ps above the constraints'
 
 # ECO
 # Markers of sign-off DRC on this layout, not the low-power layout's. Run signoff-a0-1 found one
-# marker of rule V0.M1.AUX.3 on the first routed layout. No slew repair on the extracted wires.
+# marker of rule V0.M1.AUX.3 on the first routed layout. With only the marker's nets routed again, one
+# of them was left open at an M1 pin whether the cell moved by -1, 0, 1 or 2 sites (runs a0-eco-1 to
+# a0-eco-4), so every net is routed again after the move. No slew repair on the extracted wires.
 set eco_drc_points {256.47 122.98}
+set eco_route_every_net 1
 set eco_slew_margin ""

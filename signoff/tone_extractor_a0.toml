@@ -58,6 +58,11 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "apb_paddr is a byte address whose two low bits the interface ignores, since every register is a whole word"
 
+# SPARE CELLS
+# The spare cells (spare_*) have every input tied and no output connected. Sign-off's structure check
+# finds nothing in them, and an allowance for them fails as matching no finding (run a0-allow-1), so
+# none is listed.
+
 # BUMP SITES
 # Written by flow/bumps.tcl from the floorplan DEF: each rail's bumps on a 50 um grid, VSS
 # 25 um off VDD in both directions, fed on every M9 strap of the rail under each bump.
