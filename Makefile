@@ -143,11 +143,12 @@ model:
 	python3 -m model check
 
 # SIGN-OFF
-# Both outlines from a clean build to GDS, ECO stages included, with their views, then the digests
-# of the final DEFs, the sign-off run of each and the project's own checks on each (the reset run
-# from a known start among them, on the RTL and each outline's final netlist). The sign-off runs go
-# one after the other: two at once beside other work ran out of memory (run rel11-2). Every step runs
-# after a miss, so one call shows every open item, and the target fails at the end.
+# Every layout from a clean build to GDS, ECO and metal stages included, with their views, then the
+# digests of the final DEFs, the routing trial on A0 with its frozen check, the sign-off run of each
+# layout and the project's own checks on each (the reset run from a known start among them, on the RTL
+# and each layout's final netlist). The sign-off runs go one after the other: two at once beside other
+# work ran out of memory (run rel11-2). Every step runs after a miss, so one call shows every open
+# item, and the target fails at the end.
 include scripts/checks.mk
 include scripts/gates.mk
 
@@ -163,13 +164,15 @@ OUTLINES := tone_extractor_eco tone_extractor_short tone_extractor_fast tone_ext
 
 # DIGESTS
 # The final DEFs of release 1.0's full outline (rebuilt for the ECO), of release 1.1's two outlines, of
-# release 1.2's speed grade and of release 1.3's low-power layout keep the SHA-256 digests recorded in
-# eco/, each file's one line that is not a comment.
+# release 1.2's speed grade, of release 1.3's low-power layout and of release 1.4's A0 and A1 keep the
+# SHA-256 digests recorded in eco/, each file's one line that is not a comment.
 DIGESTS := tone_extractor:eco/release_1_0_final_def.sha256 \
 	tone_extractor_eco:eco/release_1_1_eco_final_def.sha256 \
 	tone_extractor_short:eco/release_1_1_short_final_def.sha256 \
 	tone_extractor_fast:eco/release_1_2_fast_final_def.sha256 \
-	tone_extractor_lp:eco/release_1_3_lp_final_def.sha256
+	tone_extractor_lp:eco/release_1_3_lp_final_def.sha256 \
+	tone_extractor_a0:eco/release_1_4_a0_final_def.sha256 \
+	tone_extractor_a1:eco/release_1_4_a1_final_def.sha256
 
 digests:
 	@status=0; \

@@ -778,7 +778,7 @@ def main():
     for net, kind, target, inverted in fixes:
         if kind == 'new':
             walk(target, set(fanout(net)[0]) | {net})
-        elif kind == 'old':
+        elif kind == 'old' and inverted:
             points.setdefault(target + ' (old)', (target, False))
         elif kind in ('and', 'or'):
             for old_net in target:
@@ -791,7 +791,10 @@ def main():
     lines = []
     for index, net in enumerate(sorted(points)):
         port_of[net] = f'point_{index}'
-    output_of = {net: f'fix_{index}' for index, (net, kind, _, _) in enumerate(fixes) if kind not in ('zero', 'one')}
+    # Constants and existing nets in their own polarity need no gate: their loads are reconnected.
+    direct = {net: (kind, target) for net, kind, target, inverted in fixes
+              if kind in ('zero', 'one') or (kind == 'old' and not inverted)}
+    output_of = {net: f'fix_{index}' for index, (net, _, _, _) in enumerate(fixes) if net not in direct}
     wire_of = {}
     for name in patch_cells:
         master, pins = new.cells[name]
@@ -818,7 +821,7 @@ def main():
             names = {p: reference(n) for p, n in pins.items() if directions[master].get(p) == 'INPUT'}
             lines.append(f'  assign {wire_of[net]} = {verilog_expression(functions[(master, pin)], names)};')
     for net, kind, target, inverted in fixes:
-        if kind in ('zero', 'one'):
+        if net in direct:
             continue
         if kind in ('and', 'or'):
             operator = ' & ' if kind == 'and' else ' | '
@@ -905,12 +908,11 @@ def main():
         spare_cells.append((spare, connections))
 
     # Loads of a point whose new function is a constant take the nearest spare tie cell.
-    for net, kind, _, _ in fixes:
-        if kind in ('zero', 'one'):
-            for name, pin in sorted(old.loads[net]):
-                tie = nearest_tie(kind, places[name])
-                reconnects.append((name, pin, tie))
-                report.append(f'load {name}/{pin}: {net} -> {tie}')
+    for net, (kind, target) in direct.items():
+        for name, pin in sorted(old.loads[net]):
+            source = nearest_tie(kind, places[name]) if kind in ('zero', 'one') else target
+            reconnects.append((name, pin, source))
+            report.append(f'load {name}/{pin}: {net} -> {source}')
     for net, port in output_of.items():
         kind, target = resolve(port)
         for name, pin in sorted(old.loads[net]):

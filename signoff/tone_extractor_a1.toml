@@ -32,7 +32,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 34
+max = 33
 
 [[mode]]
 name = "func"
