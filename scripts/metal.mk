@@ -50,7 +50,9 @@ $(STAGE_DIR)/metal.sha256: FORCE
 
 $(STAGE_DIR)/metal.sha256: $(METAL_START_DIR)/final.odb $(METAL_PATCH)
 
+# The scan chains are A0's, since no connection of them changes.
 $(STAGE_DIR)/patched.odb: $(STAGE_DIR)/metal.sha256
+	cp $(METAL_START_DIR)/scan_chains.txt $(STAGE_DIR)/scan_chains.txt
 	cp $(METAL_START_DIR)/final.odb $(STAGE_DIR)/start.odb
 	METAL_PATCH=$(METAL_PATCH) $(PNR) flow/metal_edit.tcl > $(STAGE_DIR)/metal_edit.log 2>&1 \
 		|| { tail -30 $(STAGE_DIR)/metal_edit.log; exit 1; }
