@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements, by working concrete cases through it, and each release was read again before the next one (rows 16 to 18 before release 1.1, rows 19 to 22 before release 1.2, rows 23 to 27 before release 1.3, rows 28 to 31 when release 1.3 was read again before its completion).
+The plan was reviewed twice against the requirements, by working concrete cases through it, and each release was read again before the next one (rows 16 to 18 before release 1.1, rows 19 to 22 before release 1.2, rows 23 to 27 before release 1.3, rows 28 to 31 when release 1.3 was read again before its completion, rows 32 to 37 with the plan of release 1.4).
 Each row gives the failing case as found, the change that followed, and the test or run that now covers it.
 Bench runs are named by their ``+test`` plusarg in ``design.json``.
 
@@ -117,8 +117,8 @@ Bench runs are named by their ``+test`` plusarg in ``design.json``.
    * - 21
      - The release 1.1 ECO routed its 317-net patch with the router free to move other wires: 4,891 nets were routed again, far more than the patch.
      - low
-     - Open. At the next ECO the patch's nets are routed with the released wires fixed, as the specification's functional ECO section plans. Release 1.2 brings no ECO.
-     - sign-off ``goals`` of ``tone_extractor_eco`` (``nets_rerouted`` at most 6,000)
+     - Closed by release 1.4. A metal-only change now routes only the nets whose pins changed, with every other net held as fixed special wiring (specification, Metal-only fix). The trial on A0 rerouted 6 nets for 6 changed, and A1 33 for its 33.
+     - sign-off ``frozen`` and ``goals`` of ``tone_extractor_a0_trial`` and ``tone_extractor_a1`` (``runs/metal_1.rst``)
    * - 22
      - Sign-off takes twelve bench runs, so release 1.1 dropped ``reset_access`` with seed 11, the reset run from a known start, and it ran nowhere.
      - low
@@ -169,3 +169,34 @@ Bench runs are named by their ``+test`` plusarg in ``design.json``.
      - low
      - The locked files are placed beside the clone before the clean run starts.
      - the lock check in every record and release run of rel13-2 (``runs/release_1_3.rst``)
+   * - 32
+     - An 80 MHz PPDU with a single-user 484-tone RU signals 200 on one subchannel of its half and 114 on the other (Table 27-26 of IEEE Std 802.11ax-2021: a 484-tone RU whose users are in the other content channel). Releases 1.0 to 1.3 read 114 as an RU without users, required both codes to agree, and rejected the PPDU. The model read them the same way and drew one code for both subchannels, so no run showed it.
+     - high
+     - Release 1.4 decodes 114 and 115 with the users of the other subchannels (specification, Allocation decoder), as a metal-only change A1 of a new base A0. The model draws each subchannel on its own.
+     - 17 directed cases in bench ``sigb``, seen to fail on release 1.3's RTL with the release 1.4 setting and to pass on release 1.4's; ``python3 -m model check``
+   * - 33
+     - With release 1.4 in ``rtl/``, the low-power layout's configuration would compare release 1.3's netlist with release 1.4's RTL and its rebuild would miss its digest, and the bench's ID value was fixed at version 2.
+     - high
+     - ``rtl/`` holds release 1.4. A0's and release 1.3's sources come from it by reverse patches, each layout's build and configuration read its own release's copy, and the decode and ID value are release settings of the bench.
+     - the final DEF digests of the released layouts and the bench on every release's RTL and netlists in the clean run (``runs/release_1_4.rst``)
+   * - 34
+     - Release 1.1's ECO copies each changed register's whole new cone, far more cells than spare clusters hold, and bit 8 of ``ID``, a constant, has no term to patch.
+     - high
+     - The patch is found at internal points by simulation and rectification, mapped onto spare functions and proved before routing. The ID version comes from one kept tie cell per bit in A0.
+     - A1's patch report (9 spare cells) and its proofs (``runs/metal_1.rst``)
+   * - 35
+     - The low-power layout's ECO settings move the cell at its DRC point and repair slew with new buffers, which on A0 would move an unrelated cell and on A1 would break the base layers.
+     - medium
+     - A0 has its own ECO settings (its own marker, every net routed again after the move). A1's stage moves, resizes and adds nothing, and a marker at a spare's pin access is cleared by another access or spare, or the fix falls back.
+     - sign-off ``frozen`` (base layers) and ``drc`` of ``tone_extractor_a1``
+   * - 36
+     - Nothing held the other wires in an ECO route, and the goal on rerouted nets had no figure.
+     - medium
+     - The routing trial on A0 with a change of no function gives the method and the figure, one rerouted net for each changed net. Setup at SS and hold at FF are read on every patched path.
+     - ``tone_extractor_a0_trial`` frozen check; A1's sign-off slack (``runs/metal_1.rst``)
+   * - 37
+     - A spare flip-flop with a tied clock is an unclocked register in the flow's timing check, the scan swap would make it a scan flip-flop, and sign-off's structure check was expected to fail every tied spare.
+     - medium
+     - Spare cells are named ``spare_*``, which the scan swap, the stitching and the flow's timing check skip. Sign-off finds nothing to fail in them, and an allowance for them fails as matching no finding, so the configuration lists none and says why. One flip-flop per cluster stays, since sign-off and the flow accept its tied clock.
+     - A0's CI steps and sign-off (``runs/metal_1.rst``)
+

@@ -2,8 +2,8 @@ Integration notes
 =================
 
 The tone extractor is a flat hard block in ASAP7 with ten SRAM macros, eight ``fakeram7_256x256`` and two ``fakeram7_256x32``.
-It comes in two outlines laid out from one frozen netlist, ``tone_extractor`` and ``tone_extractor_short``, from release 1.2 in a faster speed grade of the full outline, ``tone_extractor_fast``, and from release 1.3 in a low-power layout of the full outline, ``tone_extractor_lp``.
-All four have the same ports, modes and port budgets.
+It comes in two outlines laid out from one frozen netlist, ``tone_extractor`` and ``tone_extractor_short``, from release 1.2 in a faster speed grade of the full outline, ``tone_extractor_fast``, from release 1.3 in a low-power layout of the full outline, ``tone_extractor_lp``, and from release 1.4 as the base ``tone_extractor_a0`` with spare cells and its metal revision ``tone_extractor_a1``.
+All six have the same ports, modes and port budgets.
 The short outline keeps the width and gives up the south 11.34 um of the die.
 Its west, east and north pins keep their offsets from the north-west corner.
 Its south pins keep their order and their offsets from the south-west corner, which puts them 11.34 um further north, closer to the north edge than in the full outline.
@@ -49,6 +49,20 @@ What the chip sees differently:
 * Views: ``make DESIGN=tone_extractor_lp views`` writes them into ``build/tone_extractor_lp/views/`` under the file names ``tone_extractor_lp.*``; the cell in them is ``tone_extractor``. The timing views hold the clock gates inside the block, so the top sees only the ports' arcs and checks.
 * Pins: none moved. The pin comparison found all 1,746 pins at the positions of release 1.1's full outline (``make DESIGN=tone_extractor_lp check-pins``), and sign-off's ``[frozen]`` check holds the pins, pin order, die and core to that layout.
 * Outputs in an rx reset: the interface now states what each lane and pilot output does in every cycle of an rx reset and after it. Nothing changed in any layout: tones and pilots already on their way may still reach the tag and data outputs, with valid 0, at edges 3 to 5 after ``rx_rst_n`` falls, and from edge 6 every output holds until the next valid tone. This holds for all four layouts, whose RTL is equal at the ports, and the bench checks it in every cycle on each of them.
+
+Release 1.4: the SIG-B fix in metal
+-----------------------------------
+
+``tone_extractor_a1`` fixes the SIG-B decode of codes 114 and 115 (the specification's allocation decoder section) in the full outline's slot at 1.12 GHz, as a change of metal and via layers only of the new base ``tone_extractor_a0``.
+A0 has release 1.3's function (``ID`` reads 0x5458_0203) and carries 504 spare cells in 28 clusters for metal changes, and A1 has release 1.4's (``ID`` reads 0x5458_0303).
+Both take the full outline's die, core, pins and supply pins, so the chip takes either without a change of floorplan.
+What the chip sees differently:
+
+* Function: with A1, a 484-tone RU whose two subchannels give 114 and 200 to 207 in either order, and a 996-tone RU whose four give 115 and 208 to 215, are accepted with their user, where release 1.3 and A0 reject the PPDU with ``IRQ_STATUS.ALLOC``. Software tells the decoders apart by the ``ID`` version, 3 against 2. Every other behaviour at the ports is release 1.3's.
+* Masks: between A0 and A1 only M1 to M7 and the vias V1 to V6 change, 13 layers in all, from a layer-by-layer comparison of the two GDS files (``make DESIGN=tone_extractor_a1 check-masks`` writes the list into ``build/tone_extractor_a1/masks.txt``). A chip made with A0's base layers takes A1 by a new set of those masks.
+* Timing and pins: no cell moved and no net other than the patch's was routed again, so A1's timing views equal A0's except on the patched paths. Sign-off's ``[frozen]`` check holds A1's base layers, pins and outline to A0, and A0's pins, pin order and outline to release 1.1's full outline.
+* Scan: A0 stitches its own 16 chains, as the low-power layout does, so its test patterns are its own; A1 keeps them. The spare flip-flops are on no chain.
+* Views: ``make DESIGN=tone_extractor_a0 views`` and ``make DESIGN=tone_extractor_a1 views`` write them under the file names ``tone_extractor_a0.*`` and ``tone_extractor_a1.*``; the cell in them is ``tone_extractor``.
 
 Outlines
 --------
@@ -407,7 +421,7 @@ The chain report ``build/<outline>/scan_chains.txt`` gives each chain's clock, l
 Hand-off views
 --------------
 
-``make DESIGN=tone_extractor_eco views`` writes the views of release 1.1's full outline into ``build/tone_extractor_eco/views/``, ``make short-views`` those of the short outline into ``build/tone_extractor_short/views/``, ``make DESIGN=tone_extractor_fast views`` those of release 1.2's speed grade into ``build/tone_extractor_fast/views/``, and ``make DESIGN=tone_extractor_lp views`` those of release 1.3's low-power layout into ``build/tone_extractor_lp/views/``; ``make views`` still writes release 1.0's full outline into ``build/tone_extractor/views/``.
+``make DESIGN=tone_extractor_eco views`` writes the views of release 1.1's full outline into ``build/tone_extractor_eco/views/``, ``make short-views`` those of the short outline into ``build/tone_extractor_short/views/``, ``make DESIGN=tone_extractor_fast views`` those of release 1.2's speed grade into ``build/tone_extractor_fast/views/``, ``make DESIGN=tone_extractor_lp views`` those of release 1.3's low-power layout into ``build/tone_extractor_lp/views/``, and ``make DESIGN=tone_extractor_a0 views`` and ``make DESIGN=tone_extractor_a1 views`` those of release 1.4's two layouts into ``build/tone_extractor_a0/views/`` and ``build/tone_extractor_a1/views/``; ``make views`` still writes release 1.0's full outline into ``build/tone_extractor/views/``.
 Each comes from the final layout of its outline.
 
 .. list-table::

@@ -331,9 +331,9 @@ The full outline's core is 276.48 x 276.48 um inside a die of 280.80 x 280.80 um
 From then on an RTL change needs a reason from a report, a review or a failing test, and the frozen netlist stays buildable for the short outline.
 
 Release 1.1 moves the freeze to the commit that brings the change of the interrupt crossing, for the reason that two events of one rx cause within one apb_pclk sample cancelled (the bench test ``irq_events``, failing on release 1.0).
-Release 1.3's clock gates (commit ``6730e83``) are in ``rtl/``. ``tb/`` and ``design.json`` hold one bench and one list of bench runs for both releases, which release 1.3 extended with the output checks of an rx reset and with directed cases, and which pass on the RTL of both.
-Release 1.1's RTL is made from ``rtl/`` by one reverse patch, ``eco/release_1_1.patch``, and release 1.0's sources from release 1.1's by a second, ``eco/release_1_0.patch``.
-make applies each to a copy, so that it rebuilds the layouts of releases 1.0 to 1.2, whose final DEFs keep their recorded SHA-256 digests.
+Release 1.4's RTL, the SIG-B decode of codes 114 and 115 and the ID version field on tie cells, is in ``rtl/``. ``tb/`` and ``design.json`` hold one bench and one list of bench runs for every release, and what differs between releases at the ports is a setting of the bench (``SIGB_SHARED_USERS`` and ``ID_VALUE``).
+The earlier sources are made by reverse patches applied to copies, newest first: A0's from ``rtl/`` and ``tb/`` by ``eco/release_a0.patch``, release 1.3's from A0's by ``eco/release_1_3.patch``, release 1.1's from 1.3's by ``eco/release_1_1.patch`` and release 1.0's from 1.1's by ``eco/release_1_0.patch``.
+Each layout is synthesised, proved and checked from its own release's copy, and the released layouts keep their recorded final DEF digests. The copies of releases 1.1 and 1.3 are also held to the digests of their RTL files.
 
 Functional ECO
 --------------
@@ -600,3 +600,35 @@ On the netlist, the check also traces the clock pin of every SRAM macro back thr
      - pilot output register
      - 9.68%
      - 15%
+
+Metal-only fix
+--------------
+
+Release 1.4 fixes the SIG-B decode (see Allocation decoder) as a chip team fixes a defect found after the base layers are made: by changing only metal and via layers of a layout that carries spare cells.
+Two layouts are added in the full outline's die and pins at 1.12 GHz, under the low-power layout's targets: the base ``tone_extractor_a0`` (A0) and its metal revision ``tone_extractor_a1`` (A1).
+
+A0 is release 1.3's function laid out again in the low-power layout's floorplan and flow, with two additions made for any later metal change, not for this one.
+
+* The ID register's version field (bits 11:8) comes from ``id_version``, one tie cell for each bit, which the floorplan keeps from the repairs. A later version is one connection per bit that changes.
+* 28 spare clusters of 18 cells each (504 cells, 1.0% of the 48,800 synthesised instances): two inverters, a buffer, NAND2, NOR2, AND2, OR2, NAND3, NOR3, XOR2, XNOR2, AOI21, OAI21, AOI22, OAI22 and one flip-flop, all of the cells synthesis may use, and the cluster's own tie-high and tie-low. Inputs of NOR, OR, OAI and XNOR gates go to the tie-high and the rest to the tie-low, every input tied and no output connected.
+
+The clusters are placed and fixed in the floorplan, before global placement, at centres that ``scripts/spare_plan.py`` sets from the registers of the low-power layout's placement in the same floorplan (``flow/tone_extractor_a0_spares.tcl``).
+A weighted k-means puts the centres where the control registers are (allocation build, tables and commit, the decoder, the APB registers, buffer control, the classifier and the pilot path), with a datapath register counting a fifth of a control register, because no spare cluster can repair a wide bus.
+Spare cells are named ``spare_NN_*``. The scan swap and stitching skip the prefix, the cells and their tie nets are dont_touch, and the flow's timing check leaves out the spare flip-flops' pins, whose clock is tied.
+Sign-off accepts the tied spares as they are: its structure, equivalence, rtl, crossings and clocks checks pass on A0 with no entry for them (run signoff-a0-1).
+The spare report (``make DESIGN=tone_extractor_a0 check-spares``) lists the spares by cell and cluster from the final DEF and holds every control register to at most 40 um from the centre of its nearest cluster.
+A0 has its own layout settings: the ECO stage's DRC marker points are A0's own, and no slew repair runs on the extracted wires.
+
+A1 starts from A0's routed database and changes only connections:
+
+1. Both netlists, A0's final netlist and the synthesis of release 1.4's RTL, are simulated with the same random values on every register, port and macro output, the SIG-B code bytes drawn mostly from the codes of 242, 484 and 996-tone RUs and the build state mostly in SIGB. A register whose data input differs is changed.
+2. The patch is found at internal points (``flow/eco_points.py``). A net of A0 is a rectification point if every load of it may take a new function that gives each register it reaches the new value; where the net decides a register, the register fixes the value, and elsewhere the function is free. The function is a constant (a spare tie), an existing net, a gate of two existing nets, or a small cone copied from the new netlist down to nets that A0 already has. Each round takes the point that mends the most wrong values for the fewest gates, and pairs of constant points where two terms flag the same value. A function must be decided on at least 32 patterns for each value before a gate or net is fitted to it.
+3. Synthesis maps the new logic onto the spare functions alone, and each gate takes the free spare of its kind nearest its connections. Replaced logic stays, its output disconnected. A kept version tie whose bit changes moves its load to the nearest spare tie of the other polarity.
+4. The patched netlist, simulated afresh, must equal the new netlist at every register input and output, and is then proved equal, register by register, to release 1.4's synthesis, which is proved equal to the RTL (``make DESIGN=tone_extractor_a1 build/tone_extractor_a1/patched.proof``).
+5. The connection changes are made on A0's routed database (``flow/metal_edit.tcl``). A scratch session turns every other routed net into fixed special wiring, shape for shape, and routes only the nets whose pins changed (``flow/metal_route.tcl``). Their wiring is spliced into the patched DEF, and no cell is moved, resized or added.
+
+The method was tried first on A0 with a change of no function, three spare inputs moved from one tie to the other, and sign-off's frozen check counted 6 nets rerouted for the 6 nets that changed, with the base layers kept.
+A1's goal on ``nets_rerouted`` is therefore the patch's own count of changed nets, and its goals on added, removed and moved cells are 0.
+A1 falls back to an all-layer change of A0, recorded and not forced, if the patch can't be mapped onto spares, a patched path misses setup at SS or hold at FF, a pin access on a spare leaves a DRC marker that another access or spare can't clear, or a patched net breaks a slew or capacitance limit.
+The mask change list compares A0's and A1's GDS layer by layer (``scripts/mask_list.py``) and fails if a layer other than metal and via differs.
+

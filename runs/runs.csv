@@ -133,3 +133,34 @@ release-short-6,signoff --release on rel13-2's short outline: SIGNOFF PASS (30 p
 release-fast-3,signoff --release on rel13-2's speed grade: SIGNOFF PASS (30 passed),49050,61.5,0.0,7.7,0,0,32873,248d034,release_1_3.rst
 release-lp-2,signoff --release on rel13-2's low-power layout: SIGNOFF PASS (30 passed),49349,133.3,0.0,6.0,0,0,33030,248d034,release_1_3.rst
 ci-13d,.ci/run on a clean clone of 7af25bd with only PATH and an empty HOME: 16 passed 0 failed in 1324 s,49349,,,,,,,7af25bd,release_1_3.rst
+a0-1,A0 to GDS with 28 spare clusters (504 cells) placed and fixed in the floorplan; ECO stage as the flow's defaults,48846,128.2,0.0,8.2,0,,33069,uncommitted,metal_1.rst
+signoff-a0-1,whole sign-off of a0-1: SIGNOFF FAIL (drc: one V0.M1.AUX.3 marker at 256.47 122.98 on an ordinary cell; record: no row); 28 passed with the tied spares; power 68.0 mW,48846,134.0,0.0,7.3,0,1,33069,uncommitted,metal_1.rst
+a0-allow-1,signoff --only structure on a0-1 with an allowance constant_output for spare_*: FAIL (the allowance matches no finding),48846,,,,,,,uncommitted,metal_1.rst
+a0-eco-1,A0's ECO stage with the marker's cell moved 1 site east and only its nets routed again: open on net5928 at an M1 pin (255.99 124.88),48846,,,,,1,,uncommitted,metal_1.rst
+a0-eco-2,a0-eco-1 with the cell moved 1 site west: the same open,48846,,,,,1,,uncommitted,metal_1.rst
+a0-eco-3,a0-eco-1 with the cell not moved: the same open,48846,,,,,1,,uncommitted,metal_1.rst
+a0-eco-4,a0-eco-1 with the cell moved 2 sites east: the same open,48846,,,,,1,,uncommitted,metal_1.rst
+a0-4,A0 to GDS with the marker's cell moved 1 site east and every net routed again in the ECO stage: no router violation,48846,137.8,0.0,7.5,0,0,33069,63b5251,metal_1.rst
+a0-part-2,signoff --only drc slack electrical frozen structure on a0-4: all five pass,48846,,,,,0,,63b5251,metal_1.rst
+trial-1,routing trial on a0-1: three spare inputs moved between ties; 6 nets changed and spliced; frozen: base layers kept and nets_rerouted 6,48846,128.2,0.0,8.2,,,,uncommitted,metal_1.rst
+trial-2,routing trial on a0-4: 6 nets spliced; timing equal to A0's,48846,137.8,0.0,7.5,,,,63b5251,metal_1.rst
+patch-1,A1 patch cut at the changed registers only (no rectification): 55 gates,48798,,,,,,,uncommitted,metal_1.rst
+patch-2,A1 patch with one rectification point a round and cones of the new netlist: 37 gates,48798,,,,,,,uncommitted,metal_1.rst
+patch-3,A1 patch with gates of two old nets fitted on 8192 patterns: 11 gates; passed simulation; paired proof NOT-EQUIVALENT at state[0] state[1] reject,48798,,,,,,,uncommitted,metal_1.rst
+patch-4,A1 patch with 32 decided patterns required for a fit and 32768 patterns: 27 gates; proved; SS setup -249.2 ps on the error path through clusters 00 to 02,48798,-249.2,-680.0,18.0,,,,uncommitted,metal_1.rst
+patch-5,A1 patch with pairs of constant points: 10 spare cells; proved; timing equal to A0's (a1-3 on a0-4),48798,137.8,0.0,7.5,,,,63b5251,metal_1.rst
+equiv-a1-1,eqcheck of the patch-4 netlist against release 1.4's RTL with the synthesis hints of A1 and then of A0: INCONCLUSIVE both (12.5 min each); the paired proof against A1's synthesis decides in 4 s,48798,,,,,,,uncommitted,metal_1.rst
+signoff-a1-1,whole sign-off of a1-3 (10 spare cells on a0-4): 29 passed; record: no row,48798,145.9,0.0,7.4,0,0,33069,63b5251,metal_1.rst
+a1-4,A1 with the 9-cell patch (an existing net taken directly): 33 nets spliced; both proofs EQUIVALENT,48798,127.6,0.0,7.5,0,,33069,2d209cf,metal_1.rst
+masks-1,mask list of a1-3 against a0's GDS: 13 layers differ; all metal and via; PASS,,,,,,,,63b5251,metal_1.rst
+masks-2,mask list of A0's GDS against the low-power layout's: FAIL (15 base layers differ),,,,,,,,63b5251,metal_1.rst
+ci-14a,.ci/run on a clean clone of f6e6dda: 19 passed 2 failed (a1-patch and a1-route: A0's ECO open of a0-eco-1) in 2131 s,48798,,,,,,,f6e6dda,metal_1.rst
+ci-14b,.ci/run on a clean clone of f7a2a6e with only PATH and an empty HOME: 21 passed 0 failed in 2130 s (beside the clean run rel14-1),48798,,,,,,,f7a2a6e,release_1_4.rst
+rel14-1,clean make signoff of f7a2a6e on a fresh clone with the locked files beside it: exit 0 in 13020 s; seven digests OK; trial frozen PASS; SIGNOFF PASS on all six with --record; own checks pass on all six,48798,,,,,,,f7a2a6e,release_1_4.rst
+signoff-eco-7,whole sign-off of rel14-1's ECO with --record: SIGNOFF PASS (29 passed),49036,149.1,0.0,5.8,0,0,32899,f7a2a6e,release_1_4.rst
+signoff-short-11,whole sign-off of rel14-1's short outline with --record: SIGNOFF PASS (29 passed),49036,166.7,0.0,6.8,0,0,32855,f7a2a6e,release_1_4.rst
+signoff-fast-4,whole sign-off of rel14-1's speed grade with --record: SIGNOFF PASS (29 passed),49050,61.5,0.0,7.7,0,0,32873,f7a2a6e,release_1_4.rst
+signoff-lp-3,whole sign-off of rel14-1's low-power layout with --record: SIGNOFF PASS (29 passed),49349,133.3,0.0,6.0,0,0,33030,f7a2a6e,release_1_4.rst
+signoff-a0-2,whole sign-off of rel14-1's A0 with --record: SIGNOFF PASS (29 passed; power 67.9 mW),48846,145.9,0.0,7.4,0,0,33069,f7a2a6e,release_1_4.rst
+signoff-a1-2,whole sign-off of rel14-1's A1 with --record: SIGNOFF PASS (29 passed; frozen: base layers kept; 0 cells added removed moved; 33 nets rerouted),48798,140.9,0.0,7.4,0,0,33069,f7a2a6e,release_1_4.rst
+trial-3,routing trial on rel14-1's A0 and its frozen check: PASS (6 nets rerouted),48846,,,,,,,f7a2a6e,release_1_4.rst

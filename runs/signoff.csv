@@ -14,6 +14,36 @@ tone_extractor,setup_slack_ns,0.14903
 tone_extractor,synth_cells,49132
 tone_extractor,timed_endpoints,60594
 tone_extractor,wire_length_um,882465
+tone_extractor_a0,bench_latency_cycles,10
+tone_extractor_a0,bench_symbol_cycles,512
+tone_extractor_a0,cell_area_um2,9718.47
+tone_extractor_a0,core_area_um2,76441.2
+tone_extractor_a0,die_area_um2,78848.6
+tone_extractor_a0,excepted_endpoints,3236
+tone_extractor_a0,exceptions,13
+tone_extractor_a0,hold_slack_ns,0.007361
+tone_extractor_a0,max_delays_ns,10.8928
+tone_extractor_a0,period_ns,0.8928
+tone_extractor_a0,power_mw,67.9387
+tone_extractor_a0,setup_slack_ns,0.145887
+tone_extractor_a0,synth_cells,48846
+tone_extractor_a0,timed_endpoints,60704
+tone_extractor_a0,wire_length_um,854739
+tone_extractor_a1,bench_latency_cycles,10
+tone_extractor_a1,bench_symbol_cycles,512
+tone_extractor_a1,cell_area_um2,9718.47
+tone_extractor_a1,core_area_um2,76441.2
+tone_extractor_a1,die_area_um2,78848.6
+tone_extractor_a1,excepted_endpoints,3236
+tone_extractor_a1,exceptions,13
+tone_extractor_a1,hold_slack_ns,0.007361
+tone_extractor_a1,max_delays_ns,10.8928
+tone_extractor_a1,period_ns,0.8928
+tone_extractor_a1,power_mw,67.9395
+tone_extractor_a1,setup_slack_ns,0.140903
+tone_extractor_a1,synth_cells,48798
+tone_extractor_a1,timed_endpoints,60704
+tone_extractor_a1,wire_length_um,855144
 tone_extractor_eco,bench_latency_cycles,10
 tone_extractor_eco,bench_symbol_cycles,512
 tone_extractor_eco,cell_area_um2,9548.72
