@@ -71,6 +71,7 @@ A first whole sign-off of A0 (signoff-a0-1) passed every check except the record
 Structure, equivalence, rtl, crossings and clocks all passed with the tied spares and their flip-flops, so sign-off accepts a spare flip-flop with a tied clock, and A0 keeps one per cluster.
 An allowance for the spares (``constant_output`` on ``spare_*``) then failed the structure check as matching no finding (run a0-allow-1), so the configuration lists none and says why.
 The equivalence proof of A0's final netlist against A0's RTL passed in 16 s with the spares in it.
+Against release 1.3's RTL, which differs from A0's only in the version field's tie cells, the proof with A0's synthesis hints gave no answer after 13 minutes (run equiv-a0-13-1), since the hints follow A0's RTL. A0's final netlist is proved equal, register by register, to the low-power layout's synthesis of release 1.3's RTL, which is proved equal to that RTL (``make equiv-paired DESIGN=tone_extractor_a0 EQUIV_NETLIST=build/tone_extractor_a0/final.v PAIRED_GOLDEN=build/tone_extractor_lp/synth/tone_extractor.v`` and ``make equiv DESIGN=tone_extractor_lp``, both ``EQUIVALENT``, run equiv-a0-13-2).
 
 A0's ECO stage moved the marker's cell one site east and routed its nets again, which left net5928 open at an M1 pin.
 The same open stayed with the cell moved -1, 0 and +2 sites (runs a0-eco-1 to a0-eco-4), and with every net routed again after the move the stage closed with no violation.

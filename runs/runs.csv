@@ -164,3 +164,11 @@ signoff-lp-3,whole sign-off of rel14-1's low-power layout with --record: SIGNOFF
 signoff-a0-2,whole sign-off of rel14-1's A0 with --record: SIGNOFF PASS (29 passed; power 67.9 mW),48846,145.9,0.0,7.4,0,0,33069,f7a2a6e,release_1_4.rst
 signoff-a1-2,whole sign-off of rel14-1's A1 with --record: SIGNOFF PASS (29 passed; frozen: base layers kept; 0 cells added removed moved; 33 nets rerouted),48798,140.9,0.0,7.4,0,0,33069,f7a2a6e,release_1_4.rst
 trial-3,routing trial on rel14-1's A0 and its frozen check: PASS (6 nets rerouted),48846,,,,,,,f7a2a6e,release_1_4.rst
+equiv-a0-13-1,eqcheck of A0's final netlist against release 1.3's RTL with A0's synthesis hints: INCONCLUSIVE after 13 minutes,48846,,,,,,,80b89a2,metal_1.rst
+equiv-a0-13-2,A0's final netlist against the low-power layout's synthesis of release 1.3's RTL register by register and that synthesis against the RTL: EQUIVALENT both,48846,,,,,,,80b89a2,metal_1.rst
+release-a0-1,signoff --release on rel14-1's A0: SIGNOFF PASS (30 passed) in 2988 s,48846,145.9,0.0,7.4,0,0,33069,f7a2a6e,release_1_4.rst
+bench-14-1,signoff --only design bench on release 1.4's RTL with the release 1.4 bench: PASS 16 of 16,48798,,,,,,,795acbf,release_1_4.rst
+bench-14-2,signoff --only design bench on release 1.3's RTL with the release 1.4 bench: FAIL (errors and sigb),49359,,,,,,,795acbf,release_1_4.rst
+bench-14-3,signoff --only design bench on release 1.3's RTL with the release 1.3 settings: PASS 16 of 16,49359,,,,,,,795acbf,release_1_4.rst
+bench-14-4,signoff --only design bench on release 1.3's RTL with the release 1.4 decode and ID version 2: FAIL (sigb only; cases 31 to 35, 37 and 38 never armed),49359,,,,,,,795acbf,release_1_4.rst
+release-a1-1,signoff --release on rel14-1's A1: SIGNOFF PASS (30 passed) in 2826 s,48798,140.9,0.0,7.4,0,0,33069,f7a2a6e,release_1_4.rst
