@@ -149,7 +149,7 @@ patch-2,A1 patch with one rectification point a round and cones of the new netli
 patch-3,A1 patch with gates of two old nets fitted on 8192 patterns: 11 gates; passed simulation; paired proof NOT-EQUIVALENT at state[0] state[1] reject,48798,,,,,,,uncommitted,metal_1.rst
 patch-4,A1 patch with 32 decided patterns required for a fit and 32768 patterns: 27 gates; proved; SS setup -249.2 ps on the error path through clusters 00 to 02,48798,-249.2,-680.0,18.0,,,,uncommitted,metal_1.rst
 patch-5,A1 patch with pairs of constant points: 10 spare cells; proved; timing equal to A0's (a1-3 on a0-4),48798,137.8,0.0,7.5,,,,63b5251,metal_1.rst
-equiv-a1-1,eqcheck of the patch-4 netlist against release 1.4's RTL with the synthesis hints of A1 and then of A0: INCONCLUSIVE both (12.5 min each); the paired proof against A1's synthesis decides in 4 s,48798,,,,,,,uncommitted,metal_1.rst
+equiv-a1-1,the equivalence proof of the patch-4 netlist against release 1.4's RTL with the synthesis hints of A1 and then of A0: INCONCLUSIVE both (12.5 min each); the paired proof against A1's synthesis decides in 4 s,48798,,,,,,,uncommitted,metal_1.rst
 signoff-a1-1,whole sign-off of a1-3 (10 spare cells on a0-4): 29 passed; record: no row,48798,145.9,0.0,7.4,0,0,33069,63b5251,metal_1.rst
 a1-4,A1 with the 9-cell patch (an existing net taken directly): 33 nets spliced; both proofs EQUIVALENT,48798,127.6,0.0,7.5,0,,33069,2d209cf,metal_1.rst
 masks-1,mask list of a1-3 against a0's GDS: 13 layers differ; all metal and via; PASS,,,,,,,,63b5251,metal_1.rst
@@ -164,7 +164,7 @@ signoff-lp-3,whole sign-off of rel14-1's low-power layout with --record: SIGNOFF
 signoff-a0-2,whole sign-off of rel14-1's A0 with --record: SIGNOFF PASS (29 passed; power 67.9 mW),48846,145.9,0.0,7.4,0,0,33069,f7a2a6e,release_1_4.rst
 signoff-a1-2,whole sign-off of rel14-1's A1 with --record: SIGNOFF PASS (29 passed; frozen: base layers kept; 0 cells added removed moved; 33 nets rerouted),48798,140.9,0.0,7.4,0,0,33069,f7a2a6e,release_1_4.rst
 trial-3,routing trial on rel14-1's A0 and its frozen check: PASS (6 nets rerouted),48846,,,,,,,f7a2a6e,release_1_4.rst
-equiv-a0-13-1,eqcheck of A0's final netlist against release 1.3's RTL with A0's synthesis hints: INCONCLUSIVE after 13 minutes,48846,,,,,,,80b89a2,metal_1.rst
+equiv-a0-13-1,the equivalence proof of A0's final netlist against release 1.3's RTL with A0's synthesis hints: INCONCLUSIVE after 13 minutes,48846,,,,,,,80b89a2,metal_1.rst
 equiv-a0-13-2,A0's final netlist against the low-power layout's synthesis of release 1.3's RTL register by register and that synthesis against the RTL: EQUIVALENT both,48846,,,,,,,80b89a2,metal_1.rst
 release-a0-1,signoff --release on rel14-1's A0: SIGNOFF PASS (30 passed) in 2988 s,48846,145.9,0.0,7.4,0,0,33069,f7a2a6e,release_1_4.rst
 bench-14-1,signoff --only design bench on release 1.4's RTL with the release 1.4 bench: PASS 16 of 16,48798,,,,,,,795acbf,release_1_4.rst
