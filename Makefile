@@ -92,7 +92,15 @@ $(STAGE_DIR)/final.gds: $(STAGE_DIR)/final.odb flow/stream.py
 # BUMP SITES
 # The sign-off feed points follow the die, so they are written again after each floorplan.
 bumps: $(STAGE_DIR)/floorplan.odb
-	tclsh flow/bumps.tcl $(STAGE_DIR)/floorplan.def signoff/$(DESIGN).toml
+	tclsh flow/bumps.tcl $(STAGE_DIR)/floorplan.def signoff/$(DESIGN).toml $(lastword $(SETTINGS))
+
+# TRIAL
+# Global route, timing and static drop on the placed design, to judge a floorplan before the clock tree.
+trial: $(STAGE_DIR)/place.odb
+	python3 scripts/trial_sources.py signoff/$(DESIGN).toml $(STAGE_DIR)/trial_sources
+	TRIAL_SOURCES=$(STAGE_DIR)/trial_sources $(PNR) flow/trial.tcl > $(STAGE_DIR)/trial.log 2>&1 \
+		|| { tail -30 $(STAGE_DIR)/trial.log; exit 1; }
+	grep -E 'GRT-0(096|097|098|101)|Trial worst|Worst IR|Average IR|Total' $(STAGE_DIR)/trial.log || true
 
 # CI FLOW
 # Through placement, then the constraint, macro and supply checks and the floorplan targets. The
@@ -114,6 +122,13 @@ picture: $(STAGE_DIR)/$(PICTURE_STAGE).odb
 		$(filter-out -gui,$(PICTURE)) flow/picture.tcl > $(STAGE_DIR)/picture.log 2>&1
 	@echo $(STAGE_DIR)/$(PICTURE_STAGE).png
 
+# CONGESTION PICTURE
+# The global route's congestion over the placed design, drawn by the open OpenROAD.
+congestion-picture: $(STAGE_DIR)/place.odb
+	PICTURE_DEF=$(STAGE_DIR)/place.def PICTURE_PNG=$(abspath $(STAGE_DIR)/congestion.png) \
+		$(filter-out -gui,$(PICTURE)) flow/congestion_picture.tcl > $(STAGE_DIR)/congestion_picture.log 2>&1
+	@echo $(STAGE_DIR)/congestion.png
+
 # README PICTURE
 # The small picture of the routed layout that the README shows.
 doc/layout.png: $(STAGE_DIR)/final.odb flow/picture.tcl
@@ -132,7 +147,7 @@ doc/layout_eco.png doc/layout_short.png doc/layout_fast.png doc/layout_lp.png do
 short-%:
 	$(MAKE) DESIGN=tone_extractor_short $*
 
-.PHONY: $(STAGES) ci-flow picture bumps
+.PHONY: $(STAGES) ci-flow picture bumps trial congestion-picture
 .SECONDARY:
 
 # HAND-OFF VIEWS

@@ -1,4 +1,8 @@
-lassign $argv def_file toml_file
+lassign $argv def_file toml_file settings_file
+set bump_origin ""
+if {$settings_file ne ""} {
+  source $settings_file
+}
 
 # BUMP GRID
 # Each rail's bumps stand on a 50 um grid centred on the die, VSS 25 um off VDD in both
@@ -35,6 +39,9 @@ close $def
 lassign $die die_left die_bottom die_right die_top
 set centre_x [expr {($die_left + $die_right) / 2}]
 set centre_y [expr {($die_bottom + $die_top) / 2}]
+if {$bump_origin ne ""} {
+  lassign $bump_origin centre_x centre_y
+}
 proc sites {centre low high} {
   global bump_pitch bump_width
   set first [expr {$centre - floor(($centre - $low - $bump_width / 2) / $bump_pitch) * $bump_pitch}]

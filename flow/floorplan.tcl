@@ -31,7 +31,11 @@ set stack_minimum [expr {2 * $bank_height + [tcl::mathop::+ {*}$stack_shares]}]
 # The core stays square and is never shorter than the macro stack needs. Sizes are whole steps of
 # 2.16 um, which rows, sites and the M1, M3 and M4 tracks share.
 set grid 2.16
-set side [expr {sqrt(($cell_area + $macro_area) / $core_utilization)}]
+if {$core_side eq ""} {
+  set side [expr {sqrt(($cell_area + $macro_area) / $core_utilization)}]
+} else {
+  set side $core_side
+}
 set side [expr {max($side, $stack_minimum)}]
 set core_width [expr {ceil($side / $grid) * $grid}]
 set full_height $core_width

@@ -84,7 +84,12 @@ place_edge_pins [concat $asynchronous_ports [ports_matching scan_en] [ports_matc
   [expr {$middle - 6}] [expr {$middle + 6}]
 set chain_ports [ports_matching scan_in*]
 for {set chain 0} {$chain < [llength $chain_ports]} {incr chain} {
-  set x [expr {$core_left + ($chain + 0.5) * $core_width / [llength $chain_ports]}]
+  lassign $scan_window window_west window_east
+  if {$scan_window eq {0 1}} {
+    set x [expr {$core_left + ($chain + 0.5) * $core_width / [llength $chain_ports]}]
+  } else {
+    set x [expr {$core_left + ($window_west + ($chain + 0.5) * ($window_east - $window_west) / [llength $chain_ports]) * $core_width}]
+  }
   set pair [list [dict get $bus_port scan_in $chain] [dict get $bus_port scan_out $chain]]
   place_edge_pins $pair south {M5 M7} [expr {$x - 1}] [expr {$x + 1}]
 }

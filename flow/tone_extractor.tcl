@@ -8,6 +8,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*}
 
 # FLOORPLAN
 set core_utilization 0.42
+set core_side ""               ;# um, "" to size the core from the utilization
 set south_trim 0.0             ;# share of the full core height given up in the south
 set core_margin 2.16
 set stack_shares {26 46 35}    ;# north band, spine and south band, in um at the least
@@ -15,6 +16,7 @@ set channel_width 20.0
 set pair_gap 20.0
 set macro_halo 2.16
 set tap_distance 25
+set bump_origin ""             ;# x y of one VDD bump site in um, "" for the grid centred on the die
 
 # SPARE CELLS
 set spare_plan ""              ;# file that sets spare_clusters, x y centres in um
@@ -25,6 +27,7 @@ set kept_cells {}               ;# patterns of cells kept for a later metal chan
 # PINS
 set side_window {0.075 0.888}  ;# below the north edge, as shares of the full core height
 set north_window {0.10 0.50}   ;# from the west edge, as shares of the core width
+set scan_window {0 1}          ;# south scan pins, as shares of the core width
 set asynchronous_ports {rx_rst_n apb_presetn}
 
 # SCAN
