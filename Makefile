@@ -1,5 +1,6 @@
 DESIGN ?= tone_extractor
 BUILD ?= build
+PYTHON_EXE ?= python3
 
 include tools/tools.mk
 
@@ -96,7 +97,7 @@ bumps: $(STAGE_DIR)/floorplan.odb
 
 # TRIAL
 # Global route, timing and static drop on the placed design, to judge a floorplan before the clock tree.
-trial: $(STAGE_DIR)/place.odb
+trial $(STAGE_DIR)/trial.guide: $(STAGE_DIR)/place.odb
 	python3 scripts/trial_sources.py signoff/$(DESIGN).toml $(STAGE_DIR)/trial_sources
 	TRIAL_SOURCES=$(STAGE_DIR)/trial_sources $(PNR) flow/trial.tcl > $(STAGE_DIR)/trial.log 2>&1 \
 		|| { tail -30 $(STAGE_DIR)/trial.log; exit 1; }
@@ -122,12 +123,11 @@ picture: $(STAGE_DIR)/$(PICTURE_STAGE).odb
 		$(filter-out -gui,$(PICTURE)) flow/picture.tcl > $(STAGE_DIR)/picture.log 2>&1
 	@echo $(STAGE_DIR)/$(PICTURE_STAGE).png
 
-# CONGESTION PICTURE
-# The global route's congestion over the placed design, drawn by the open OpenROAD.
-congestion-picture: $(STAGE_DIR)/place.odb
-	PICTURE_DEF=$(STAGE_DIR)/place.def PICTURE_PNG=$(abspath $(STAGE_DIR)/congestion.png) \
-		$(filter-out -gui,$(PICTURE)) flow/congestion_picture.tcl > $(STAGE_DIR)/congestion_picture.log 2>&1
-	@echo $(STAGE_DIR)/congestion.png
+# CONGESTION MAP
+# The trial's global route guides, binned over the placed design, against the adjusted tracks.
+congestion-map: $(STAGE_DIR)/trial.guide scripts/congestion_map.py
+	$(PYTHON_EXE) scripts/congestion_map.py --def $(STAGE_DIR)/place.def --guide $(STAGE_DIR)/trial.guide \
+		--png $(STAGE_DIR)/congestion.png | tee $(STAGE_DIR)/reports/trial_congestion_map.txt
 
 # README PICTURE
 # The small picture of the routed layout that the README shows.
@@ -147,7 +147,7 @@ doc/layout_eco.png doc/layout_short.png doc/layout_fast.png doc/layout_lp.png do
 short-%:
 	$(MAKE) DESIGN=tone_extractor_short $*
 
-.PHONY: $(STAGES) ci-flow picture bumps trial congestion-picture
+.PHONY: $(STAGES) ci-flow picture bumps trial congestion-map
 .SECONDARY:
 
 # HAND-OFF VIEWS
