@@ -102,7 +102,7 @@ FULL_OUTLINE = $(if $(filter %_short,$(DESIGN)),--full-def $(BUILD)/tone_extract
 ci-flow: $(STAGE_DIR)/place.odb
 	status=0; \
 	$(PNR) flow/check.tcl > $(STAGE_DIR)/check.log 2>&1 || { tail -40 $(STAGE_DIR)/check.log; status=1; }; \
-	python3 scripts/check_floorplan.py --def $(STAGE_DIR)/place.def --settings $(lastword $(SETTINGS)) \
+	python3 scripts/check_floorplan.py --def $(STAGE_DIR)/place.def --settings $(SETTINGS) \
 		--chains $(STAGE_DIR)/scan_chains.txt --lef-dir $(PLATFORM_DIR)/lef $(FULL_OUTLINE) || status=1; \
 	exit $$status
 

@@ -44,3 +44,6 @@ set eco_shift_sites 1
 # repaired for slew once more with the test pins free.
 set eco_route_every_net 1
 set eco_slew_margin 20
+
+# CHECKS
+set utilization_max_pct 48     ;# the trim takes core area, not cells

@@ -6,10 +6,9 @@ import sys
 from collections import Counter, defaultdict
 from pathlib import Path
 
-FULL_UTILIZATION = 42.0
-FULL_TOLERANCE = 3.0
-SHORT_UTILIZATION_MAX = 48.0
-SIDE_WINDOW = (0.075, 0.888)
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from layout_settings import read_settings, utilization_bound, within_bound
+
 CHAIN_COUNT = 16
 TOP_SIGNAL_LAYER = 7
 
@@ -29,20 +28,6 @@ def edge_of_port(name):
     if name.startswith(("sigb_", "irq")) or (name.startswith("apb_") and name != "apb_presetn"):
         return "north"
     return "south"
-
-
-def read_settings(path):
-    settings = {}
-    for line in Path(path).read_text().splitlines():
-        line = line.split(";#")[0].strip()
-        source = re.match(r"source\s+.*?([\w.]+\.tcl)\]?$", line)
-        if source:
-            settings.update(read_settings(Path(path).parent / source.group(1)))
-            continue
-        match = re.match(r"set\s+(\w+)\s+(.+)$", line)
-        if match:
-            settings[match.group(1)] = match.group(2).strip("{}").split()
-    return settings
 
 
 def read_lef_sizes(lef_dir):
@@ -120,7 +105,7 @@ class Checker:
             self.failures += 1
 
 
-def check_utilization(checker, design, sizes, short):
+def check_utilization(checker, design, sizes, bound):
     left, bottom, right, top = design["core"]
     core_area = (right - left) * (top - bottom)
     missing = sorted({c[0] for c in design["components"].values() if c[0] not in sizes})
@@ -129,11 +114,9 @@ def check_utilization(checker, design, sizes, short):
     detail = f"{utilization:.1f}% of a {right - left:.2f} x {top - bottom:.2f} um core"
     if missing:
         checker.report("utilization", False, f"no LEF size for {', '.join(missing[:5])}")
-    elif short:
-        checker.report("utilization", utilization <= SHORT_UTILIZATION_MAX, f"{detail}, at most {SHORT_UTILIZATION_MAX}%")
     else:
-        checker.report("utilization", abs(utilization - FULL_UTILIZATION) <= FULL_TOLERANCE,
-                       f"{detail}, {FULL_UTILIZATION} +- {FULL_TOLERANCE}%")
+        passed, limit = within_bound(utilization, bound)
+        checker.report("utilization", passed, f"{detail}, {limit}")
 
 
 def macro_boxes(design, sizes):
@@ -355,13 +338,19 @@ def check_layers(checker, design, settings):
 def main():
     parser = argparse.ArgumentParser(description="Holds a placed DEF and the flow settings to the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", required=True,
+                        help="the shared settings, then the layout's own; the last set of a name wins")
     parser.add_argument("--chains", required=True)
     parser.add_argument("--lef-dir", required=True)
     parser.add_argument("--full-def", help="the full outline's placed DEF, which a trimmed outline is held to")
     args = parser.parse_args()
 
-    settings = read_settings(args.settings)
+    try:
+        settings = read_settings(args.settings)
+        bound = utilization_bound(settings)
+    except ValueError as error:
+        print(f"FAIL settings: {error}")
+        return 1
     sizes = read_lef_sizes(args.lef_dir)
     design = read_def(args.def_file)
     chains = read_chains(args.chains)
@@ -373,7 +362,7 @@ def main():
 
     checker = Checker()
     check_outline(checker, design, settings, full)
-    check_utilization(checker, design, sizes, short)
+    check_utilization(checker, design, sizes, bound)
     check_macros(checker, design, sizes, settings)
     check_pins(checker, design, settings)
     check_scan(checker, design, chains)

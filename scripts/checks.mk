@@ -74,13 +74,11 @@ check-reset-run: $(CELL_MODELS) $(SIM_MODELS) $(CHECK_SRC_TARGET)
 		[ $$rtl -eq 0 ] && [ $$netlist -eq 0 ]; })
 
 # UTILIZATION
-# The full core is sized for 42% and only reported against it. The short outline may reach 48%.
-UTILIZATION_BOUND = $(if $(filter %_short,$(DESIGN)),--max-pct 48,--target-pct 42)
-
+# Each layout's planned share and tolerance, or its maximum, come from its settings.
 check-utilization:
 	@$(call run_check,utilization,python3 scripts/utilization.py --def $(CHECK_DEF) \
 		--lef $(wildcard $(KIT_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef) $(foreach macro,$(MACROS),$(KIT_DIR)/lef/$(macro).lef) \
-		$(UTILIZATION_BOUND))
+		--settings $(SETTINGS))
 
 # SLVT SHARE
 check-slvt:

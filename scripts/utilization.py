@@ -4,6 +4,9 @@ import re
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from layout_settings import read_settings, utilization_bound, within_bound
+
 FILL_PREFIXES = ("FILLER", "DECAP")
 
 
@@ -57,14 +60,19 @@ def main():
     parser = argparse.ArgumentParser(description="Core utilization of cells and macros from a DEF.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files")
-    parser.add_argument("--target-pct", type=float, help="reported beside the figure")
-    parser.add_argument("--max-pct", type=float, help="a miss above this")
+    parser.add_argument("--settings", nargs="+", required=True,
+                        help="the shared settings, then the layout's own; the last set of a name wins")
     args = parser.parse_args()
 
     for path in [args.def_file, *args.lef]:
         if not Path(path).is_file():
             print(f"FAIL missing {path}")
             return 1
+    try:
+        bound = utilization_bound(read_settings(args.settings))
+    except ValueError as error:
+        print(f"FAIL settings: {error}")
+        return 1
     sizes = read_lef_sizes(args.lef)
     try:
         core, components = read_def(args.def_file)
@@ -109,12 +117,11 @@ def main():
     print(f"FIGURE macros {macros}")
     print(f"FIGURE macro_area_um2 {macro_area:.1f}")
     print(f"FIGURE utilization_pct {utilization:.2f}")
-    if args.target_pct is not None:
-        print(f"FIGURE utilization_target_pct {args.target_pct:g}")
-    if args.max_pct is not None:
-        print(f"FIGURE utilization_max_pct {args.max_pct:g}")
-        if utilization > args.max_pct:
-            failures.append(f"utilization {utilization:.2f}% is over {args.max_pct:g}%")
+    for name, value in bound.items():
+        print(f"FIGURE utilization_{name}_pct {value:g}")
+    passed, limit = within_bound(utilization, bound)
+    if not passed:
+        failures.append(f"utilization {utilization:.2f}% against {limit}")
 
     for failure in failures:
         print(f"FAIL {failure}")
