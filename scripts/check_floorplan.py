@@ -192,10 +192,13 @@ def check_macros(checker, design, sizes, settings):
 def check_pins(checker, design, settings):
     die_left, die_bottom, die_right, die_top = design["die"]
     core_left, core_bottom, core_right, core_top = design["core"]
-    # The full outline's core is square, so its height is the core width in both outlines.
-    full_height = core_right - core_left
+    # Every core is square before its south trim, so the full height is the core width.
+    core_width = core_right - core_left
+    full_height = core_width
     low, high = (float(v) for v in settings["side_window"])
-    wrong_side, wrong_layer, outside_window = [], [], []
+    # Without a scan window of their own, the scan pins are spread over the whole core width.
+    scan_low, scan_high = (float(v) for v in settings.get("scan_window", ["0", "1"]))
+    wrong_side, wrong_layer, outside_window, scan_pins, outside_scan = [], [], [], [], []
     for name, (layer, x, y) in design["pins"].items():
         distances = {"west": x - die_left, "east": die_right - x, "south": y - die_bottom, "north": die_top - y}
         side = min(distances, key=distances.get)
@@ -208,11 +211,18 @@ def check_pins(checker, design, settings):
             depth = (core_top - y) / full_height
             if not low <= depth <= high:
                 outside_window.append(name)
+        if side == "south" and base in ("scan_in", "scan_out"):
+            scan_pins.append(name)
+            if not scan_low <= (x - core_left) / core_width <= scan_high:
+                outside_scan.append(name)
     checker.report("pin sides", not wrong_side and bool(design["pins"]),
                    f"{len(design['pins'])} pins, {len(wrong_side)} on the wrong side {wrong_side[:3]}")
     checker.report("pin layers", not wrong_layer, f"{len(wrong_layer)} on a layer across their edge")
     checker.report("pin window", not outside_window,
-                   f"{len(outside_window)} west or east pins outside {low * 100}% to {high * 100}% of the full core height")
+                   f"{len(outside_window)} west or east pins outside {low * 100:g}% to {high * 100:g}% of the full core height")
+    checker.report("scan pin window", bool(scan_pins) and not outside_scan,
+                   f"{len(outside_scan)} of {len(scan_pins)} south scan pins outside {scan_low * 100:g}% to "
+                   f"{scan_high * 100:g}% of the core width {outside_scan[:3]}")
 
 
 def check_outline(checker, design, settings, full):

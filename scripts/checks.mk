@@ -100,11 +100,21 @@ FULL_DIE_LAYOUTS := tone_extractor_fast tone_extractor_lp tone_extractor_a0 tone
 PIN_PAIRS = tone_extractor:tone_extractor_eco tone_extractor_eco:tone_extractor_short \
 	$(if $(filter $(FULL_DIE_LAYOUTS),$(DESIGN)),tone_extractor_eco:$(DESIGN))
 
+# The compact outline keeps release 1.1's full outline's edge and order for every pin, spread again
+# within the middle 85% of each of its smaller edges.
+PIN_ORDER_PAIRS = $(if $(filter tone_extractor_compact,$(DESIGN)),tone_extractor_eco:tone_extractor_compact)
+PIN_MIDDLE_PCT := 85
+
 check-pins:
 	@$(call run_check,pins,(status=0; for pair in $(PIN_PAIRS); do \
 		echo "== $${pair%%:*} against $${pair##*:}"; \
 		python3 scripts/compare_pins.py --full $(BUILD)/$${pair%%:*}/$(PIN_STAGE).def \
 			--short $(BUILD)/$${pair##*:}/$(PIN_STAGE).def || status=1; \
+	done; \
+	for pair in $(PIN_ORDER_PAIRS); do \
+		echo "== $${pair%%:*} against $${pair##*:}, order and middle $(PIN_MIDDLE_PCT)%"; \
+		python3 scripts/compare_pins.py --full $(BUILD)/$${pair%%:*}/$(PIN_STAGE).def \
+			--short $(BUILD)/$${pair##*:}/$(PIN_STAGE).def --order-only --middle-pct $(PIN_MIDDLE_PCT) || status=1; \
 	done; exit $$status))
 
 # BENCH FIGURES

@@ -62,10 +62,31 @@ def relative(boxes, die, edge):
     return [(layer, x0 - left, top - y1, x1 - left, top - y0) for layer, x0, y0, x1, y1 in boxes]
 
 
+# Span of a pin along its edge, from the north end of a west or east edge and the west end of the others
+def span_along(boxes, die, edge):
+    shapes = relative(boxes, die, edge)
+    if edge in ("west", "east"):
+        return min(box[2] for box in shapes), max(box[4] for box in shapes)
+    return min(box[1] for box in shapes), max(box[3] for box in shapes)
+
+
+def edge_orders(pins, die):
+    orders = {}
+    for name, boxes in pins.items():
+        edge = edge_of(boxes, die)
+        start, end = span_along(boxes, die, edge)
+        orders.setdefault(edge, []).append((start + end, name))
+    return {edge: [name for _, name in sorted(rows)] for edge, rows in orders.items()}
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Compares the pins of the full and the short outline.")
+    parser = argparse.ArgumentParser(description="Compares the pins of the full outline and another layout.")
     parser.add_argument("--full", required=True, help="DEF of the full outline")
-    parser.add_argument("--short", required=True, help="DEF of the short outline")
+    parser.add_argument("--short", required=True, help="DEF of the layout held to it")
+    parser.add_argument("--order-only", action="store_true",
+                        help="compare the edge and the order along it, not the offsets")
+    parser.add_argument("--middle-pct", type=float,
+                        help="share of each edge, centred, that the second layout's pins must lie in")
     args = parser.parse_args()
 
     outlines = {}
@@ -109,6 +130,8 @@ def main():
             moved.append(f"{name} ({full_edge} to {short_edge})")
             continue
         edges[full_edge] += 1
+        if args.order_only:
+            continue
         if relative(full_boxes, full_die, full_edge) != relative(short_boxes, short_die, short_edge):
             layer, x0, y0, *_ = relative(short_boxes, short_die, short_edge)[0]
             full_layer, full_x0, full_y0, *_ = relative(full_boxes, full_die, full_edge)[0]
@@ -118,9 +141,48 @@ def main():
     for edge in ("west", "east", "north", "south"):
         print(f"FIGURE {edge}_pins {edges[edge]}")
     print(f"FIGURE pins_compared {sum(edges.values())}")
-    print(f"FIGURE pins_moved {len(moved)}")
-    if moved:
-        failures.append(f"{len(moved)} pins differ between the outlines: {'; '.join(moved[:5])}")
+    if args.order_only:
+        print(f"FIGURE pins_off_edge {len(moved)}")
+        if moved:
+            failures.append(f"{len(moved)} pins on another edge: {'; '.join(moved[:5])}")
+    else:
+        print(f"FIGURE pins_moved {len(moved)}")
+        if moved:
+            failures.append(f"{len(moved)} pins differ between the outlines: {'; '.join(moved[:5])}")
+
+    # Both lists hold the same pins once every pin is placed and keeps its edge.
+    if args.order_only and not (unplaced or only_full or only_short or moved):
+        full_orders = edge_orders(full_pins, full_die)
+        short_orders = edge_orders(short_pins, short_die)
+        out_of_order = 0
+        for edge in ("west", "east", "north", "south"):
+            pairs = list(zip(full_orders.get(edge, []), short_orders.get(edge, [])))
+            wrong = [index for index, (full_name, short_name) in enumerate(pairs) if full_name != short_name]
+            out_of_order += len(wrong)
+            if wrong:
+                full_name, short_name = pairs[wrong[0]]
+                failures.append(f"{len(wrong)} {edge} pins out of order, first at place {wrong[0] + 1} "
+                                f"({full_name} in the full outline, {short_name} here)")
+        print(f"FIGURE pins_out_of_order {out_of_order}")
+
+    if args.middle_pct is not None:
+        left, bottom, right, top = short_die
+        margin = (100.0 - args.middle_pct) / 200.0
+        outside = []
+        for name, boxes in sorted(short_pins.items()):
+            if boxes is None:
+                continue
+            edge = edge_of(boxes, short_die)
+            length = top - bottom if edge in ("west", "east") else right - left
+            start, end = span_along(boxes, short_die, edge)
+            if start < margin * length or end > (1 - margin) * length:
+                outside.append(f"{name} ({edge} {start / short_units:.3f} to {end / short_units:.3f} um "
+                               f"of {length / short_units:.3f})")
+        print(f"FIGURE middle_pct {args.middle_pct:g}")
+        print(f"FIGURE pins_outside_middle {len(outside)}")
+        if outside:
+            failures.append(f"{len(outside)} pins outside the middle {args.middle_pct:g}% of their edge: "
+                            f"{'; '.join(outside[:5])}")
 
     for failure in failures:
         print(f"FAIL {failure}")
