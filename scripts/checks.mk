@@ -121,7 +121,7 @@ check-pins:
 # The RTL's figures come from the full outline's sign-off run, and each layout's netlist figures
 # from its own.
 BENCH_RUNS ?= tone_extractor_eco tone_extractor_short tone_extractor_fast tone_extractor_lp \
-	tone_extractor_a0 tone_extractor_a1
+	tone_extractor_a0 tone_extractor_a1 tone_extractor_compact
 
 check-bench:
 	@$(call run_check,bench,python3 scripts/bench_figures.py \
@@ -171,10 +171,10 @@ check-masks:
 
 # ALL
 # Every check runs even after a miss. The low-power layout and both layouts of release 1.4, which
-# keep its targets, add the clock-gate and power checks, A0 and A1 the spare-cell report, and A1 the
-# mask change list.
+# keep its targets, and the compact outline add the clock-gate and power checks, A0, A1 and the
+# compact outline the spare-cell report, and A1 the mask change list.
 CHECKS := scan reset reset-run utilization slvt clocks pins bench views $(if $(filter %_short,$(DESIGN)),wire) \
-	$(if $(filter %_lp %_a0 %_a1,$(DESIGN)),gates power) $(if $(filter %_a0 %_a1,$(DESIGN)),spares) \
+	$(if $(filter %_lp %_a0 %_a1 %_compact,$(DESIGN)),gates power) $(if $(filter %_a0 %_a1 %_compact,$(DESIGN)),spares) \
 	$(if $(filter %_a1,$(DESIGN)),masks)
 
 checks:
