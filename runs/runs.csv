@@ -172,3 +172,6 @@ bench-14-2,signoff --only design bench on release 1.3's RTL with the release 1.4
 bench-14-3,signoff --only design bench on release 1.3's RTL with the release 1.3 settings: PASS 16 of 16,49359,,,,,,,795acbf,release_1_4.rst
 bench-14-4,signoff --only design bench on release 1.3's RTL with the release 1.4 decode and ID version 2: FAIL (sigb only; cases 31 to 35, 37 and 38 never armed),49359,,,,,,,795acbf,release_1_4.rst
 release-a1-1,signoff --release on rel14-1's A1: SIGNOFF PASS (30 passed) in 2826 s,48798,140.9,0.0,7.4,0,0,33069,f7a2a6e,release_1_4.rst
+checks-15-1,utilization.py and check_floorplan.py on rel14-1's placed DEF of the low-power layout with the compact outline's target of 57% and windows of 0.068 to 0.932: FAIL (42.48% against 57 +- 3%; 4 of 32 scan pins outside the scan window); with its own settings: PASS,,,,,,,,a1137d8,checks_1_5.rst
+checks-15-2,utilization.py and check_floorplan.py on rel14-1's placed and final DEFs and make check-utilization and check-pins on its six signed-off layouts: every verdict and figure as in release 1.4 (all pass),,,,,,,,a1137d8,checks_1_5.rst
+checks-15-3,compare_pins.py --order-only --middle-pct 85 of the full outline against a test DEF of the compact outline's pins: PASS; with fft_data[3] and fft_data[4] swapped: FAIL (2 west pins out of order); against the low-power layout's final DEF: FAIL (4 scan pins outside the middle 85%),,,,,,,,a1137d8,checks_1_5.rst
