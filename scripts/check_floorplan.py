@@ -6,10 +6,9 @@ import sys
 from collections import Counter, defaultdict
 from pathlib import Path
 
-FULL_UTILIZATION = 42.0
-FULL_TOLERANCE = 3.0
-SHORT_UTILIZATION_MAX = 48.0
-SIDE_WINDOW = (0.075, 0.888)
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from layout_settings import read_settings, utilization_bound, within_bound
+
 CHAIN_COUNT = 16
 TOP_SIGNAL_LAYER = 7
 
@@ -29,20 +28,6 @@ def edge_of_port(name):
     if name.startswith(("sigb_", "irq")) or (name.startswith("apb_") and name != "apb_presetn"):
         return "north"
     return "south"
-
-
-def read_settings(path):
-    settings = {}
-    for line in Path(path).read_text().splitlines():
-        line = line.split(";#")[0].strip()
-        source = re.match(r"source\s+.*?([\w.]+\.tcl)\]?$", line)
-        if source:
-            settings.update(read_settings(Path(path).parent / source.group(1)))
-            continue
-        match = re.match(r"set\s+(\w+)\s+(.+)$", line)
-        if match:
-            settings[match.group(1)] = match.group(2).strip("{}").split()
-    return settings
 
 
 def read_lef_sizes(lef_dir):
@@ -120,7 +105,7 @@ class Checker:
             self.failures += 1
 
 
-def check_utilization(checker, design, sizes, short):
+def check_utilization(checker, design, sizes, bound):
     left, bottom, right, top = design["core"]
     core_area = (right - left) * (top - bottom)
     missing = sorted({c[0] for c in design["components"].values() if c[0] not in sizes})
@@ -129,11 +114,9 @@ def check_utilization(checker, design, sizes, short):
     detail = f"{utilization:.1f}% of a {right - left:.2f} x {top - bottom:.2f} um core"
     if missing:
         checker.report("utilization", False, f"no LEF size for {', '.join(missing[:5])}")
-    elif short:
-        checker.report("utilization", utilization <= SHORT_UTILIZATION_MAX, f"{detail}, at most {SHORT_UTILIZATION_MAX}%")
     else:
-        checker.report("utilization", abs(utilization - FULL_UTILIZATION) <= FULL_TOLERANCE,
-                       f"{detail}, {FULL_UTILIZATION} +- {FULL_TOLERANCE}%")
+        passed, limit = within_bound(utilization, bound)
+        checker.report("utilization", passed, f"{detail}, {limit}")
 
 
 def macro_boxes(design, sizes):
@@ -209,10 +192,13 @@ def check_macros(checker, design, sizes, settings):
 def check_pins(checker, design, settings):
     die_left, die_bottom, die_right, die_top = design["die"]
     core_left, core_bottom, core_right, core_top = design["core"]
-    # The full outline's core is square, so its height is the core width in both outlines.
-    full_height = core_right - core_left
+    # Every core is square before its south trim, so the full height is the core width.
+    core_width = core_right - core_left
+    full_height = core_width
     low, high = (float(v) for v in settings["side_window"])
-    wrong_side, wrong_layer, outside_window = [], [], []
+    # Without a scan window of their own, the scan pins are spread over the whole core width.
+    scan_low, scan_high = (float(v) for v in settings.get("scan_window", ["0", "1"]))
+    wrong_side, wrong_layer, outside_window, scan_pins, outside_scan = [], [], [], [], []
     for name, (layer, x, y) in design["pins"].items():
         distances = {"west": x - die_left, "east": die_right - x, "south": y - die_bottom, "north": die_top - y}
         side = min(distances, key=distances.get)
@@ -225,11 +211,18 @@ def check_pins(checker, design, settings):
             depth = (core_top - y) / full_height
             if not low <= depth <= high:
                 outside_window.append(name)
+        if side == "south" and base in ("scan_in", "scan_out"):
+            scan_pins.append(name)
+            if not scan_low <= (x - core_left) / core_width <= scan_high:
+                outside_scan.append(name)
     checker.report("pin sides", not wrong_side and bool(design["pins"]),
                    f"{len(design['pins'])} pins, {len(wrong_side)} on the wrong side {wrong_side[:3]}")
     checker.report("pin layers", not wrong_layer, f"{len(wrong_layer)} on a layer across their edge")
     checker.report("pin window", not outside_window,
-                   f"{len(outside_window)} west or east pins outside {low * 100}% to {high * 100}% of the full core height")
+                   f"{len(outside_window)} west or east pins outside {low * 100:g}% to {high * 100:g}% of the full core height")
+    checker.report("scan pin window", bool(scan_pins) and not outside_scan,
+                   f"{len(outside_scan)} of {len(scan_pins)} south scan pins outside {scan_low * 100:g}% to "
+                   f"{scan_high * 100:g}% of the core width {outside_scan[:3]}")
 
 
 def check_outline(checker, design, settings, full):
@@ -355,13 +348,19 @@ def check_layers(checker, design, settings):
 def main():
     parser = argparse.ArgumentParser(description="Holds a placed DEF and the flow settings to the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", required=True,
+                        help="the shared settings, then the layout's own; the last set of a name wins")
     parser.add_argument("--chains", required=True)
     parser.add_argument("--lef-dir", required=True)
     parser.add_argument("--full-def", help="the full outline's placed DEF, which a trimmed outline is held to")
     args = parser.parse_args()
 
-    settings = read_settings(args.settings)
+    try:
+        settings = read_settings(args.settings)
+        bound = utilization_bound(settings)
+    except ValueError as error:
+        print(f"FAIL settings: {error}")
+        return 1
     sizes = read_lef_sizes(args.lef_dir)
     design = read_def(args.def_file)
     chains = read_chains(args.chains)
@@ -373,7 +372,7 @@ def main():
 
     checker = Checker()
     check_outline(checker, design, settings, full)
-    check_utilization(checker, design, sizes, short)
+    check_utilization(checker, design, sizes, bound)
     check_macros(checker, design, sizes, settings)
     check_pins(checker, design, settings)
     check_scan(checker, design, chains)

@@ -74,13 +74,11 @@ check-reset-run: $(CELL_MODELS) $(SIM_MODELS) $(CHECK_SRC_TARGET)
 		[ $$rtl -eq 0 ] && [ $$netlist -eq 0 ]; })
 
 # UTILIZATION
-# The full core is sized for 42% and only reported against it. The short outline may reach 48%.
-UTILIZATION_BOUND = $(if $(filter %_short,$(DESIGN)),--max-pct 48,--target-pct 42)
-
+# Each layout's planned share and tolerance, or its maximum, come from its settings.
 check-utilization:
 	@$(call run_check,utilization,python3 scripts/utilization.py --def $(CHECK_DEF) \
 		--lef $(wildcard $(KIT_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef) $(foreach macro,$(MACROS),$(KIT_DIR)/lef/$(macro).lef) \
-		$(UTILIZATION_BOUND))
+		--settings $(SETTINGS))
 
 # SLVT SHARE
 check-slvt:
@@ -102,18 +100,28 @@ FULL_DIE_LAYOUTS := tone_extractor_fast tone_extractor_lp tone_extractor_a0 tone
 PIN_PAIRS = tone_extractor:tone_extractor_eco tone_extractor_eco:tone_extractor_short \
 	$(if $(filter $(FULL_DIE_LAYOUTS),$(DESIGN)),tone_extractor_eco:$(DESIGN))
 
+# The compact outline keeps release 1.1's full outline's edge and order for every pin, spread again
+# within the middle 85% of each of its smaller edges.
+PIN_ORDER_PAIRS = $(if $(filter tone_extractor_compact,$(DESIGN)),tone_extractor_eco:tone_extractor_compact)
+PIN_MIDDLE_PCT := 85
+
 check-pins:
 	@$(call run_check,pins,(status=0; for pair in $(PIN_PAIRS); do \
 		echo "== $${pair%%:*} against $${pair##*:}"; \
 		python3 scripts/compare_pins.py --full $(BUILD)/$${pair%%:*}/$(PIN_STAGE).def \
 			--short $(BUILD)/$${pair##*:}/$(PIN_STAGE).def || status=1; \
+	done; \
+	for pair in $(PIN_ORDER_PAIRS); do \
+		echo "== $${pair%%:*} against $${pair##*:}, order and middle $(PIN_MIDDLE_PCT)%"; \
+		python3 scripts/compare_pins.py --full $(BUILD)/$${pair%%:*}/$(PIN_STAGE).def \
+			--short $(BUILD)/$${pair##*:}/$(PIN_STAGE).def --order-only --middle-pct $(PIN_MIDDLE_PCT) || status=1; \
 	done; exit $$status))
 
 # BENCH FIGURES
 # The RTL's figures come from the full outline's sign-off run, and each layout's netlist figures
 # from its own.
 BENCH_RUNS ?= tone_extractor_eco tone_extractor_short tone_extractor_fast tone_extractor_lp \
-	tone_extractor_a0 tone_extractor_a1
+	tone_extractor_a0 tone_extractor_a1 tone_extractor_compact
 
 check-bench:
 	@$(call run_check,bench,python3 scripts/bench_figures.py \
@@ -163,10 +171,10 @@ check-masks:
 
 # ALL
 # Every check runs even after a miss. The low-power layout and both layouts of release 1.4, which
-# keep its targets, add the clock-gate and power checks, A0 and A1 the spare-cell report, and A1 the
-# mask change list.
+# keep its targets, and the compact outline add the clock-gate and power checks, A0, A1 and the
+# compact outline the spare-cell report, and A1 the mask change list.
 CHECKS := scan reset reset-run utilization slvt clocks pins bench views $(if $(filter %_short,$(DESIGN)),wire) \
-	$(if $(filter %_lp %_a0 %_a1,$(DESIGN)),gates power) $(if $(filter %_a0 %_a1,$(DESIGN)),spares) \
+	$(if $(filter %_lp %_a0 %_a1 %_compact,$(DESIGN)),gates power) $(if $(filter %_a0 %_a1 %_compact,$(DESIGN)),spares) \
 	$(if $(filter %_a1,$(DESIGN)),masks)
 
 checks:
