@@ -142,6 +142,17 @@ include scripts/views.mk
 model:
 	python3 -m model check
 
+# RELEASE 1.1
+include scripts/eco.mk
+
+# RELEASE 1.4
+include scripts/metal.mk
+
+# PROJECT CHECKS
+# The checks read the copies of earlier sources, so they follow the rules that make them.
+include scripts/checks.mk
+include scripts/gates.mk
+
 # SIGN-OFF
 # Every layout from a clean build to GDS, ECO and metal stages included, with their views, then the
 # digests of the final DEFs, the routing trial on A0 with its frozen check, the sign-off run of each
@@ -149,15 +160,6 @@ model:
 # and each layout's final netlist). The sign-off runs go one after the other: two at once beside other
 # work ran out of memory (run rel11-2). Every step runs after a miss, so one call shows every open
 # item, and the target fails at the end.
-include scripts/checks.mk
-include scripts/gates.mk
-
-# RELEASE 1.1
-include scripts/eco.mk
-
-# RELEASE 1.4
-include scripts/metal.mk
-
 # The outlines that make signoff builds, signs off and checks; a new layout joins the list here.
 OUTLINES := tone_extractor_eco tone_extractor_short tone_extractor_fast tone_extractor_lp tone_extractor_a0 \
 	tone_extractor_a1

@@ -37,13 +37,12 @@ RELEASE_1_0_CHECK = $(filter tone_extractor,$(DESIGN))
 RELEASE_1_1_CHECK = $(filter tone_extractor_eco tone_extractor_short tone_extractor_fast,$(DESIGN))
 RELEASE_1_3_CHECK = $(filter tone_extractor_lp,$(DESIGN))
 RELEASE_A0_CHECK = $(filter tone_extractor_a0,$(DESIGN))
-CHECK_SRC_TARGET = $(if $(RELEASE_1_0_CHECK),release-1.0-src,$(if $(RELEASE_1_1_CHECK),release-1.1-src,$\
-	$(if $(RELEASE_1_3_CHECK),release-1.3-src,$(if $(RELEASE_A0_CHECK),release-a0-src))))
 CHECK_SRC = $(if $(RELEASE_1_0_CHECK),$(RELEASE_1_0_SRC),$(if $(RELEASE_1_1_CHECK),$(RELEASE_1_1_SRC),$\
 	$(if $(RELEASE_1_3_CHECK),$(RELEASE_1_3_SRC),$(if $(RELEASE_A0_CHECK),$(RELEASE_A0_SRC)))))
+CHECK_SRC_COPY = $(addsuffix /inputs.sha256,$(CHECK_SRC))
 RESET_RTL_LIST = $(if $(CHECK_SRC),$(CHECK_SRC)/files.f,rtl/files.f)
 
-check-reset: $(CELL_MODELS) $(CHECK_SRC_TARGET)
+check-reset: $(CELL_MODELS) $(CHECK_SRC_COPY)
 	@$(call run_check,reset,printf '%s\n' $(abspath $(CELL_MODELS)) $(abspath $(CHECK_NETLIST)) > $(RESET_FILES) \
 		&& echo "== RTL" && bash tools/sim_reset.sh $(RESET_RTL_LIST) \
 		&& echo "== $(CHECK_STAGE) netlist" && RESET_CELL_MODELS=1 bash tools/sim_reset.sh $(RESET_FILES))
@@ -63,7 +62,7 @@ RESET_RUN_NETLIST_FILES = $(CHECK_DIR)/reset_run_netlist.f
 reset_run = bash tools/sim_bench.sh $(1) tone_extractor_tb $(CHECK_DIR)/reset_run_$(2).log $(RESET_RUN) \
 	+period_ns=$(RESET_RUN_PERIOD_NS)
 
-check-reset-run: $(CELL_MODELS) $(SIM_MODELS) $(CHECK_SRC_TARGET)
+check-reset-run: $(CELL_MODELS) $(SIM_MODELS) $(CHECK_SRC_COPY)
 	@$(call run_check,reset_run,printf '%s\n' "-f $(RESET_RTL_LIST)" "-f rtl/models.f" $(SIM_MODELS) \
 		$(RESET_RUN_BENCH) > $(RESET_RUN_RTL_FILES) \
 		&& printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(CHECK_NETLIST) $(RESET_RUN_BENCH) > $(RESET_RUN_NETLIST_FILES) \

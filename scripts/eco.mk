@@ -35,16 +35,43 @@ define point_at_copy
 	sed -i -e 's|"rtl/|"$(1)/rtl/|' -e 's|"tb/|"$(1)/tb/|' $(1)/design.json
 endef
 
+# COPY STAMPS
+# A copy is made once and kept until the content it is made from changes: rtl/, tb/, design.json,
+# its folder's name, and the patches and RTL digests down to its release. The stamp beside the copy
+# holds that content and is rewritten only when it changes. The copy's last step puts the stamp inside
+# it, and the syntheses and checks depend on that file, so a touched file or a phony target never
+# redoes a copy, and layouts that read one can build side by side.
+release_a0_INPUTS = $(RELEASE_A0_PATCH)
+release_1_3_INPUTS = $(release_a0_INPUTS) $(RELEASE_1_3_PATCH) $(RELEASE_1_3_RTL_SHA256)
+release_1_1_INPUTS = $(release_1_3_INPUTS) $(RELEASE_1_1_PATCH) $(RELEASE_1_1_RTL_SHA256)
+release_1_0_INPUTS = $(release_1_1_INPUTS) $(RELEASE_1_0_PATCH)
+COPY_STAMPS = $(foreach release,a0 1_3 1_1 1_0,$(BUILD)/release_$(release)/inputs.sha256)
+
+RELEASE_A0_COPY = $(RELEASE_A0_SRC)/inputs.sha256
+RELEASE_1_3_COPY = $(RELEASE_1_3_SRC)/inputs.sha256
+RELEASE_1_1_COPY = $(RELEASE_1_1_SRC)/inputs.sha256
+RELEASE_1_0_COPY = $(RELEASE_1_0_SRC)/inputs.sha256
+
+# The stamps run under make -n too (+), so -n lists a copy only where one is due. Every build beside
+# another checks them, so each writes its own temporary file.
+$(COPY_STAMPS): $(BUILD)/release_%/inputs.sha256: FORCE
+	+@mkdir -p $(@D) && new=$@.$$$$ \
+		&& { echo "copy $(@D)/src"; find rtl tb -type f -print0 | LC_ALL=C sort -z | xargs -0 sha256sum; \
+			sha256sum design.json $(release_$*_INPUTS); } > $$new \
+		&& if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+
 # A0'S SOURCES
 # Release 1.3's function with the ID version field from tie cells, and the bench set to release 1.3.
-release-a0-src:
+$(RELEASE_A0_COPY): $(BUILD)/release_a0/inputs.sha256
 	rm -rf $(RELEASE_A0_SRC) && mkdir -p $(RELEASE_A0_SRC) && cp -r rtl tb design.json $(RELEASE_A0_SRC)/
 	patch -s -p1 --force --fuzz=0 -d $(RELEASE_A0_SRC) --no-backup-if-mismatch < $(RELEASE_A0_PATCH)
 	$(call point_at_copy,$(RELEASE_A0_SRC))
+	cp $< $@
 
 # RELEASE 1.3'S SOURCES
 # The low-power layout's digest rests on these, so the copy is checked against release 1.3's RTL.
-release-1.3-src: release-a0-src
+# A0's copy is made first but is no reason to redo this one, whose stamp holds A0's inputs as well.
+$(RELEASE_1_3_COPY): $(BUILD)/release_1_3/inputs.sha256 | $(RELEASE_A0_COPY)
 	rm -rf $(RELEASE_1_3_SRC) && mkdir -p $(RELEASE_1_3_SRC)
 	cp -r $(RELEASE_A0_SRC)/rtl $(RELEASE_A0_SRC)/tb $(RELEASE_1_3_SRC)/
 	sed 's|"$(RELEASE_A0_SRC)/|"|' $(RELEASE_A0_SRC)/design.json > $(RELEASE_1_3_SRC)/design.json
@@ -52,11 +79,12 @@ release-1.3-src: release-a0-src
 	sed '/^#/d' $(RELEASE_1_3_RTL_SHA256) | (cd $(RELEASE_1_3_SRC) && sha256sum --check --quiet --strict -) \
 		|| { echo "FAIL the copy is not release 1.3's RTL"; exit 1; }
 	$(call point_at_copy,$(RELEASE_1_3_SRC))
+	cp $< $@
 
 # RELEASE 1.1'S SOURCES
 # The reverse patch changes the RTL only. A change to the sources away from the patch's hunks still
 # lets it apply, so the copy is checked against the digests of release 1.1's RTL files.
-release-1.1-src: release-1.3-src
+$(RELEASE_1_1_COPY): $(BUILD)/release_1_1/inputs.sha256 | $(RELEASE_1_3_COPY)
 	rm -rf $(RELEASE_1_1_SRC) && mkdir -p $(RELEASE_1_1_SRC)
 	cp -r $(RELEASE_1_3_SRC)/rtl $(RELEASE_1_3_SRC)/tb $(RELEASE_1_1_SRC)/
 	sed 's|"$(RELEASE_1_3_SRC)/|"|' $(RELEASE_1_3_SRC)/design.json > $(RELEASE_1_1_SRC)/design.json
@@ -64,16 +92,25 @@ release-1.1-src: release-1.3-src
 	sed '/^#/d' $(RELEASE_1_1_RTL_SHA256) | (cd $(RELEASE_1_1_SRC) && sha256sum --check --quiet --strict -) \
 		|| { echo "FAIL the copy is not release 1.1's RTL, so the patch is older than rtl/ (make)"; exit 1; }
 	$(call point_at_copy,$(RELEASE_1_1_SRC))
+	cp $< $@
 
 # RELEASE 1.0'S SOURCES
 # The reverse patch changes the RTL, the bench and the bench's list of runs. It starts from release
 # 1.1's copy, with the design description's paths set back to the repository's.
-release-1.0-src: release-1.1-src
+$(RELEASE_1_0_COPY): $(BUILD)/release_1_0/inputs.sha256 | $(RELEASE_1_1_COPY)
 	rm -rf $(RELEASE_1_0_SRC) && mkdir -p $(RELEASE_1_0_SRC)
 	cp -r $(RELEASE_1_1_SRC)/rtl $(RELEASE_1_1_SRC)/tb $(RELEASE_1_0_SRC)/
 	sed 's|"$(RELEASE_1_1_SRC)/|"|' $(RELEASE_1_1_SRC)/design.json > $(RELEASE_1_0_SRC)/design.json
 	patch -s -p1 --force --fuzz=0 -d $(RELEASE_1_0_SRC) --no-backup-if-mismatch < $(RELEASE_1_0_PATCH)
 	$(call point_at_copy,$(RELEASE_1_0_SRC))
+	cp $< $@
+
+# TARGETS BY RELEASE
+release-a0-src: $(RELEASE_A0_COPY)
+release-1.3-src: $(RELEASE_1_3_COPY)
+release-1.1-src: $(RELEASE_1_1_COPY)
+release-1.0-src: $(RELEASE_1_0_COPY)
+release-src: release-1.0-src
 
 # SOURCES OF EACH LAYOUT
 # Release 1.0's full outline (DESIGN=tone_extractor) is synthesised from release 1.0's copy and proved
@@ -83,25 +120,21 @@ release-1.0-src: release-1.1-src
 # rtl/ in every build.
 ifeq ($(DESIGN),tone_extractor)
 RELEASE_SRC = $(RELEASE_1_0_SRC)
-RELEASE_SRC_TARGET = release-1.0-src
 endif
 ifneq ($(filter $(ECO_DESIGN) tone_extractor_short tone_extractor_fast,$(DESIGN)),)
 RELEASE_SRC = $(RELEASE_1_1_SRC)
-RELEASE_SRC_TARGET = release-1.1-src
 endif
 ifeq ($(DESIGN),tone_extractor_lp)
 RELEASE_SRC = $(RELEASE_1_3_SRC)
-RELEASE_SRC_TARGET = release-1.3-src
 endif
 ifeq ($(DESIGN),tone_extractor_a0)
 RELEASE_SRC = $(RELEASE_A0_SRC)
-RELEASE_SRC_TARGET = release-a0-src
 endif
 
 ifdef RELEASE_SRC
 $(SYNTH_DIR)/inputs.sha256 $(SYNTH_NETLIST) equiv: RTL_LIST = $(RELEASE_SRC)/files.f
 ifneq ($(origin RTL_LIST),command line)
-$(SYNTH_DIR)/inputs.sha256: $(RELEASE_SRC_TARGET)
+$(SYNTH_DIR)/inputs.sha256: $(RELEASE_SRC)/inputs.sha256
 endif
 endif
 
@@ -141,12 +174,13 @@ $(STAGE_DIR)/eco.odb: $(STAGE_DIR)/eco.sha256
 
 .PHONY: eco-inputs
 else
-# The short outline is laid out from the ECO's patched netlist, chains and placement.
-$(ECO_DIR)/patched.v $(ECO_DIR)/scan_chains.txt $(ECO_DIR)/final.def:
+# The short outline is laid out from the ECO's patched netlist, chains and placement. The three are
+# one grouped target, so a missing set starts one ECO build, not one for each file.
+$(ECO_DIR)/patched.v $(ECO_DIR)/scan_chains.txt $(ECO_DIR)/final.def &:
 	$(MAKE) DESIGN=$(ECO_DESIGN) final
 endif
 
 eco-final:
 	$(MAKE) DESIGN=$(ECO_DESIGN) final
 
-.PHONY: release-a0-src release-1.3-src release-1.1-src release-1.0-src eco-synth release-1.0 eco-final
+.PHONY: release-a0-src release-1.3-src release-1.1-src release-1.0-src release-src eco-synth release-1.0 eco-final

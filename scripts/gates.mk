@@ -18,7 +18,7 @@ gates_run = rm -f $(call gates_counts,$(2)) && bash tools/sim_bench.sh $(1) tone
 $(GATES_CELL_MODELS): $(CELL_MODELS)
 	sed '/^module ICGx1_ASAP7_75t_L\b/,/^endmodule/d' $< > $@
 
-check-gates: $(GATES_CELL_MODELS) $(SIM_TIE_MODELS) $(CHECK_SRC_TARGET)
+check-gates: $(GATES_CELL_MODELS) $(SIM_TIE_MODELS) $(CHECK_SRC_COPY)
 	@$(call run_check,gates,printf '%s\n' "-f $(GATES_RTL_LIST)" "-f rtl/models.f" $(SIM_TIE_MODELS) $(GATES_MODEL) $(GATES_BENCH) \
 		> $(GATES_RTL_FILES) \
 		&& printf '%s\n' $(GATES_CELL_MODELS) $(MACRO_MODELS) $(CHECK_NETLIST) $(GATES_MODEL) $(GATES_BENCH) \

@@ -13,7 +13,7 @@ METAL_PATCH = $(if $(filter %_trial,$(DESIGN)),flow/metal_trial.tcl,$(STAGE_DIR)
 METAL_INPUTS = $(COMMON_INPUTS) flow/tone_extractor_a0.tcl flow/metal_edit.tcl flow/metal_route.tcl flow/def_splice.py flow/metal_read.tcl \
 	flow/metal_final.tcl flow/final_reports.tcl $(METAL_START_DIR)/final.odb $(METAL_PATCH)
 
-$(METAL_START_DIR)/final.odb $(METAL_START_DIR)/final.def $(METAL_START_DIR)/final.v:
+$(METAL_START_DIR)/final.odb $(METAL_START_DIR)/final.def $(METAL_START_DIR)/final.v &:
 	$(MAKE) DESIGN=tone_extractor_a0 final
 
 # PATCH
