@@ -153,16 +153,14 @@ include scripts/metal.mk
 include scripts/checks.mk
 include scripts/gates.mk
 
-# SIGN-OFF
-# Every layout from a clean build to GDS, ECO and metal stages included, with their views, then the
-# digests of the final DEFs, the routing trial on A0 with its frozen check, the sign-off run of each
-# layout and the project's own checks on each (the reset run from a known start among them, on the RTL
-# and each layout's final netlist). The sign-off runs go one after the other: two at once beside other
-# work ran out of memory (run rel11-2). Every step runs after a miss, so one call shows every open
-# item, and the target fails at the end.
-# The outlines that make signoff builds, signs off and checks; a new layout joins the list here.
+# The outlines that make signoff builds, signs off and checks; a new layout joins the list here and in
+# a chain below.
 OUTLINES := tone_extractor_eco tone_extractor_short tone_extractor_fast tone_extractor_lp tone_extractor_a0 \
-	tone_extractor_a1
+	tone_extractor_a1 tone_extractor_compact
+
+# The layouts judged by sign-off's frozen check alone, and the outline signed off with --release.
+TRIALS := tone_extractor_a0_trial
+RELEASE_OUTLINE := tone_extractor_compact
 
 # DIGESTS
 # The final DEFs of release 1.0's full outline (rebuilt for the ECO), of release 1.1's two outlines, of
@@ -184,26 +182,37 @@ digests:
 	[ $$status -eq 0 ] || echo "FAIL a final DEF differs from its recorded digest"; \
 	exit $$status
 
+# LAYOUT CHAINS
+# Commas join the layouts of a chain, which build in order, each from the one before. Chains share no
+# build folder once the source copies are made, so up to CHAIN_JOBS of them build side by side. Three
+# fit in memory. Release 1.0's full outline and the trials get no views.
+LAYOUT_CHAINS := tone_extractor,tone_extractor_eco,tone_extractor_short \
+	tone_extractor_fast \
+	tone_extractor_lp \
+	tone_extractor_a0,tone_extractor_a1,tone_extractor_a0_trial \
+	tone_extractor_compact
+LAYOUT_GOALS ?= final views
+LAYOUT_FINAL_ONLY := tone_extractor $(TRIALS)
+CHAIN_JOBS ?= 3
+
+# SIGN-OFF
+# From a clean checkout: the source copies alone, the layout chains, the digests and the trials'
+# frozen checks, sign-off with --record on every outline, the project's own checks on each, then
+# --release on the new outline. The sign-off runs and the checks go one at a time, since two sign-off
+# runs at once beside other work ran out of memory (run rel11-2). Every step runs after a miss and is
+# timed in $(BUILD)/logs/steps.log, and the target fails at the end. make layouts runs the chains alone.
+SIGNOFF_STEPS = BUILD=$(BUILD) OUTLINES="$(OUTLINES)" TRIALS="$(TRIALS)" RELEASE_OUTLINE=$(RELEASE_OUTLINE) \
+	LAYOUT_CHAINS="$(LAYOUT_CHAINS)" LAYOUT_GOALS="$(LAYOUT_GOALS)" LAYOUT_FINAL_ONLY="$(LAYOUT_FINAL_ONLY)" \
+	CHAIN_JOBS=$(CHAIN_JOBS) bash scripts/signoff.sh
+
 signoff:
-	status=0; \
-	for outline in $(OUTLINES); do \
-		$(MAKE) DESIGN=$$outline final views || status=1; \
-	done; \
-	$(MAKE) digests || status=1; \
-	$(MAKE) DESIGN=tone_extractor_a0_trial final || status=1; \
-	signoff run signoff/tone_extractor_a0_trial.toml --only frozen --out $(BUILD)/signoff/tone_extractor_a0_trial \
-		|| status=1; \
-	for outline in $(OUTLINES); do \
-		signoff run signoff/$$outline.toml --record || status=1; \
-	done; \
-	for outline in $(OUTLINES); do \
-		echo "== project checks of $$outline"; \
-		$(MAKE) DESIGN=$$outline checks || status=1; \
-	done; \
-	exit $$status
+	$(SIGNOFF_STEPS) signoff
+
+layouts:
+	$(SIGNOFF_STEPS) layouts
 
 # CONTINUOUS INTEGRATION
 ci:
 	bash scripts/ci.sh
 
-.PHONY: model digests signoff ci
+.PHONY: model digests signoff layouts ci
