@@ -100,7 +100,7 @@ The test command is `make ci`. It runs the reference model's checks, makes the e
 |---|---|
 | `make ci` | the landing checks |
 | `make model` | the reference model's bounds over every accepted allocation |
-| `make release-1.1-src` | the sources of A0, release 1.3 and release 1.1 in `build/release_*/src`, from `rtl/` by the reverse patches `eco/release_a0.patch`, `eco/release_1_3.patch` and `eco/release_1_1.patch` (`release-1.0-src` adds release 1.0's) |
+| `make release-1.1-src` | the sources of A0, release 1.3 and release 1.1 in `build/release_*/src`, from `rtl/` by the reverse patches `eco/release_a0.patch`, `eco/release_1_3.patch` and `eco/release_1_1.patch` (`release-1.0-src` adds release 1.0's and `release-src` makes all four). A copy is made again only when the content of `rtl/`, `tb/`, `design.json` or one of its patches or RTL digests changes. |
 | `make release-1.0` | release 1.0's full outline to GDS, checked against release 1.0's final DEF digest |
 | `make eco-final` | release 1.1's full outline: the ECO on release 1.0's layout (`build/tone_extractor_eco/`) |
 | `make short-final` | release 1.1's short outline to GDS (`build/tone_extractor_short/`) |
@@ -112,7 +112,8 @@ The test command is `make ci`. It runs the reference model's checks, makes the e
 | `make DESIGN=<layout> views` | the hand-off views in `build/<layout>/views/` (`short-views` for the short outline) |
 | `make DESIGN=<layout> checks` | the project's own checks: scan flush, four-state reset simulation, the bench's reset run from a known start, utilization, SLVT share, clock trees, pin comparison, bench figures, views, the wire bound of the short outline, the clock-gate shares and standard-cell power of the low-power layout, A0 and A1, the spare report of A0 and A1, and A1's mask list |
 | `make digests` | the seven final DEFs (releases 1.0 to 1.4) against their recorded SHA-256 digests |
-| `make signoff` | the six layouts (`OUTLINES` in the Makefile) from a clean checkout, the digests, the routing trial, their sign-off runs with `--record`, then the own checks on each |
+| `make layouts` | the layouts of `LAYOUT_CHAINS` in the Makefile to GDS, with views but for release 1.0's full outline and the routing trial, up to `CHAIN_JOBS` (3) chains side by side and each chain in order. Each layout's output goes to `build/logs/<layout>.log`. |
+| `make signoff` | from a clean checkout: the source copies, `make layouts`, the digests, the routing trial's frozen check, sign-off with `--record` on each layout of `OUTLINES` one at a time, the own checks on each, then `--release` on `RELEASE_OUTLINE`. The start, end and length of each step go to `build/logs/steps.log`. |
 
 The project needs the installed sign-off command `signoff`; only its `SIGNOFF PASS` counts as signed off.
 Synthesis, place and route, simulation and equivalence run on the tools described in [tools/README.rst](tools/README.rst), which holds everything that names them; applying the reverse patches needs GNU patch.
