@@ -632,3 +632,64 @@ A1's goal on ``nets_rerouted`` is therefore the patch's own count of changed net
 A1 falls back to an all-layer change of A0, recorded and not forced, if the patch can't be mapped onto spares, a patched path misses setup at SS or hold at FF, a pin access on a spare leaves a DRC marker that another access or spare can't clear, or a patched net breaks a slew or capacitance limit.
 The mask change list compares A0's and A1's GDS layer by layer (``scripts/mask_list.py``) and fails if a layer other than metal and via differs.
 
+
+Compact outline
+---------------
+
+Release 1.5 adds ``tone_extractor_compact``, release 1.4's RTL (``ID`` version 3, with the low-power layout's clock gates) laid out at 1.12 GHz in a square die of at most 60,000 um2, a quarter less than the full outline's 78,849 um2.
+Every other target of the low-power layout stays.
+The core is 239.76 um on the 2.16 um step with a 2.16 um margin, so the die is 244.08 um on a side (59,575 um2).
+At 9,680 um2 of cells after layout (the low-power layout, run rel14-1), a spare allowance and 23,046 um2 of macros, the utilization is about 57%, which the floorplan and utilization checks take from the layout's settings with a tolerance of 3 points.
+
+We keep the data flow's order of the full outline: input registers, classifier, steering and the map macros in the west band, two rows of four banks with a channel per bank pair, the spine east to the crossbar, scalers and output registers in the east band.
+The two macro rows take 168 um of the height, so the square's side is set by the 71.76 um left for the north band, the spine and the south band.
+The width has room to spare, and it goes to the west and east bands.
+
+Each width comes from two counts taken on the low-power layout's final DEF (``scripts/floorplan_counts.py``, run counts-15-1): the nets that cross a line through the region, and the placed cell area in it.
+Horizontal nets in a band or the spine use M2, M4 and M6 at 25.9, 20.8 and 13.7 tracks per um (M6 less its straps' 12.4%).
+We count half of M2 as free for through routes, since the cells use the rest, and plan 75% of the tracks, the share that the route stage's global route leaves, which gives 35.6 nets per um.
+Over a macro only M6 is left, at 10.3 nets per um.
+Cells are planned at a density of 0.6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - count in the low-power layout
+     - need
+     - compact
+   * - south band
+     - 98 nets cross into it, 9 um2 of cells
+     - the 37 south pins and the clock entry, 2.8 um of tracks and a macro halo
+     - 6.48 um
+   * - north band
+     - 624 horizontal nets at channel 0, 1,255 um2 of cells
+     - 17.5 um of tracks, 8.7 um of cells over the core width
+     - 16.2 um
+   * - spine
+     - 1,472 horizontal nets at the pair gap, 4,144 um2 of cells
+     - 41.3 um of tracks, 41.2 um of cells over its 167.6 um length
+     - 49.08 um, the rest of the height
+   * - channel
+     - up to 412 um2 of cells over 84 um, pins of two banks on M4
+     - 8.2 um of cells and two macro halos
+     - 14.04 um
+   * - pair gap
+     - no macro pins, 286 um2 of cells, vertical nets free to use M5 and M7 over the macros
+     - two halos and one site row of cells
+     - 6.48 um
+   * - west and east bands
+     - 1,586 um2 of cells in the east band, the maps and 878 um2 in the west band, 1,373 east pins
+     - 11 um in the east band, 12.7 um for the maps and halos
+     - 36.1 um each, the rest of the width
+
+The south band is where the compact gains most: the released layouts route no write bus there (98 nets cross its edge against 2,779 at the spine's), so the write buses enter the channels from the spine side, and the band keeps only the south pins.
+No bus is planned over a macro row.
+The spine holds the read buses and the steering's write buses at the planned 75% of its tracks, and M6 over the rows, 863 tracks each, stays for the nets between the channels and the east band that already ran there in the low-power layout (607 at the pair gap).
+The scripts set the counts as the floorplan's settings (``flow/tone_extractor_compact.tcl``), and the trials of ``runs/compact_1.rst`` check them against the global route of a placement without spares.
+
+Pins keep their edges and their order along each edge from the full outline, spread again over the middle 85% of each compact edge (the scan pins too), and the pin check compares the order with the full outline's.
+The bump sites stay on the 50 um grid of each rail with VSS 25 um off VDD, but the grid's phase is the compact's own: one VDD site stands at (9.54, 9.54) um, which gives each rail 5 x 5 sites whose 16 um bumps lie inside the die (centres at least 8 um in).
+A grid centred on the die would leave VSS 4 x 4 sites.
+The clock enters at the middle of the south edge.
+Spare clusters are A0's (28 of 18 cells), at centres from the registers of the compact's own trial placement.

@@ -143,14 +143,20 @@ dict for {bank buffers} $bank_insts {
   place_on_track [dict get $buffers 1] [expr {$x + $bank_width + $channel_width}] $y [lindex $orients 1]
 }
 
-# Tone maps stand one above the other in the west band, centred on the spine, pins facing east.
+# Tone maps stand one above the other in the west band, centred on the spine, pins facing east. Where
+# they stand beside the spine, the spine's height stays open at the west band.
 set map_master [$db findMaster fakeram7_256x32]
 set map_width [expr {double([$map_master getWidth]) / $dbu}]
 set map_height [expr {double([$map_master getHeight]) / $dbu}]
 set map_x [expr {$core_left + ($west_band - $map_width) / 2}]
 set spine_middle [expr {$north_row - $spine / 2}]
-place_on_track [dict get $map_insts 0] $map_x [expr {$spine_middle + $macro_halo}] MY
-place_on_track [dict get $map_insts 1] $map_x [expr {$spine_middle - $macro_halo - $map_height}] MY
+if {$maps_beside_spine} {
+  set map_gap [expr {$spine / 2 + $macro_halo}]
+} else {
+  set map_gap $macro_halo
+}
+place_on_track [dict get $map_insts 0] $map_x [expr {$spine_middle + $map_gap}] MY
+place_on_track [dict get $map_insts 1] $map_x [expr {$spine_middle - $map_gap - $map_height}] MY
 
 # ROWS AND TAPS
 tapcell -distance $tap_distance \

@@ -190,6 +190,11 @@ if {$place_from_start_def} {
   place_near_connections $missing
   detailed_placement
   check_placement -verbose
+} elseif {$place_routability ne ""} {
+  # The placer swells cells where its own global route comes near the route stage's adjusted tracks.
+  set_global_routing_layer_adjustment M2-M7 0.25
+  global_placement -timing_driven -routability_driven -routability_target_rc_metric $place_routability \
+    -density $place_density
 } else {
   global_placement -timing_driven -density $place_density
 }

@@ -15,6 +15,7 @@ set stack_shares {26 46 35}    ;# north band, spine and south band, in um at the
 set channel_width 20.0
 set pair_gap 20.0
 set macro_halo 2.16
+set maps_beside_spine 0        ;# 1 keeps the tone maps out of the spine's height
 set tap_distance 25
 set bump_origin ""             ;# x y of one VDD bump site in um, "" for the grid centred on the die
 
@@ -41,6 +42,7 @@ set keep_logic 1
 
 # PLACEMENT
 set place_density 0.60
+set place_routability ""      ;# demand over adjusted tracks that the placer's swelling aims at, "" for none
 set place_from_start_def 0     ;# from another layout's final DEF and scan chains, which make names
 set flop_output_split_length 0 ;# um of half perimeter, 0 for no split
 set place_setup_margin 0       ;# ps

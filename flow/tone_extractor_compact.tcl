@@ -14,15 +14,23 @@ set channel_width 14.04
 set pair_gap 6.48
 set bump_origin {9.54 9.54}         ;# 5 x 5 sites of each rail at least 8 um inside the die
 
+# SPARE CELLS
+# A0's cells per cluster, at centres from the registers of the compact outline's own trial
+# placement (flow/tone_extractor_compact_spares.tcl, from scripts/spare_plan.py).
+set spare_plan flow/tone_extractor_compact_spares.tcl
+set spare_masters {
+  INVx1_ASAP7_75t_L INVx1_ASAP7_75t_L BUFx2_ASAP7_75t_L
+  NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L AND2x2_ASAP7_75t_L OR2x2_ASAP7_75t_L
+  NAND3x1_ASAP7_75t_L NOR3x1_ASAP7_75t_L XOR2x1_ASAP7_75t_L XNOR2x1_ASAP7_75t_L
+  AOI21x1_ASAP7_75t_L OAI21x1_ASAP7_75t_L AOI22x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L
+  DFFHQNx1_ASAP7_75t_L
+}
+set kept_cells {u_apb.u_version.*}
+
 # PINS
 # The middle 85% of each edge of the 244.08 um die, as shares of the core.
 set side_window {0.068 0.932}
 set scan_window {0.068 0.932}
-
-# PLACEMENT
-# At the full outline's 0.60 the placer packed the spine to its target and left the edge bands empty,
-# and the global route overflowed where the write buses leave the steering (trial F1).
-set place_density 0.45
 
 # CLOCK TREE
 set macro_clock_aim writers
@@ -35,3 +43,9 @@ set sram_hold_derate 1.26
 
 # ECO
 set eco_drc_points {}
+
+# CHECKS
+# Cells and macros over the core: the low-power layout's 9,680 um2 of cells after layout, spares and
+# 23,046 um2 of macros in the 239.76 um core.
+set utilization_target_pct 57
+set utilization_tolerance_pct 3

@@ -3,6 +3,7 @@
 import argparse
 import re
 import sys
+import tempfile
 from collections import defaultdict
 
 import klayout.db as db
@@ -105,10 +106,10 @@ def main():
             ratio = max(ratios[(bx, by, "h")], ratios[(bx, by, "v")])
             level = min(len(COLOURS) - 1, int(ratio * 8))
             top.shapes(layers[level]).insert(db.DBox(bx * size, by * size, (bx + 1) * size, (by + 1) * size))
-    path = args.png.rsplit(".", 1)[0] + ".gds"
-    layout.write(path)
+    scratch = tempfile.NamedTemporaryFile(suffix=".gds")
+    layout.write(scratch.name)
     view = lay.LayoutView()
-    view.load_layout(path, True)
+    view.load_layout(scratch.name, True)
     view.clear_layers()
     for index, colour in enumerate(COLOURS):
         props = lay.LayerPropertiesNode()
