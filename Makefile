@@ -137,8 +137,10 @@ doc/layout.png: $(STAGE_DIR)/final.odb flow/picture.tcl
 
 # The pictures of release 1.1's routed outlines, doc/layout_eco.png (the full outline's ECO) and
 # doc/layout_short.png, of release 1.2's speed grade, doc/layout_fast.png, of release 1.3's
-# low-power layout, doc/layout_lp.png, and of release 1.4's base A0 and metal revision A1.
-doc/layout_eco.png doc/layout_short.png doc/layout_fast.png doc/layout_lp.png doc/layout_a0.png doc/layout_a1.png: \
+# low-power layout, doc/layout_lp.png, of release 1.4's base A0 and metal revision A1, and of release 1.5's
+# compact outline.
+doc/layout_eco.png doc/layout_short.png doc/layout_fast.png doc/layout_lp.png doc/layout_a0.png doc/layout_a1.png \
+		doc/layout_compact.png: \
 		doc/layout_%.png: $(BUILD)/tone_extractor_%/final.odb flow/picture.tcl
 	PICTURE_DEF=$(BUILD)/tone_extractor_$*/final.def PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=480 \
 		$(filter-out -gui,$(PICTURE)) flow/picture.tcl > $(BUILD)/tone_extractor_$*/picture.log 2>&1

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements, by working concrete cases through it, and each release was read again before the next one (rows 16 to 18 before release 1.1, rows 19 to 22 before release 1.2, rows 23 to 27 before release 1.3, rows 28 to 31 when release 1.3 was read again before its completion, rows 32 to 37 with the plan of release 1.4).
+The plan was reviewed twice against the requirements, by working concrete cases through it, and each release was read again before the next one (rows 16 to 18 before release 1.1, rows 19 to 22 before release 1.2, rows 23 to 27 before release 1.3, rows 28 to 31 when release 1.3 was read again before its completion, rows 32 to 37 with the plan of release 1.4, rows 38 to 42 when release 1.4 was read again with the plan of release 1.5).
 Each row gives the failing case as found, the change that followed, and the test or run that now covers it.
 Bench runs are named by their ``+test`` plusarg in ``design.json``.
 
@@ -199,4 +199,28 @@ Bench runs are named by their ``+test`` plusarg in ``design.json``.
      - medium
      - Spare cells are named ``spare_*``, which the scan swap, the stitching and the flow's timing check skip. Sign-off finds nothing to fail in them, and an allowance for them fails as matching no finding, so the configuration lists none and says why. One flip-flop per cluster stays, since sign-off and the flow accept its tied clock.
      - A0's CI steps and sign-off (``runs/metal_1.rst``)
-
+   * - 38
+     - Two rows of the run table named the installed equivalence checker, which the project keeps to ``tools/``.
+     - low
+     - The rows speak of the equivalence proof, and tool messages stay in ``tools/``.
+     - a search of the repository outside ``tools/`` for the four tool names, empty (``runs/compact_1.rst``)
+   * - 39
+     - The floorplan check held every outline without a south trim to 42 +- 3% utilization, so the compact outline at about 57% would fail it in CI's flow step and in ``make checks``.
+     - medium
+     - Each layout's planned utilization and tolerance are settings of its own (``utilization_target_pct``, ``utilization_tolerance_pct``, ``utilization_max_pct``), read by the floorplan and utilization checks. The released layouts keep 42 +- 3% and the short outline at most 48%.
+     - CI's flow step on the compact outline; both checks seen to fail on the low-power layout with the compact's 57% (run checks-15-1, ``runs/checks_1_5.rst``)
+   * - 40
+     - Every layout stamp of an earlier release ran the phony chain of source copies, which removed and patched the copies again, so a build beside a sign-off run could remove the RTL that the run read, and two short-outline builds could start two ECO builds into one folder.
+     - high
+     - The source copies are files made once, redone only when their inputs' content changes, and the stamps depend on them. ``make signoff`` makes them alone first and then builds only chains that share no folder side by side.
+     - the release 1.5 clean run and its seven digests; the layouts of the released chains built two at a time to their digests (run layouts-15-1)
+   * - 41
+     - Sign-off runs side by side ran out of memory (runs rel11-2 and rel12-1), and a killed run fails the clean run.
+     - medium
+     - ``make signoff`` runs the record runs, the own checks and the release run one at a time with nothing beside them, and logs each step's length.
+     - the release 1.5 clean run
+   * - 42
+     - On a 244.08 um die a 50 um bump grid centred on the die gives ``VSS`` 16 sites, so each feed point of that rail would carry about 5.4 mA at 67.9 mW against A0's 3.1 mA, near the 3% limit.
+     - medium
+     - The compact outline's grid phase is its own setting (``bump_origin``), with 5 x 5 sites of each rail at least 8 um inside the die, stated in the integration notes. The drop was estimated on the trial placement, and the straps were kept (``runs/compact_1.rst``).
+     - the trial's drop estimate; sign-off's ir check on the compact outline

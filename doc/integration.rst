@@ -64,6 +64,19 @@ What the chip sees differently:
 * Scan: A0 stitches its own 16 chains, as the low-power layout does, so its test patterns are its own; A1 keeps them. The spare flip-flops are on no chain.
 * Views: ``make DESIGN=tone_extractor_a0 views`` and ``make DESIGN=tone_extractor_a1 views`` write them under the file names ``tone_extractor_a0.*`` and ``tone_extractor_a1.*``; the cell in them is ``tone_extractor``.
 
+Release 1.5: the compact outline
+--------------------------------
+
+``tone_extractor_compact`` is release 1.4's function (``ID`` reads 0x5458_0303) at 1.12 GHz in a die of 244.08 x 244.08 um, 59,575 um2 against the full outline's 78,849 um2, for a chip that carries two of these blocks.
+It meets every target of the low-power layout and carries 504 spare cells in 28 clusters, as A0 does.
+What the chip sees differently:
+
+* Outline: a new slot on the chip. The macros keep their rows, order and orientations, the bands between them are narrower, and the core sits 2.16 um inside the die as before.
+* Pins: every pin is on the same edge and in the same order along it as in the full outline, spread again over the middle 85% of each compact edge, so the chip's channel routing keeps its pattern but not its offsets. Sign-off's ``[frozen]`` check holds the pin order to release 1.1's full outline, and the pin check compares the order and the window (``make DESIGN=tone_extractor_compact check-pins``). The positions are in the hand-off view ``tone_extractor_compact.pins``.
+* Bumps: the block's assumed bump grid has its own phase on the compact die, given under Power, which the chip's bump plan must match or exceed.
+* Scan: the compact stitches its own 16 chains, so its test patterns are its own. The spare flip-flops are on no chain.
+* Views: ``make DESIGN=tone_extractor_compact views`` writes them under the file names ``tone_extractor_compact.*``; the cell in them is ``tone_extractor``.
+
 Outlines
 --------
 
@@ -79,9 +92,12 @@ Outlines
    * - ``tone_extractor_short``
      - 280.80 x 269.46
      - 276.48 x 265.14
+   * - ``tone_extractor_compact``
+     - 244.08 x 244.08
+     - 239.76 x 239.76
 
 The core sits 2.16 um inside the die on every side.
-The specification derives both sizes in its floorplan section.
+The specification derives the full and short outlines in its floorplan section and the compact outline in its own section.
 
 Pins
 ----
@@ -166,7 +182,7 @@ We judge the block's static drop with the grid fed at assumed bump sites.
 Each rail has its bumps on a 50 um grid centred on the die, with the ``VSS`` grid 25 um off the ``VDD`` grid in both directions.
 A bump is taken as 16 um wide and feeds every M9 strap of its rail beneath it.
 The short outline's grid follows its own die centre.
-The sites are the ``[power] sources`` of ``signoff/tone_extractor.toml`` and ``signoff/tone_extractor_short.toml``, which ``flow/bumps.tcl`` writes from each floorplan.
+The sites are the ``[power] sources`` of each layout's sign-off configuration, which ``flow/bumps.tcl`` writes from its floorplan.
 Coordinates below are from the south-west corner of each die.
 
 .. list-table::
@@ -193,6 +209,25 @@ Coordinates below are from the south-west corner of each die.
    * - M9 straps, ``VDD`` / ``VSS``
      - 25 / 26
      - 25 / 26
+
+On the compact die a grid centred on the die would give ``VSS`` only 4 x 4 sites, so the compact's grid has its own phase, which places the block on the chip's bump grid.
+One ``VDD`` site stands 9.54 um from the die's west and south edges, which gives each rail 5 x 5 sites whose 16 um bumps lie inside the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - ``tone_extractor_compact``
+   * - ``VDD`` bumps, 5 x 5 (um)
+     - x = 9.54 + 50 i, y = 9.54 + 50 j
+   * - ``VSS`` bumps, 5 x 5 (um)
+     - x = 34.54 + 50 i, y = 34.54 + 50 j
+   * - M9 feed points, ``VDD`` / ``VSS``
+     - 35 / 40
+   * - M8 straps, ``VDD`` / ``VSS``
+     - 22 / 23
+   * - M9 straps, ``VDD`` / ``VSS``
+     - 22 / 23
 
 These sites are assumed by the block and are not part of any chip bump plan.
 The chip's bump plan must offer at least the same density over the block, one bump of each rail per 50 x 50 um, or the block's drop below no longer holds.

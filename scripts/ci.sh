@@ -5,7 +5,8 @@
 # release 1.0's RTL; the ECO on release 1.0's layout and the patched netlist's equivalence with release
 # 1.1's RTL; the short outline, placed from the ECO's layout, to placement; the speed grade, the
 # low-power layout and A0 to placement with their equivalence proofs; A0 to its routed layout, and
-# A1's metal-only patch on it, proved before routing and then routed.
+# A1's metal-only patch on it, proved before routing and then routed; the compact outline to placement
+# with its equivalence proof and early checks.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -74,6 +75,10 @@ step a0-equivalence make equiv DESIGN=tone_extractor_a0 EQUIV_NETLIST=$BUILD/ton
 step a0-early early_checks tone_extractor_a0
 step a1-patch make DESIGN=tone_extractor_a1 $BUILD/tone_extractor_a1/patched.proof
 step a1-route make DESIGN=tone_extractor_a1 $BUILD/tone_extractor_a1/final.odb
+step compact-flow make DESIGN=tone_extractor_compact ci-flow
+step compact-equivalence make equiv DESIGN=tone_extractor_compact EQUIV_NETLIST=$BUILD/tone_extractor_compact/place.v \
+    EQUIV_NAME=place
+step compact-early early_checks tone_extractor_compact
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
