@@ -171,9 +171,9 @@ include scripts/checks.mk
 include scripts/gates.mk
 
 # The outlines that make signoff builds, signs off and checks; a new layout joins the list here and in
-# a chain below.
-OUTLINES := tone_extractor_eco tone_extractor_short tone_extractor_fast tone_extractor_lp tone_extractor_a0 \
-	tone_extractor_a1 tone_extractor_compact
+# a chain below. The newest goes first, so that its miss shows early in a clean run.
+OUTLINES := tone_extractor_compact tone_extractor_eco tone_extractor_short tone_extractor_fast tone_extractor_lp \
+	tone_extractor_a0 tone_extractor_a1
 
 # The layouts judged by sign-off's frozen check alone, and the outline signed off with --release.
 TRIALS := tone_extractor_a0_trial
@@ -203,11 +203,11 @@ digests:
 # Commas join the layouts of a chain, which build in order, each from the one before. Chains share no
 # build folder once the source copies are made, so up to CHAIN_JOBS of them build side by side. Three
 # fit in memory. Release 1.0's full outline and the trials get no views.
-LAYOUT_CHAINS := tone_extractor,tone_extractor_eco,tone_extractor_short \
-	tone_extractor_fast \
-	tone_extractor_lp \
+LAYOUT_CHAINS := tone_extractor_compact \
+	tone_extractor,tone_extractor_eco,tone_extractor_short \
 	tone_extractor_a0,tone_extractor_a1,tone_extractor_a0_trial \
-	tone_extractor_compact
+	tone_extractor_fast \
+	tone_extractor_lp
 LAYOUT_GOALS ?= final views
 LAYOUT_FINAL_ONLY := tone_extractor $(TRIALS)
 CHAIN_JOBS ?= 3

@@ -692,4 +692,6 @@ Pins keep their edges and their order along each edge from the full outline, spr
 The bump sites stay on the 50 um grid of each rail with VSS 25 um off VDD, but the grid's phase is the compact's own: one VDD site stands at (9.54, 9.54) um, which gives each rail 5 x 5 sites whose 16 um bumps lie inside the die (centres at least 8 um in).
 A grid centred on the die would leave VSS 4 x 4 sites.
 The clock enters at the middle of the south edge.
-Spare clusters are A0's (28 of 18 cells), at centres from the registers of the compact's own trial placement.
+Spare clusters hold A0's 18 cells each, at centres from the registers of the compact's own trial placement (F1).
+The weighted means that placed A0's 28 clusters left lone control registers far from every centre, and in the first compact layout a buffer-control capture register in channel 0 lay 45.2 um from its nearest cluster, over the report's 40 um.
+``scripts/spare_plan.py`` therefore takes 24 clusters by the means and adds one at the farthest control register until every control register of the trial placement lies within 25 um of a centre, which gave 33 clusters (594 cells, 1.2% of the 48,798 synthesised instances).

@@ -16,7 +16,8 @@ set bump_origin {9.54 9.54}         ;# 5 x 5 sites of each rail at least 8 um in
 
 # SPARE CELLS
 # A0's cells per cluster, at centres from the registers of the compact outline's own trial
-# placement (flow/tone_extractor_compact_spares.tcl, from scripts/spare_plan.py).
+# placement (flow/tone_extractor_compact_spares.tcl, from scripts/spare_plan.py with --clusters 24
+# --cover-um 25), so that no lone control register is left far from a cluster.
 set spare_plan flow/tone_extractor_compact_spares.tcl
 set spare_masters {
   INVx1_ASAP7_75t_L INVx1_ASAP7_75t_L BUFx2_ASAP7_75t_L
@@ -42,7 +43,10 @@ set macro_clock_parent_feeds 1
 set sram_hold_derate 1.26
 
 # ECO
-set eco_drc_points {}
+# The route left two corner-spacing violations on M3 and M4 in the spine (run compact-2), so the
+# cells beneath move one site and every net is routed again, as in A0.
+set eco_drc_points {151.77 130.20 152.40 129.11}
+set eco_route_every_net 1
 
 # CHECKS
 # Cells and macros over the core: the low-power layout's 9,680 um2 of cells after layout, spares and
