@@ -181,15 +181,17 @@ RELEASE_OUTLINE := tone_extractor_compact
 
 # DIGESTS
 # The final DEFs of release 1.0's full outline (rebuilt for the ECO), of release 1.1's two outlines, of
-# release 1.2's speed grade, of release 1.3's low-power layout and of release 1.4's A0 and A1 keep the
-# SHA-256 digests recorded in eco/, each file's one line that is not a comment.
+# release 1.2's speed grade, of release 1.3's low-power layout, of release 1.4's A0 and A1 and of release
+# 1.5's compact outline keep the SHA-256 digests recorded in eco/, each file's one line that is not a
+# comment.
 DIGESTS := tone_extractor:eco/release_1_0_final_def.sha256 \
 	tone_extractor_eco:eco/release_1_1_eco_final_def.sha256 \
 	tone_extractor_short:eco/release_1_1_short_final_def.sha256 \
 	tone_extractor_fast:eco/release_1_2_fast_final_def.sha256 \
 	tone_extractor_lp:eco/release_1_3_lp_final_def.sha256 \
 	tone_extractor_a0:eco/release_1_4_a0_final_def.sha256 \
-	tone_extractor_a1:eco/release_1_4_a1_final_def.sha256
+	tone_extractor_a1:eco/release_1_4_a1_final_def.sha256 \
+	tone_extractor_compact:eco/release_1_5_compact_final_def.sha256
 
 digests:
 	@status=0; \
