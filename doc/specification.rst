@@ -685,8 +685,9 @@ Cells are planned at a density of 0.6.
 
 The south band is where the compact gains most: the released layouts route no write bus there (98 nets cross its edge against 2,779 at the spine's), so the write buses enter the channels from the spine side, and the band keeps only the south pins.
 No bus is planned over a macro row.
-The spine holds the read buses and the steering's write buses at the planned 75% of its tracks, and M6 over the rows, 863 tracks each, stays for the nets between the channels and the east band that already ran there in the low-power layout (607 at the pair gap).
+The spine's 1,472 nets need 41.3 um at the planned track use, within its 49.08 um, and M6 over the rows, 863 tracks each, stays for the nets between the channels and the east band that already ran there in the low-power layout (607 at the pair gap).
 The scripts set the counts as the floorplan's settings (``flow/tone_extractor_compact.tcl``), and the trials of ``runs/compact_1.rst`` check them against the global route of a placement without spares.
+Those trials never exceeded a gcell edge's tracks, but each left 100 to 400 edges one or two tracks over the planned 75%, mostly in the spine between the two channels, where the steering sits and both wide buses pass.
 
 Pins keep their edges and their order along each edge from the full outline, spread again over the middle 85% of each compact edge (the scan pins too), and the pin check compares the order with the full outline's.
 The bump sites stay on the 50 um grid of each rail with VSS 25 um off VDD, but the grid's phase is the compact's own: one VDD site stands at (9.54, 9.54) um, which gives each rail 5 x 5 sites whose 16 um bumps lie inside the die (centres at least 8 um in).

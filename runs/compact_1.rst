@@ -31,7 +31,7 @@ Trials
 ------
 
 Every trial has release 1.4's synthesis (48,808 cells) and no spares.
-A gcell edge counts when its global route uses more than the 75% of its tracks that the adjustment leaves; no trial had an edge beyond its tracks (``all have free tracks``).
+A gcell edge counts when its global route uses more than the 75% of its tracks that the adjustment leaves; no trial had an edge beyond its tracks.
 
 .. list-table::
    :header-rows: 1
@@ -104,7 +104,7 @@ We did not widen the M5 and M6 straps: M6 is the layer that the spine and the ma
 First layout
 ------------
 
-Two layouts went to routing side by side, with spares at centres from their trial's registers: F1 and F4.
+Two layouts went to routing side by side, with A0's 28 spare clusters at centres from their trial's registers: F1 and F4.
 
 .. list-table::
    :header-rows: 1
@@ -114,7 +114,7 @@ Two layouts went to routing side by side, with spares at centres from their tria
      - route stage, edges over (three global routes)
      - router violations
      - SS setup, FF hold, shift FF hold
-   * - F1 (kept)
+   * - F1 (kept), run compact-1
      - 138 / +60.2 ps
      - 109, 76, 89
      - 0
@@ -126,4 +126,30 @@ Two layouts went to routing side by side, with spares at centres from their tria
      - +130.1, +7.2, +4.3 ps
 
 Both routed clean, and F1 is kept since it is the floorplan derived from the counts and has the lower excess at every global route.
-Its utilization is 57% after layout.
+Its final netlist was proved equal to ``rtl/`` (``make equiv DESIGN=tone_extractor_compact EQUIV_NETLIST=build/tone_extractor_compact/final.v EQUIV_NAME=final``, EQUIVALENT), and a sign-off run without ``--record`` (signoff-compact-1) passed every check but ``record``, which only a recorded run can pass: setup at SS +139.0 ps, hold at FF +6.7 ps, 0 DRC markers, static drop 1.64% (10.3 mV), 67.86 mW, die 59,575 um2, utilization 57.4%.
+
+Spares
+------
+
+The project's checks then failed on the spare report alone::
+
+    buffer control             392    12.5    45.2
+    spare_report: FAIL u_buffer_control.capture[4]$_SDFF_PP0_ lies 45.2 um from its nearest cluster, over 40.0 um
+
+The register is one of the two capture registers in channel 0's north half.
+The trial had placed it 38 um further south, near the channel's mouth, and the weighted means of A0's plan had set no centre near either place.
+On F1's trial placement the means left the farthest control register 59.8 um from every centre, whether with 28, 30, 32 or 34 clusters, so more clusters alone do not close the gap.
+A second plan from the registers of the first layout's placement (28 clusters) failed the same way on its own placement (44.6 um, ``u_classifier.tone_data[79]``), since the registers move with the clusters.
+``scripts/spare_plan.py`` got ``--cover-um``: after the means it adds a cluster at the control register farthest from every centre until each lies within that distance.
+With 24 clusters by the means and a cover of 25 um on F1's trial placement, the plan has 33 clusters (594 cells), and A0's plan is reproduced unchanged without the option.
+The layout with that plan (run compact-2) has every control register within 37.6 um of a cluster, at placement and after routing.
+
+Its route left two corner-spacing markers, on M3 and M4 in the spine at (151.77, 130.20) and (152.40, 129.11) um.
+The ECO stage moves the cells beneath one site east and routes every net again, as for A0 (run compact-3), which leaves the router no violation::
+
+    SS  setup   126.0  tns       0.0  hold   14.7 ps
+    FF  setup   262.9  tns       0.0  hold    7.7 ps
+    shift FF  setup   751.1  hold    7.7 ps
+
+That layout is the one released, and its final DEF digest is in ``eco/release_1_5_compact_final_def.sha256``.
+Its sign-off and checks are those of the clean run of release 1.5 (``runs/release_1_5.rst``).

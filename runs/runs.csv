@@ -175,3 +175,22 @@ release-a1-1,signoff --release on rel14-1's A1: SIGNOFF PASS (30 passed) in 2826
 checks-15-1,utilization.py and check_floorplan.py on rel14-1's placed DEF of the low-power layout with the compact outline's target of 57% and windows of 0.068 to 0.932: FAIL (42.48% against 57 +- 3%; 4 of 32 scan pins outside the scan window); with its own settings: PASS,,,,,,,,a1137d8,checks_1_5.rst
 checks-15-2,utilization.py and check_floorplan.py on rel14-1's placed and final DEFs and make check-utilization and check-pins on its six signed-off layouts: every verdict and figure as in release 1.4 (all pass),,,,,,,,a1137d8,checks_1_5.rst
 checks-15-3,compare_pins.py --order-only --middle-pct 85 of the full outline against a test DEF of the compact outline's pins: PASS; with fft_data[3] and fft_data[4] swapped: FAIL (2 west pins out of order); against the low-power layout's final DEF: FAIL (4 scan pins outside the middle 85%),,,,,,,,a1137d8,checks_1_5.rst
+counts-15-1,scripts/floorplan_counts.py on rel14-1's final DEF of the low-power layout: cell area by region and nets across the macro columns and rows,,,,,,,,9eec766,compact_1.rst
+cal-a0-1,trial global route timing and drop estimate on rel14-1's placed A0 (full outline): 72 edges over the adjusted tracks; setup +80.3 ps at SS; drop 1.93% / 2.34% against sign-off's 1.39%,48846,80.3,0.0,,72,,,uncommitted,compact_1.rst
+trial-F1,compact trial without spares: north band 16.2 um; spine 49.08 um; south band 6.48 um; maps centred; density 0.60,48808,131.1,0.0,,128,,,uncommitted,compact_1.rst
+trial-F2,compact trial F1 with density 0.45,48808,104.6,0.0,,292,,,uncommitted,compact_1.rst
+trial-F3,compact trial: spine 51.24 um; south band 4.32 um; maps beside the spine,48808,155.8,0.0,,403,,,uncommitted,compact_1.rst
+trial-F3b,compact trial: north band 12.96 um; spine 54.48 um; south band 4.32 um; maps beside the spine,48808,148.2,0.0,,255,,,uncommitted,compact_1.rst
+trial-F4,compact trial F3b with the placer's routability aim at 1.0,48808,94.8,0.0,,213,,,uncommitted,compact_1.rst
+trial-F4b,compact trial F1 with the placer's routability aim at 1.0,48808,149.5,0.0,,227,,,uncommitted,compact_1.rst
+trial-F5,compact trial F4 with the west band units' registers held in the west band,48808,8.4,0.0,,3551,,,uncommitted,compact_1.rst
+trial-F5b,compact trial F4b with the west band units' registers held in the west band,48808,38.9,0.0,,4602,,,uncommitted,compact_1.rst
+trial-F6,compact trial F3b with the routability aim at 0.9,48808,130.8,0.0,,241,,,uncommitted,compact_1.rst
+trial-F6b,compact trial F1 with the routability aim at 0.9,48808,132.7,0.0,,193,,,uncommitted,compact_1.rst
+compact-1,compact outline F1 with 28 spare clusters to GDS: router violations 0,48798,127.8,0.0,6.9,89,0,59575,9eec766,compact_1.rst
+signoff-compact-1,signoff run (no --record) on compact-1: SIGNOFF FAIL on record alone (29 passed); drop 1.64%; 67.86 mW,48798,139.0,0.0,6.7,,0,59575,c505a39,compact_1.rst
+checks-compact-1,make checks on compact-1: spare report FAIL (u_buffer_control.capture[4] 45.2 um from its nearest cluster),48798,,,,,,,c505a39,compact_1.rst
+plan-compact-2,spare plan of 28 clusters from compact-1's placement: FAIL at placement (u_classifier.tone_data[79] 44.6 um),48798,,,,,,,uncommitted,compact_1.rst
+compact-2,compact outline with 33 spare clusters (cover 25 um): spare report PASS (37.6 um); route left 2 corner-spacing markers,48798,104.4,0.0,7.6,109,2,59575,uncommitted,compact_1.rst
+compact-3,compact-2 with the ECO reroute of the two markers: router violations 0,48798,126.0,0.0,7.7,,0,59575,c5e7d9b,compact_1.rst
+ci-15a,make ci on a clean clone of c505a39 with only PATH and an empty HOME: 24 of 24 steps pass (3201 s of steps beside layout work),,,,,,,,c505a39,compact_1.rst

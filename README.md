@@ -3,11 +3,28 @@
 Sado-RUX is the 802.11ax uplink OFDMA tone extractor of an 8x8 access point.
 It takes the FFT output of an 80 MHz, eight-chain receiver, two tones of all chains per cycle, decodes the RU allocation (from the HE-SIG-B common field or from a trigger frame's user list written over APB), drops null tones, sends pilots to their own stream and hands each user's data tones, scaled by the user's gain, to one of three equalizer lanes.
 It is one flat block in ASAP7 with ten SRAM macros (two symbol buffers of four 256x256 banks and two 256x32 tone maps) and about 49,000 synthesized instances.
-It is delivered in six layouts: `tone_extractor`, 280.80 x 280.80 um at 1.12 GHz; `tone_extractor_short`, 280.80 x 269.46 um at 1.12 GHz, which gives up the south of the die to the channel estimator; from release 1.2, `tone_extractor_fast`, the full outline's die and pins at 1.28 GHz; from release 1.3, `tone_extractor_lp`, the full outline's die and pins at 1.12 GHz with clock gates on the SRAMs and on the seldom-written registers, at 68.5 mW against 100.0 mW; and from release 1.4, `tone_extractor_a0`, the low-power layout's function and floorplan with 504 spare cells, and `tone_extractor_a1`, its metal-only revision that fixes the SIG-B decode of 484 and 996-tone RUs.
+It is delivered in seven layouts: `tone_extractor`, 280.80 x 280.80 um at 1.12 GHz; `tone_extractor_short`, 280.80 x 269.46 um at 1.12 GHz, which gives up the south of the die to the channel estimator; from release 1.2, `tone_extractor_fast`, the full outline's die and pins at 1.28 GHz; from release 1.3, `tone_extractor_lp`, the full outline's die and pins at 1.12 GHz with clock gates on the SRAMs and on the seldom-written registers, at 68.5 mW against 100.0 mW; from release 1.4, `tone_extractor_a0`, the low-power layout's function and floorplan with 504 spare cells, and `tone_extractor_a1`, its metal-only revision that fixes the SIG-B decode of 484 and 996-tone RUs; and from release 1.5, `tone_extractor_compact`, release 1.4's function at 1.12 GHz in a 244.08 x 244.08 um die, a quarter less area, for a chip that carries two of these blocks.
 
-<img src="doc/layout_eco.png" width="160" alt="Routed layout of release 1.1's full outline: eight symbol-buffer banks in two rows around the spine, tone maps in the west band"> <img src="doc/layout_short.png" width="160" alt="Routed layout of release 1.1's short outline: the same macro rows, the die 11.34 um shorter"> <img src="doc/layout_fast.png" width="160" alt="Routed layout of release 1.2's speed grade: the full outline's floorplan laid out again at 1.28 GHz"> <img src="doc/layout_lp.png" width="160" alt="Routed layout of release 1.3's low-power layout: the full outline's floorplan laid out again with its clock gates"> <img src="doc/layout_a0.png" width="160" alt="Routed layout of release 1.4's base A0: the low-power layout's floorplan with 28 spare clusters"> <img src="doc/layout_a1.png" width="160" alt="Routed layout of release 1.4's A1: A0 with nine spare cells wired into the SIG-B decode, metal and vias only">
+<img src="doc/layout_eco.png" width="160" alt="Routed layout of release 1.1's full outline: eight symbol-buffer banks in two rows around the spine, tone maps in the west band"> <img src="doc/layout_short.png" width="160" alt="Routed layout of release 1.1's short outline: the same macro rows, the die 11.34 um shorter"> <img src="doc/layout_fast.png" width="160" alt="Routed layout of release 1.2's speed grade: the full outline's floorplan laid out again at 1.28 GHz"> <img src="doc/layout_lp.png" width="160" alt="Routed layout of release 1.3's low-power layout: the full outline's floorplan laid out again with its clock gates"> <img src="doc/layout_a0.png" width="160" alt="Routed layout of release 1.4's base A0: the low-power layout's floorplan with 28 spare clusters"> <img src="doc/layout_a1.png" width="160" alt="Routed layout of release 1.4's A1: A0 with nine spare cells wired into the SIG-B decode, metal and vias only"> <img src="doc/layout_compact.png" width="140" alt="Routed layout of release 1.5's compact outline: the same two macro rows in a 244 um die, with narrow bands and channels">
 
-The routed layouts: release 1.1's full outline, release 1.1's short outline, release 1.2's speed grade, release 1.3's low-power layout, and release 1.4's A0 and A1, left to right, drawn by `make doc/layout_<name>.png` from final DEFs that the clean run rel14-1 rebuilt byte for byte. `doc/layout.png` is release 1.0's full outline (`make doc/layout.png`).
+The routed layouts: release 1.1's full outline, release 1.1's short outline, release 1.2's speed grade, release 1.3's low-power layout, release 1.4's A0 and A1, and release 1.5's compact outline, left to right at one scale, drawn by `make doc/layout_<name>.png` from final DEFs that keep their recorded digests. `doc/layout.png` is release 1.0's full outline (`make doc/layout.png`).
+
+## Release 1.5
+
+Release 1.5 is the build of commit `@COMMIT@`; the later commits change only documents and run records.
+@VERDICT@
+
+- @CLEANRUN@
+- The floorplan, its trials and the first layouts are recorded in [runs/compact_1.rst](runs/compact_1.rst), and the clean run in [runs/release_1_5.rst](runs/release_1_5.rst); the compact outline's figures below come from them.
+
+What changed since release 1.4:
+
+- **The compact outline.** Release 1.4's RTL (`ID` version 3) at 1.12 GHz in a 244.08 um square die, 59,575 um2 against 78,849 um2, at 57.4% utilization. The two macro rows keep their order and orientations. Every band, channel and the spine is sized from the nets that cross it and the cells that sit in it, counted on the low-power layout (specification, Compact outline): the south band, which no write bus crosses in the released layouts, shrinks from 35.5 to 6.48 um, the north band from 26.4 to 16.2 um, the channels from 20 to 14.04 um, and the spine grows from 46.6 to 49.08 um.
+- **Trials before routing.** Ten trial placements without spares were routed globally, timed and given a drop estimate before any detailed route. The global route never exceeded a gcell edge's tracks, but every trial left 100 to 400 edges one or two tracks over the 75% that the route stage plans (128 for the kept floorplan), and detailed routing was started with that excess (Status). `make DESIGN=tone_extractor_compact trial` and `congestion-map` redo them, and `doc/congestion_compact_trial.png` is the kept trial's map.
+- **Pins and bumps.** Every pin keeps its edge and its order from the full outline, spread over the middle 85% of each compact edge; sign-off's frozen check and the pin check hold the order. The assumed bump grid has its own phase on the compact die, with 5 x 5 sites for each rail (integration notes).
+- **Spares.** 33 clusters of A0's 18 cells (594 cells), from the compact trial placement's registers. A0's plan of 28 clusters by weighted means left a capture register 45.2 um from every cluster in the first layout, so the plan now adds clusters until every control register lies within 25 um of one on the trial.
+- **Per-layout checks and the clean run.** The planned utilization and its tolerance are settings of each layout. The source copies of earlier releases are made once, and `make signoff` builds the layout chains side by side, then runs every sign-off, check and release run one at a time and logs each step's length.
+- **The run table** no longer names the equivalence tool outside `tools/`.
 
 ## Release 1.4
 
@@ -26,7 +43,7 @@ What changed since release 1.3:
 - **A1.** The patch was found at internal points by simulation: six users-mismatch signals of A0's decode take constants, one input takes an existing net, and three small cones on 9 spare cells mend the presence of the 484 and 996-tone RUs; the `ID` bit moves to a spare tie. It was proved equal to release 1.4's RTL before routing, routes 33 nets and changes 13 masks, M1 to M7 and V1 to V6. At sign-off A1's worst setup at SS is +140.9 ps against A0's +145.9 ps, and hold at FF +7.4 ps in both, so every patched path meets both.
 - **Sources of record.** `rtl/` holds release 1.4. A0's sources come from it by `eco/release_a0.patch`, release 1.3's from A0's by `eco/release_1_3.patch`, and releases 1.1 and 1.0 as before, each applied to a copy that its layout builds, checks and signs off from.
 
-Release 1.3 remains the build of commit `248d034` (run rel13-2, [runs/release_1_3.rst](runs/release_1_3.rst)), release 1.2 that of `66ba32b` (run rel12-2, [runs/release_1_2.rst](runs/release_1_2.rst)), release 1.1 that of `f219b80` (run rel11-3, [runs/release_1_1.rst](runs/release_1_1.rst)) and release 1.0 that of `df306f7` (layouts of `a5dbea1`, [runs/release_1.rst](runs/release_1.rst)). `make release-1.0`, `make eco-final`, `make short-final`, `make DESIGN=tone_extractor_fast final` and `make DESIGN=tone_extractor_lp final` rebuild their layouts from this commit with the recorded digests.
+Release 1.4 remains the build of commit `f7a2a6e` (run rel14-1, [runs/release_1_4.rst](runs/release_1_4.rst)), release 1.3 that of `248d034` (run rel13-2, [runs/release_1_3.rst](runs/release_1_3.rst)), release 1.2 that of `66ba32b` (run rel12-2, [runs/release_1_2.rst](runs/release_1_2.rst)), release 1.1 that of `f219b80` (run rel11-3, [runs/release_1_1.rst](runs/release_1_1.rst)) and release 1.0 that of `df306f7` (layouts of `a5dbea1`, [runs/release_1.rst](runs/release_1.rst)). `make release-1.0`, `make eco-final`, `make short-final`, `make DESIGN=tone_extractor_fast final`, `make DESIGN=tone_extractor_lp final`, `make DESIGN=tone_extractor_a0 final` and `make DESIGN=tone_extractor_a1 final` rebuild their layouts from this commit with the recorded digests.
 
 ## Targets and results
 
@@ -94,7 +111,7 @@ Open:
 
 ## Building and testing
 
-The test command is `make ci`. It runs the reference model's checks, makes the earlier releases' sources with the reverse patches, runs the sign-off command's lock, design, bench, coverage and mutant checks on release 1.4's RTL (A1's configuration), release 1.0's full outline through global placement with the constraint, macro, supply and floorplan checks and the equivalence proof of its placed netlist, the ECO on release 1.0's layout with the proof of the patched netlist against release 1.1's RTL, the short outline, the speed grade, the low-power layout and A0 through global placement with the proofs of the last three, and the sign-off command's early checks on the five placed DEFs. It then takes A0 to its routed layout, derives A1's patch, proves it against release 1.4's RTL and routes it. It ends with a line `N passed, N failed`. At release 1.4 it took 35 minutes on 15 cores (2,130 s, 21 of 21 steps, on a clean clone of `f7a2a6e` with only PATH and an empty HOME, beside the clean `make signoff`). The function step's verdict is SIGNOFF PARTIAL, since it runs only part of sign-off, which the step accepts.
+The test command is `make ci`. It runs the reference model's checks, makes the earlier releases' sources with the reverse patches, runs the sign-off command's lock, design, bench, coverage and mutant checks on release 1.4's RTL (A1's configuration), release 1.0's full outline through global placement with the constraint, macro, supply and floorplan checks and the equivalence proof of its placed netlist, the ECO on release 1.0's layout with the proof of the patched netlist against release 1.1's RTL, the short outline, the speed grade, the low-power layout and A0 through global placement with the proofs of the last three, and the sign-off command's early checks on the five placed DEFs. It then takes A0 to its routed layout, derives A1's patch, proves it against release 1.4's RTL and routes it, and takes the compact outline through global placement with its floorplan checks, the proof of its placed netlist and its early checks. It ends with a line `N passed, N failed`. At release 1.5 its 24 steps passed on a clean clone of `c505a39` with only PATH and an empty HOME in 3,201 s, beside layout and sign-off work on the same cores (run ci-15a); at release 1.4, alone but for the clean run, 21 steps took 2,130 s. The function step's verdict is SIGNOFF PARTIAL, since it runs only part of sign-off, which the step accepts.
 
 | command | result |
 |---|---|
@@ -109,9 +126,12 @@ The test command is `make ci`. It runs the reference model's checks, makes the e
 | `make DESIGN=tone_extractor_a0 final` | release 1.4's base A0 to GDS (`build/tone_extractor_a0/`) |
 | `make DESIGN=tone_extractor_a1 final` | A1: the patch (`patch`), its proofs before routing (`build/tone_extractor_a1/patched.proof`), the connections on A0's routed database, the route of the changed nets and the GDS |
 | `make DESIGN=tone_extractor_a0_trial final` | the routing trial on A0 |
+| `make DESIGN=tone_extractor_compact final` | release 1.5's compact outline to GDS (`build/tone_extractor_compact/`) |
+| `make DESIGN=<layout> trial` | global route, setup at SS and a static drop estimate on the placed layout, before the clock tree (`build/<layout>/trial.log`, `reports/trial_*`) |
+| `make DESIGN=<layout> congestion-map` | the trial's route guides binned against the adjusted tracks, as `build/<layout>/congestion.png` and the worst bins |
 | `make DESIGN=<layout> views` | the hand-off views in `build/<layout>/views/` (`short-views` for the short outline) |
-| `make DESIGN=<layout> checks` | the project's own checks: scan flush, four-state reset simulation, the bench's reset run from a known start, utilization, SLVT share, clock trees, pin comparison, bench figures, views, the wire bound of the short outline, the clock-gate shares and standard-cell power of the low-power layout, A0 and A1, the spare report of A0 and A1, and A1's mask list |
-| `make digests` | the seven final DEFs (releases 1.0 to 1.4) against their recorded SHA-256 digests |
+| `make DESIGN=<layout> checks` | the project's own checks: scan flush, four-state reset simulation, the bench's reset run from a known start, utilization, SLVT share, clock trees, pin comparison, bench figures, views, the wire bound of the short outline, the clock-gate shares and standard-cell power of the low-power layout, A0, A1 and the compact outline, their spare report but for the low-power layout's, and A1's mask list |
+| `make digests` | the eight final DEFs (releases 1.0 to 1.5) against their recorded SHA-256 digests |
 | `make layouts` | the layouts of `LAYOUT_CHAINS` in the Makefile to GDS, with views but for release 1.0's full outline and the routing trial, up to `CHAIN_JOBS` (3) chains side by side and each chain in order. Each layout's output goes to `build/logs/<layout>.log`. |
 | `make signoff` | from a clean checkout: the source copies, `make layouts`, the digests, the routing trial's frozen check, sign-off with `--record` on each layout of `OUTLINES` one at a time, the own checks on each, then `--release` on `RELEASE_OUTLINE`. The start, end and length of each step go to `build/logs/steps.log`. |
 
@@ -121,8 +141,8 @@ Synthesis, place and route, simulation and equivalence run on the tools describe
 
 ## Documents
 
-- [doc/specification.rst](doc/specification.rst): data flow, pipeline and latency, units, memories, allocation decoder, clocks, resets, floorplan, power grid, clock tree, RTL freeze, the functional ECO, the short outline, the speed grade, power recovery, the clock-gate bounds and the metal-only fix.
+- [doc/specification.rst](doc/specification.rst): data flow, pipeline and latency, units, memories, allocation decoder, clocks, resets, floorplan, power grid, clock tree, RTL freeze, the functional ECO, the short outline, the speed grade, power recovery, the clock-gate bounds, the metal-only fix and the compact outline.
 - [doc/interface.rst](doc/interface.rst): ports, registers, interrupt events, the outputs in an rx reset and the outcome of every case where requests meet.
 - [doc/design_review.rst](doc/design_review.rst): review findings and the tests that cover them.
-- [doc/integration.rst](doc/integration.rst): what releases 1.1 to 1.4 change for the chip, the mask change list of release 1.4, outlines, pins, supplies, clocks, resets, modes, port budgets and hand-off views.
+- [doc/integration.rst](doc/integration.rst): what releases 1.1 to 1.5 change for the chip, the mask change list of release 1.4, outlines, pins, supplies, clocks, resets, modes, port budgets and hand-off views.
 - [runs/](runs/): the table of layout and sign-off runs and a record of each run that decided something.
