@@ -1,2 +1,2 @@
-# SHA-256 of release 1.5's compact outline final DEF (build/tone_extractor_compact/final.def), built from commit c5e7d9b
-2c1272561bb2ce2fd5a05f72b5f86b527b02263c29f053d904896a1f1078d738
+# SHA-256 of release 1.5's compact outline final DEF (build/tone_extractor_compact/final.def), with the ECO of the DRC marker of run rel15-1 (run compact-4)
+34d2514e94ab913f41e0b6253f5e524ad7463ab96b8c27002ba0133fa45af2fa

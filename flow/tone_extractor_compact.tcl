@@ -43,9 +43,10 @@ set macro_clock_parent_feeds 1
 set sram_hold_derate 1.26
 
 # ECO
-# The route left two corner-spacing violations on M3 and M4 in the spine (run compact-2), so the
-# cells beneath move one site and every net is routed again, as in A0.
-set eco_drc_points {151.77 130.20 152.40 129.11}
+# The route left two corner-spacing violations on M3 and M4 in the spine (run compact-2), and
+# sign-off's DRC found one marker of rule V0.M1.AUX.3 in the west band on the routed layout (run
+# rel15-1). The cells beneath move one site and every net is routed again, as in A0.
+set eco_drc_points {151.77 130.20 152.40 129.11 27.19 196.96}
 set eco_route_every_net 1
 
 # CHECKS
