@@ -213,14 +213,14 @@ Bench runs are named by their ``+test`` plusarg in ``design.json``.
      - Every layout stamp of an earlier release ran the phony chain of source copies, which removed and patched the copies again, so a build beside a sign-off run could remove the RTL that the run read, and two short-outline builds could start two ECO builds into one folder.
      - high
      - The source copies are files made once, redone only when their inputs' content changes, and the stamps depend on them. ``make signoff`` makes them alone first and then builds only chains that share no folder side by side.
-     - the release 1.5 clean run and its seven digests; the layouts of the released chains built two at a time to their digests (run layouts-15-1)
+     - the clean run rel15-1: copies made once, three chains side by side, all eight digests kept (``runs/release_1_5.rst``)
    * - 41
      - Sign-off runs side by side ran out of memory (runs rel11-2 and rel12-1), and a killed run fails the clean run.
      - medium
      - ``make signoff`` runs the record runs, the own checks and the release run one at a time with nothing beside them, and logs each step's length.
-     - the release 1.5 clean run
+     - the clean run rel15-1 ran its first record run alone and logged every step; a whole clean run of release 1.5 is still to come (README, Status)
    * - 42
      - On a 244.08 um die a 50 um bump grid centred on the die gives ``VSS`` 16 sites, so each feed point of that rail would carry about 5.4 mA at 67.9 mW against A0's 3.1 mA, near the 3% limit.
      - medium
      - The compact outline's grid phase is its own setting (``bump_origin``), with 5 x 5 sites of each rail at least 8 um inside the die, stated in the integration notes. The drop was estimated on the trial placement, and the straps were kept (``runs/compact_1.rst``).
-     - the trial's drop estimate; sign-off's ir check on the compact outline
+     - the trial's drop estimate; sign-off's ir check on the compact outline, 1.55% (run signoff-compact-2)

@@ -151,5 +151,13 @@ The ECO stage moves the cells beneath one site east and routes every net again, 
     FF  setup   262.9  tns       0.0  hold    7.7 ps
     shift FF  setup   751.1  hold    7.7 ps
 
+The clean run rel15-1 rebuilt this layout to its digest and its record run found one marker of rule V0.M1.AUX.3 at (27.19, 196.96) um, in the west band, in a window that our first run had not drawn on the first layout.
+The point joined the ECO points, so the stage moves the cells under all three points and routes every net again (run compact-4, commit ``0e24e3e``)::
+
+    SS  setup   126.4  tns       0.0  hold   16.9 ps
+    FF  setup   262.9  tns       0.0  hold    7.7 ps
+    shift FF  setup   749.9  hold    7.7 ps
+
+Every control register stays within 37.6 um of a cluster.
 That layout is the one released, and its final DEF digest is in ``eco/release_1_5_compact_final_def.sha256``.
-Its sign-off and checks are those of the clean run of release 1.5 (``runs/release_1_5.rst``).
+Its sign-off, checks and release run are in ``runs/release_1_5.rst``.

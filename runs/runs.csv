@@ -194,3 +194,9 @@ plan-compact-2,spare plan of 28 clusters from compact-1's placement: FAIL at pla
 compact-2,compact outline with 33 spare clusters (cover 25 um): spare report PASS (37.6 um); route left 2 corner-spacing markers,48798,104.4,0.0,7.6,109,2,59575,uncommitted,compact_1.rst
 compact-3,compact-2 with the ECO reroute of the two markers: router violations 0,48798,126.0,0.0,7.7,,0,59575,c5e7d9b,compact_1.rst
 ci-15a,make ci on a clean clone of c505a39 with only PATH and an empty HOME: 24 of 24 steps pass (3201 s of steps beside layout work),,,,,,,,c505a39,compact_1.rst
+rel15-1,make signoff of c87bdc2 on a fresh clone with the locked files beside it: copies once; eight layouts in three chains (1747 s); eight digests OK; trial frozen PASS; compact record run FAIL on one V0.M1.AUX.3 marker (1435 s); stopped after 58 minutes,48798,133.8,0.0,7.2,,1,59575,c87bdc2,release_1_5.rst
+compact-4,compact-3 with the rel15-1 marker added to the ECO points: router violations 0,48798,126.4,0.0,7.7,,0,59575,0e24e3e,compact_1.rst
+signoff-compact-2,signoff run --record on compact-4: SIGNOFF PASS (29 passed); drop 1.55%; 67.53 mW; lock 3 of 3,48798,134.2,0.0,7.5,,0,59575,0e24e3e,release_1_5.rst
+checks-compact-2,make checks on compact-4: every check passes (clock-tree slew 58.5 ps at SS; spares 37.6 um; pins in order and within the middle 85%; standard cells 64.4%),48798,,,,,,,0e24e3e,release_1_5.rst
+release-compact-1,signoff run --release on compact-4: SIGNOFF PASS (30 passed with the lock and the record) in 1451 s,48798,134.2,0.0,7.5,,0,59575,0e24e3e,release_1_5.rst
+equiv-compact-2,the equivalence proof of compact-4's final netlist against rtl/: EQUIVALENT,48798,,,,,,,0e24e3e,release_1_5.rst

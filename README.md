@@ -11,11 +11,23 @@ The routed layouts: release 1.1's full outline, release 1.1's short outline, rel
 
 ## Release 1.5
 
-Release 1.5 is the build of commit `@COMMIT@`; the later commits change only documents and run records.
-@VERDICT@
+Release 1.5 is **not closed**: its layouts are those of commit `0e24e3e`, and one clean `make signoff` of that commit, which the release needs, has not been run yet.
 
-- @CLEANRUN@
-- The floorplan, its trials and the first layouts are recorded in [runs/compact_1.rst](runs/compact_1.rst), and the clean run in [runs/release_1_5.rst](runs/release_1_5.rst); the compact outline's figures below come from them.
+- `tone_extractor_compact` is **signed off** on its own runs of `0e24e3e`: `signoff run --record` gave SIGNOFF PASS with the lock passing (run signoff-compact-2, 29 passed), the project's own checks all passed on it (checks-compact-2), and `signoff run --release` passed on it with the lock and the record (run release-compact-1, 30 passed, 1,451 s). Its final netlist is proved equal to `rtl/` by the equivalence proof (run equiv-compact-2) and by sign-off's equiv and rtl checks.
+- The clean run rel15-1 of `c87bdc2` made the source copies once, built all eight layouts in three chains side by side to their recorded digests in 29 minutes, and passed the routing trial's frozen check. Its first record run, the compact outline's, failed on one DRC marker of rule V0.M1.AUX.3, and the run was stopped there. The marker went into the compact outline's ECO points (`0e24e3e`), which changed only that layout. The six released layouts keep their digests, and their sign-off stands from rel14-1.
+- The floorplan, its trials and the layouts of the compact outline are recorded in [runs/compact_1.rst](runs/compact_1.rst), and the clean run in [runs/release_1_5.rst](runs/release_1_5.rst); the compact outline's figures below come from them.
+
+The compact outline against the low-power layout, whose limits it keeps but for the die:
+
+| figure | `tone_extractor_lp` | `tone_extractor_compact` | change |
+|---|---|---|---|
+| die | 78,848.6 um2 | 59,575.0 um2 | -24.4% |
+| utilization | 43.2% | 57.3% | +14.1 points |
+| total wire length | 907,349 um | 811,981 um | -10.5% |
+| gcell edges over the adjusted tracks, route stage | 418 / 390 / 336 | 122 / 109 / 109 | |
+| static IR drop at SS | 1.43% | 1.55% | +0.12 points |
+| power at the workload, SS | 68.5 mW | 67.5 mW | -1.5% |
+| setup at SS, hold at FF | +133.3 ps, +6.0 ps | +134.2 ps, +7.5 ps | |
 
 What changed since release 1.4:
 
@@ -47,40 +59,42 @@ Release 1.4 remains the build of commit `f7a2a6e` (run rel14-1, [runs/release_1_
 
 ## Targets and results
 
-Release 1.4, from the runs above. `tone_extractor` is the full outline's ECO (`tone_extractor_eco` in the build and in sign-off); its layout, the short outline's, the speed grade's and the low-power layout's are the released ones, byte for byte, and their figures are those of release 1.3 but for the coverage, which the extended bench raised. A0 and A1 are judged against the low-power layout's targets.
+Release 1.5, from the runs above. The six released layouts' figures are those of release 1.4 (clean run rel14-1), whose layouts they are, byte for byte; the compact outline's come from its sign-off run signoff-compact-2 and its checks. `tone_extractor` is the full outline's ECO (`tone_extractor_eco` in the build and in sign-off); its layout, the short outline's, the speed grade's and the low-power layout's are the released ones, byte for byte, and their figures are those of release 1.3 but for the coverage, which the extended bench raised. A0 and A1 are judged against the low-power layout's targets, and the compact outline against the same targets with its own die.
 
-| target | required | `tone_extractor` | `tone_extractor_short` | `tone_extractor_fast` | `tone_extractor_lp` | `tone_extractor_a0` | `tone_extractor_a1` | source |
-|---|---|---|---|---|---|---|---|---|
-| sign-off verdict, both modes, every corner | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS | `signoff run` with `--record`, and `--release` for A0 and A1 |
-| clock rx_clk | 0.8928 ns; speed grade 0.78125 ns | met | met | met | met | met | met | sign-off slack |
-| setup slack, func, SS / TT / FF | >= 0 | +149.1 / +226.8 / +262.8 ps | +166.7 / +233.5 / +267.5 ps | +61.5 / +128.1 / +160.7 ps | +133.3 / +214.0 / +252.5 ps | +145.9 / +239.1 / +270.9 ps | +140.9 / +238.7 / +271.7 ps | sign-off slack |
-| hold slack, func, SS / TT / FF | >= 0 | +10.1 / +15.1 / +5.8 ps | +23.9 / +13.5 / +6.8 ps | +21.9 / +15.0 / +7.7 ps | +17.4 / +11.7 / +6.0 ps | +10.1 / +13.8 / +7.4 ps | +9.9 / +13.4 / +7.4 ps | sign-off slack |
-| setup and hold, shift mode (worst corner) | >= 0 | +676.5 / +5.8 ps | +666.5 / +6.8 ps | +555.4 / +7.7 ps | +677.6 / +6.0 ps | +661.3 / +7.4 ps | +661.3 / +7.4 ps | sign-off slack |
-| latency, last beat to first tone on every lane | <= 11 cycles | 10 (RTL), 10 (final netlist) | 10 (final netlist) | 10 (final netlist) | 10 (RTL), 10 (final netlist) | 10 (RTL), 10 (final netlist) | 10 (RTL), 10 (final netlist) | sign-off bench and gate simulation; scripts/bench_figures.py |
-| symbol period | <= 512 cycles | 512 (RTL), 512 (final netlist) | 512 (final netlist) | 512 (final netlist) | 512 (RTL), 512 (final netlist) | 512 (RTL), 512 (final netlist) | 512 (RTL), 512 (final netlist) | sign-off bench and gate simulation; scripts/bench_figures.py |
-| power at the workload (seed-1 `workload` run), SS | (reported); low-power layouts <= 90.0 mW | 100.0 mW, estimate | 100.3 mW, estimate | 109.1 mW, estimate | 68.5 mW, estimate | 67.9 mW, estimate | 67.9 mW, estimate | sign-off power and goals |
-| standard-cell power (power less macro power) | low-power layouts <= 85% of the full outline's | 34.1 mW | - | - | 22.6 mW (66.4%) | 22.3 mW (65.4%) | 22.3 mW (65.4%) | scripts/power_classes.py (check-power) |
-| clock-gate enabled shares | within the specification's bounds | - | - | - | within bounds on RTL and final netlist; every SRAM clock through its own gate | the same | the same | scripts/gate_share.py (check-gates) |
-| static IR drop at SS | <= 3% | 2.22% (14.0 mV), estimate | 2.62% (16.5 mV), estimate | 2.62% (16.5 mV), estimate | 1.43% (9.0 mV), estimate | 1.39% (8.7 mV), estimate | 1.39% (8.7 mV), estimate | sign-off ir |
-| SLVT share of cells | <= 35% | 0.93% (571 of 61560) | 2.91% (1754 of 60239) | 0.48% (292 of 61148) | 0.66% (420 of 63488) | 0.94% (590 of 62901) | 0.94% (590 of 62901) | scripts/slvt_share.py |
-| four-state reset simulation | no control output unknown | pass on RTL and final netlist | pass on RTL and final netlist | pass on RTL and final netlist | pass on RTL and final netlist | pass on RTL and final netlist | pass on RTL and final netlist | tools/sim_reset.sh |
-| bench run `+test=reset_access +seed=11` from a known start (left out of sign-off's twelve) | BENCH PASS | pass on RTL and final netlist | pass on RTL and final netlist | pass on RTL and final netlist at 0.78125 ns | pass on RTL and final netlist | pass on RTL and final netlist | pass on RTL and final netlist | tools/sim_bench.sh (check-reset-run) |
-| utilization | 42% at the start; short <= 48% | 43.0% | 44.8% | 43.0% | 43.2% | 43.3% | 43.3% | scripts/utilization.py |
-| die area | <= 78,849 um2; short <= 75,694.7 um2 | 78,848.6 um2 (280.8 x 280.8 um) | 75,664.4 um2 (280.8 x 269.46 um) | 78,848.6 um2 (280.8 x 280.8 um) | 78,848.6 um2 (280.8 x 280.8 um) | 78,848.6 um2 (280.8 x 280.8 um) | 78,848.6 um2 (280.8 x 280.8 um) | sign-off goals |
-| clock pin slew at TT | <= 60 ps | 32.0 ps | 31.3 ps | 34.4 ps | 37.4 ps | 32.1 ps | 32.1 ps | sign-off clocks |
-| clock-tree pin slew, rx_clk, SS / TT / FF | <= 60 ps | 48.7 / 38.2 / 33.4 ps | 58.9 / 39.5 / 31.1 ps | 57.5 / 39.2 / 35.9 ps | 58.3 / 39.0 / 35.5 ps | 58.8 / 42.1 / 38.0 ps | 58.8 / 42.1 / 38.0 ps | scripts/clock_tree.py |
-| port register skew from the mean arrival | <= 44.6 ps; speed grade <= 39.1 ps | 9.0 ps | 10.0 ps | 11.6 ps | 16.2 ps | 13.0 ps | 12.9 ps | sign-off clocks |
-| DRC, LVS | clean | 0 markers beyond the stock rules; LVS clean | 0 markers beyond the stock rules; LVS clean | 0 markers beyond the stock rules; LVS clean | 0 markers beyond the stock rules; LVS clean | 0 markers beyond the stock rules; LVS clean | 0 markers beyond the stock rules; LVS clean | sign-off drc, lvs |
-| line and branch coverage | >= 90% | 99.0% / 97.8% | (same RTL and bench) | (same RTL and bench) | 99.0% / 97.5% | 99.0% / 97.5% | 99.0% / 97.5% | sign-off coverage |
-| mutants caught, all / control | >= 85% / 70% | 96.7% / 95.0% | (same RTL and bench) | (same RTL and bench) | 93.3% / 85.0% | 93.3% / 85.0% | 93.3% / 85.0% | sign-off mutants |
-| pins | 0 moved | 0 of 1746 moved against release 1.0 | 0 of 1746 moved against the full outline | 0 of 1746 moved against the full outline | 0 of 1746 moved against the full outline | 0 of 1746 moved against the full outline | 0 of 1746 moved against the full outline; kept from A0 | scripts/compare_pins.py; sign-off frozen |
-| short outline's wire against the full outline's, scan inputs / total | <= +10% / +5% | - | -11.8% / -0.3% | - | - | - | - | scripts/wire_bound.py |
-| ECO: cells added / removed / moved | goals of the ECO | 168 / 46 / 0 (at most 200 / 50 / 0) | - | - | - | - | 0 / 0 / 0 (at most 0 / 0 / 0) | sign-off frozen and goals |
-| nets routed again | A1: the trial's one for each changed net | 4,891 for a 317-net patch | - | - | - | trial: 6 for 6 changed | 33 for 33 changed (at most 33) | sign-off frozen and goals |
-| base layers against A0 | A1: unchanged | - | - | - | - | - | 0 changes; 13 masks differ, all metal and via (M1 to M7, V1 to V6) | sign-off frozen; scripts/mask_list.py (check-masks) |
-| spare cells | about 1% of the instances, near the control logic | - | - | - | - | 504 in 28 clusters (1.03% of 48,846); every control register within 33.9 um of a cluster (at most 40) | 9 used by the patch, 495 free | scripts/spare_report.py (check-spares) |
-| scan flush through every chain | 16 chains | 16 chains, 13485 flops | 16 chains, 13485 flops | 16 chains, 13485 flops | 16 chains, 13491 flops | 16 chains, 13491 flops | 16 chains, 13491 flops | scripts/scan_flush.py |
-| final DEF digest | recorded SHA-256 | equal | equal | equal | equal | equal (recorded before rel14-1) | equal (recorded before rel14-1) | make digests |
+| target | required | `tone_extractor` | `tone_extractor_short` | `tone_extractor_fast` | `tone_extractor_lp` | `tone_extractor_a0` | `tone_extractor_a1` | `tone_extractor_compact` | source |
+|---|---|---|---|---|---|---|---|---|---|
+| sign-off verdict, both modes, every corner | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS, on its own runs (the clean run is open) | `signoff run` with `--record`, and `--release` for A0, A1 and the compact outline |
+| clock rx_clk | 0.8928 ns; speed grade 0.78125 ns | met | met | met | met | met | met | met | sign-off slack |
+| setup slack, func, SS / TT / FF | >= 0 | +149.1 / +226.8 / +262.8 ps | +166.7 / +233.5 / +267.5 ps | +61.5 / +128.1 / +160.7 ps | +133.3 / +214.0 / +252.5 ps | +145.9 / +239.1 / +270.9 ps | +140.9 / +238.7 / +271.7 ps | +134.2 / +226.5 / +261.3 ps | sign-off slack |
+| hold slack, func, SS / TT / FF | >= 0 | +10.1 / +15.1 / +5.8 ps | +23.9 / +13.5 / +6.8 ps | +21.9 / +15.0 / +7.7 ps | +17.4 / +11.7 / +6.0 ps | +10.1 / +13.8 / +7.4 ps | +9.9 / +13.4 / +7.4 ps | +17.8 / +14.4 / +7.5 ps | sign-off slack |
+| setup and hold, shift mode (worst corner) | >= 0 | +676.5 / +5.8 ps | +666.5 / +6.8 ps | +555.4 / +7.7 ps | +677.6 / +6.0 ps | +661.3 / +7.4 ps | +661.3 / +7.4 ps | +626.9 / +7.5 ps | sign-off slack |
+| latency, last beat to first tone on every lane | <= 11 cycles | 10 (RTL), 10 (final netlist) | 10 (final netlist) | 10 (final netlist) | 10 (RTL), 10 (final netlist) | 10 (RTL), 10 (final netlist) | 10 (RTL), 10 (final netlist) | 10 (RTL), 10 (final netlist) | sign-off bench and gate simulation; scripts/bench_figures.py |
+| symbol period | <= 512 cycles | 512 (RTL), 512 (final netlist) | 512 (final netlist) | 512 (final netlist) | 512 (RTL), 512 (final netlist) | 512 (RTL), 512 (final netlist) | 512 (RTL), 512 (final netlist) | 512 (RTL), 512 (final netlist) | sign-off bench and gate simulation; scripts/bench_figures.py |
+| power at the workload (seed-1 `workload` run), SS | (reported); low-power layouts <= 90.0 mW | 100.0 mW, estimate | 100.3 mW, estimate | 109.1 mW, estimate | 68.5 mW, estimate | 67.9 mW, estimate | 67.9 mW, estimate | 67.5 mW, estimate | sign-off power and goals |
+| standard-cell power (power less macro power) | low-power layouts <= 85% of the full outline's | 34.1 mW | - | - | 22.6 mW (66.4%) | 22.3 mW (65.4%) | 22.3 mW (65.4%) | 21.9 mW (64.4%) | scripts/power_classes.py (check-power) |
+| clock-gate enabled shares | within the specification's bounds | - | - | - | within bounds on RTL and final netlist; every SRAM clock through its own gate | the same | the same | the same | scripts/gate_share.py (check-gates) |
+| static IR drop at SS | <= 3% | 2.22% (14.0 mV), estimate | 2.62% (16.5 mV), estimate | 2.62% (16.5 mV), estimate | 1.43% (9.0 mV), estimate | 1.39% (8.7 mV), estimate | 1.39% (8.7 mV), estimate | 1.55% (9.8 mV), estimate | sign-off ir |
+| SLVT share of cells | <= 35% | 0.93% (571 of 61560) | 2.91% (1754 of 60239) | 0.48% (292 of 61148) | 0.66% (420 of 63488) | 0.94% (590 of 62901) | 0.94% (590 of 62901) | 0.57% (352 of 61862) | scripts/slvt_share.py |
+| four-state reset simulation | no control output unknown | pass on RTL and final netlist | pass on RTL and final netlist | pass on RTL and final netlist | pass on RTL and final netlist | pass on RTL and final netlist | pass on RTL and final netlist | pass on RTL and final netlist | tools/sim_reset.sh |
+| bench run `+test=reset_access +seed=11` from a known start (left out of sign-off's twelve) | BENCH PASS | pass on RTL and final netlist | pass on RTL and final netlist | pass on RTL and final netlist at 0.78125 ns | pass on RTL and final netlist | pass on RTL and final netlist | pass on RTL and final netlist | pass on RTL and final netlist | tools/sim_bench.sh (check-reset-run) |
+| utilization | 42% at the start; short <= 48%; compact as planned, 57 +- 3% | 43.0% | 44.8% | 43.0% | 43.2% | 43.3% | 43.3% | 57.3% (planned 57 +- 3%) | scripts/utilization.py |
+| die area | <= 78,849 um2; short <= 75,694.7 um2; compact <= 60,000 um2 | 78,848.6 um2 (280.8 x 280.8 um) | 75,664.4 um2 (280.8 x 269.46 um) | 78,848.6 um2 (280.8 x 280.8 um) | 78,848.6 um2 (280.8 x 280.8 um) | 78,848.6 um2 (280.8 x 280.8 um) | 78,848.6 um2 (280.8 x 280.8 um) | 59,575.0 um2 (244.08 x 244.08 um), at most 60,000 | sign-off goals |
+| clock pin slew at TT | <= 60 ps | 32.0 ps | 31.3 ps | 34.4 ps | 37.4 ps | 32.1 ps | 32.1 ps | 32.4 ps | sign-off clocks |
+| clock-tree pin slew, rx_clk, SS / TT / FF | <= 60 ps | 48.7 / 38.2 / 33.4 ps | 58.9 / 39.5 / 31.1 ps | 57.5 / 39.2 / 35.9 ps | 58.3 / 39.0 / 35.5 ps | 58.8 / 42.1 / 38.0 ps | 58.8 / 42.1 / 38.0 ps | 58.5 / 41.6 / 37.0 ps | scripts/clock_tree.py |
+| port register skew from the mean arrival | <= 44.6 ps; speed grade <= 39.1 ps | 9.0 ps | 10.0 ps | 11.6 ps | 16.2 ps | 13.0 ps | 12.9 ps | 12.7 ps | sign-off clocks |
+| DRC, LVS | clean | 0 markers beyond the stock rules; LVS clean | 0 markers beyond the stock rules; LVS clean | 0 markers beyond the stock rules; LVS clean | 0 markers beyond the stock rules; LVS clean | 0 markers beyond the stock rules; LVS clean | 0 markers beyond the stock rules; LVS clean | 0 markers beyond the stock rules; LVS clean | sign-off drc, lvs |
+| total wire length | (reported) | 884,837 um | 882,262 um | 884,694 um | 907,349 um | 854,739 um | 855,144 um | 811,981 um | sign-off routing |
+| gcell edges over the adjusted tracks, route stage's three global routes | (reported); none over its tracks | - (ECO on release 1.0) | 270 / 258 / 236 | 348 / 340 / 286 | 418 / 390 / 336 | 48 / 48 / 93 | - (metal-only route) | 122 / 109 / 109 | route stage logs |
+| line and branch coverage | >= 90% | 99.0% / 97.8% | (same RTL and bench) | (same RTL and bench) | 99.0% / 97.5% | 99.0% / 97.5% | 99.0% / 97.5% | 99.0% / 97.5% | sign-off coverage |
+| mutants caught, all / control | >= 85% / 70% | 96.7% / 95.0% | (same RTL and bench) | (same RTL and bench) | 93.3% / 85.0% | 93.3% / 85.0% | 93.3% / 85.0% | 93.3% / 85.0% | sign-off mutants |
+| pins | 0 moved | 0 of 1746 moved against release 1.0 | 0 of 1746 moved against the full outline | 0 of 1746 moved against the full outline | 0 of 1746 moved against the full outline | 0 of 1746 moved against the full outline | 0 of 1746 moved against the full outline; kept from A0 | order of all 1746 pins kept against the full outline, 0 outside the middle 85% | scripts/compare_pins.py; sign-off frozen |
+| short outline's wire against the full outline's, scan inputs / total | <= +10% / +5% | - | -11.8% / -0.3% | - | - | - | - | - | scripts/wire_bound.py |
+| ECO: cells added / removed / moved | goals of the ECO | 168 / 46 / 0 (at most 200 / 50 / 0) | - | - | - | - | 0 / 0 / 0 (at most 0 / 0 / 0) | - | sign-off frozen and goals |
+| nets routed again | A1: the trial's one for each changed net | 4,891 for a 317-net patch | - | - | - | trial: 6 for 6 changed | 33 for 33 changed (at most 33) | - | sign-off frozen and goals |
+| base layers against A0 | A1: unchanged | - | - | - | - | - | 0 changes; 13 masks differ, all metal and via (M1 to M7, V1 to V6) | - | sign-off frozen; scripts/mask_list.py (check-masks) |
+| spare cells | about 1% of the instances, near the control logic | - | - | - | - | 504 in 28 clusters (1.03% of 48,846); every control register within 33.9 um of a cluster (at most 40) | 9 used by the patch, 495 free | 594 in 33 clusters (0.96% of 61,862); every control register within 37.6 um of a cluster | scripts/spare_report.py (check-spares) |
+| scan flush through every chain | 16 chains | 16 chains, 13485 flops | 16 chains, 13485 flops | 16 chains, 13485 flops | 16 chains, 13491 flops | 16 chains, 13491 flops | 16 chains, 13491 flops | 16 chains, 13491 flops | scripts/scan_flush.py |
+| final DEF digest | recorded SHA-256 | equal | equal | equal | equal | equal (recorded before rel14-1) | equal (recorded before rel14-1) | recorded from run compact-4; rel15-1 rebuilt the layout before its last ECO point to its digest | make digests |
 
 Figures marked as estimates rest on the kit's typical-only SRAM views and the specification's macro power.
 
@@ -88,26 +102,28 @@ Figures marked as estimates rest on the kit's typical-only SRAM views and the sp
 
 Closed:
 
-- All six layouts pass sign-off and the project's checks in one clean `make signoff`, and `--release` passes on A0 and A1. The five released layouts are byte for byte as released, and A0 and A1 byte for byte as recorded before the run.
-- The SIG-B decode takes 114 and 115 as Table 27-26 gives them in A1, release 1.4, checked by directed cases that fail on release 1.3's RTL.
-- A1 is a metal-only change of A0: sign-off's frozen check keeps A0's base layers, pins and outline with no cell added, removed or moved, and the mask list shows only metal and via layers changed.
-- The metal-only route moves no neighbour: 6 nets rerouted for 6 changed in the trial, 33 for 33 in A1, which closes design review row 21.
-- A0 and A1 meet every target of the low-power layout, setup at SS and hold at FF on the patched paths among them.
+- The compact outline meets every target of the low-power layout in a die of 59,575 um2, under the 60,000 um2 goal, with SIGNOFF PASS on its own record run and all of the project's checks, its pins in the full outline's order within the middle 85% of each edge, and its spare report within the 40 um bound.
+- The six released layouts rebuild to their digests with the source copies made once and three chains side by side (rel15-1), and their sign-off of rel14-1 stands.
+- The floorplan and utilization checks read each layout's planned figure, the run table names no tool outside `tools/`, and CI takes the compact outline through placement, its proof and its early checks (24 of 24 steps, run ci-15a).
+- All six layouts of release 1.4 passed sign-off and the project's checks in its clean run, with `--release` on A0 and A1, and the findings of release 1.4 stay closed.
 
 Open:
 
-- Mutant survivors. On release 1.4's RTL, 7 and 28 of the draw over all modules and 92, 98 and 100 of the control draw survive, the same as on release 1.3's, for the reasons in [runs/mutants_lp_2.rst](runs/mutants_lp_2.rst). Those reasons rest on an argument and a probe of the mutated RTL, not on a formal proof. On release 1.1's RTL, 8 (the same line as 7) and control 108 survive, as at its release.
-- The patch search works on random patterns, so the proofs of the patched netlist, not the search, establish A1's function. A spare flip-flop's tied clock would join the nearest leaf net in a patch that needs one, which no run has tried.
+- **The clean `make signoff` of release 1.5.** The release needs one uninterrupted run of the final commit that builds all eight layouts, signs off all seven with `--record`, runs the own checks on each and `--release` on the compact outline, about 4.6 hours by rel15-1's steps. rel15-1 failed on the compact outline's DRC marker and was stopped; the next run starts early in a session. Until then the compact outline's sign-off rests on its own runs.
+- **Global-route excess before detailed routing.** No trial of the compact floorplan, and no global route of the released layouts, came to zero gcell edges over the 75% of tracks that the route stage plans: the kept trial had 128 edges one or two tracks over (none over its tracks), and the compact outline's route stage 109 to 122, against 336 to 418 in the low-power layout. Detailed routing was started with that excess, which departs from the rule to route only once the global route has no overflow, if overflow is read against the adjusted tracks. Every layout then routed with no violation after its ECO.
+- **The drop estimate on the trial** read 2.82% (VDD) and 3.07% (VSS), above the 2.5% at which the plan widens the M5 and M6 straps. The same estimate reads A0 1.4 to 1.7 times above sign-off, and we kept the straps, since M6 is the layer that the spine is short of. Sign-off's ir check read 1.55%.
+- Mutant survivors. On release 1.4's RTL, 7 and 28 of the draw over all modules and 92, 98 and 100 of the control draw survive, for the reasons in [runs/mutants_lp_2.rst](runs/mutants_lp_2.rst), which rest on an argument and a probe, not on a formal proof. On release 1.1's RTL, 8 (the same line as 7) and control 108 survive, as at its release.
+- The patch search of A1 works on random patterns, so the proofs, not the search, establish A1's function. A spare flip-flop's tied clock would join the nearest leaf net in a patch that needs one, which no run has tried.
 - SRAM timing, power and IR drop rest on the kit's typical-only views and the specification's macro power, so they are estimates. The kit has no SRAM layout, so DRC and LVS take the macros as black boxes.
-- Sign-off's DRC runs the deck on a sample of windows, not on the whole die.
-- Clock-tree pins at SS come close to the 60 ps limit in the short outline (58.9 ps), the speed grade (57.5 ps) and the low-power layout (58.3 ps).
+- Sign-off's DRC runs the deck on a sample of windows, not on the whole die; the compact outline's marker was found in the sample of the clean run after its first layouts had passed.
+- Clock-tree pins at SS come close to the 60 ps limit in the short outline (58.9 ps), the speed grade (57.5 ps), the low-power layout (58.3 ps), A0 and A1 (58.8 ps) and the compact outline (58.5 ps).
 - Hold slack at FF stays thin in every layout (+5.8 to +7.7 ps, the 8 ps uncertainty included).
 - Power was judged on the routed layout, not at global route (design review row 26).
-- CI takes 35 minutes, over the 20 that we aim at, since it now builds A0 to its routed layout for A1's patch.
+- CI now takes about 53 minutes of steps beside other work (run ci-15a), over the 20 that we aim at, since it builds A0 to its routed layout for A1's patch and now places the compact outline.
 - The SPEF views carry one RC model under each corner's name, because the kit's extraction rules hold one.
 - The reference model does not model the interrupt crossing; the bench checks it against the interface description.
-- The speed grade, the low-power layout and A0 stitch their own scan chains, so their test patterns differ from the two outlines', which share theirs; A1 keeps A0's.
-- The views carry the build name (`tone_extractor_eco`, `_fast`, `_lp`, `_a0`, `_a1`) in their file names; the cell in all is `tone_extractor`.
+- The speed grade, the low-power layout, A0 and the compact outline stitch their own scan chains, so their test patterns differ from the two outlines', which share theirs; A1 keeps A0's.
+- The views carry the build name (`tone_extractor_eco`, `_fast`, `_lp`, `_a0`, `_a1`, `_compact`) in their file names; the cell in all is `tone_extractor`.
 
 ## Building and testing
 
