@@ -89,3 +89,5 @@ Nothing else ran beside its sign-off, checks and release run, one after the othe
 
 What is still to run: one clean ``make signoff`` of the final commit, which builds all eight layouts, signs off all seven with ``--record`` one at a time, runs the own checks on each and ``--release`` on the compact outline.
 By rel15-1's steps and release 1.4's record runs it takes about 4.6 hours, so it starts early in a session.
+
+CI (``.ci/run`` on a fresh clone of ``b80e9b3``, which holds these layouts and records, with only PATH and an empty HOME) passed 24 of 24 steps in 2,567 s with nothing beside it (run ci-15b).

@@ -200,3 +200,4 @@ signoff-compact-2,signoff run --record on compact-4: SIGNOFF PASS (29 passed); d
 checks-compact-2,make checks on compact-4: every check passes (clock-tree slew 58.5 ps at SS; spares 37.6 um; pins in order and within the middle 85%; standard cells 64.4%),48798,,,,,,,0e24e3e,release_1_5.rst
 release-compact-1,signoff run --release on compact-4: SIGNOFF PASS (30 passed with the lock and the record) in 1451 s,48798,134.2,0.0,7.5,,0,59575,0e24e3e,release_1_5.rst
 equiv-compact-2,the equivalence proof of compact-4's final netlist against rtl/: EQUIVALENT,48798,,,,,,,0e24e3e,release_1_5.rst
+ci-15b,make ci on a clean clone of b80e9b3 with only PATH and an empty HOME and nothing beside it: 24 of 24 steps pass in 2567 s,,,,,,,,b80e9b3,release_1_5.rst

@@ -104,7 +104,7 @@ Closed:
 
 - The compact outline meets every target of the low-power layout in a die of 59,575 um2, under the 60,000 um2 goal, with SIGNOFF PASS on its own record run and all of the project's checks, its pins in the full outline's order within the middle 85% of each edge, and its spare report within the 40 um bound.
 - The six released layouts rebuild to their digests with the source copies made once and three chains side by side (rel15-1), and their sign-off of rel14-1 stands.
-- The floorplan and utilization checks read each layout's planned figure, the run table names no tool outside `tools/`, and CI takes the compact outline through placement, its proof and its early checks (24 of 24 steps, run ci-15a).
+- The floorplan and utilization checks read each layout's planned figure, the run table names no tool outside `tools/`, and CI takes the compact outline through placement, its proof and its early checks (24 of 24 steps, runs ci-15a and ci-15b).
 - All six layouts of release 1.4 passed sign-off and the project's checks in its clean run, with `--release` on A0 and A1, and the findings of release 1.4 stay closed.
 
 Open:
@@ -119,7 +119,7 @@ Open:
 - Clock-tree pins at SS come close to the 60 ps limit in the short outline (58.9 ps), the speed grade (57.5 ps), the low-power layout (58.3 ps), A0 and A1 (58.8 ps) and the compact outline (58.5 ps).
 - Hold slack at FF stays thin in every layout (+5.8 to +7.7 ps, the 8 ps uncertainty included).
 - Power was judged on the routed layout, not at global route (design review row 26).
-- CI now takes about 53 minutes of steps beside other work (run ci-15a), over the 20 that we aim at, since it builds A0 to its routed layout for A1's patch and now places the compact outline.
+- CI now takes 43 minutes (run ci-15b), over the 20 that we aim at, since it builds A0 to its routed layout for A1's patch and now places the compact outline.
 - The SPEF views carry one RC model under each corner's name, because the kit's extraction rules hold one.
 - The reference model does not model the interrupt crossing; the bench checks it against the interface description.
 - The speed grade, the low-power layout, A0 and the compact outline stitch their own scan chains, so their test patterns differ from the two outlines', which share theirs; A1 keeps A0's.
@@ -127,7 +127,7 @@ Open:
 
 ## Building and testing
 
-The test command is `make ci`. It runs the reference model's checks, makes the earlier releases' sources with the reverse patches, runs the sign-off command's lock, design, bench, coverage and mutant checks on release 1.4's RTL (A1's configuration), release 1.0's full outline through global placement with the constraint, macro, supply and floorplan checks and the equivalence proof of its placed netlist, the ECO on release 1.0's layout with the proof of the patched netlist against release 1.1's RTL, the short outline, the speed grade, the low-power layout and A0 through global placement with the proofs of the last three, and the sign-off command's early checks on the five placed DEFs. It then takes A0 to its routed layout, derives A1's patch, proves it against release 1.4's RTL and routes it, and takes the compact outline through global placement with its floorplan checks, the proof of its placed netlist and its early checks. It ends with a line `N passed, N failed`. At release 1.5 its 24 steps passed on a clean clone of `c505a39` with only PATH and an empty HOME in 3,201 s, beside layout and sign-off work on the same cores (run ci-15a); at release 1.4, alone but for the clean run, 21 steps took 2,130 s. The function step's verdict is SIGNOFF PARTIAL, since it runs only part of sign-off, which the step accepts.
+The test command is `make ci`. It runs the reference model's checks, makes the earlier releases' sources with the reverse patches, runs the sign-off command's lock, design, bench, coverage and mutant checks on release 1.4's RTL (A1's configuration), release 1.0's full outline through global placement with the constraint, macro, supply and floorplan checks and the equivalence proof of its placed netlist, the ECO on release 1.0's layout with the proof of the patched netlist against release 1.1's RTL, the short outline, the speed grade, the low-power layout and A0 through global placement with the proofs of the last three, and the sign-off command's early checks on the five placed DEFs. It then takes A0 to its routed layout, derives A1's patch, proves it against release 1.4's RTL and routes it, and takes the compact outline through global placement with its floorplan checks, the proof of its placed netlist and its early checks. It ends with a line `N passed, N failed`. At release 1.5 its 24 steps passed on a clean clone of `b80e9b3` with only PATH and an empty HOME in 2,567 s (43 minutes) with nothing beside it (run ci-15b); at release 1.4, beside the clean run, 21 steps took 2,130 s. The function step's verdict is SIGNOFF PARTIAL, since it runs only part of sign-off, which the step accepts.
 
 | command | result |
 |---|---|
