@@ -11,7 +11,7 @@ The routed layouts: release 1.1's full outline, release 1.1's short outline, rel
 
 ## Release 1.5
 
-Release 1.5 is **not closed**: its layouts are those of commit `0e24e3e`, and one clean `make signoff` of that commit, which the release needs, has not been run yet.
+Release 1.5 is **not closed**: its layouts are those of commit `0e24e3e`, and one clean `make signoff` of a commit that holds them, which the release needs, has not passed yet.
 
 - `tone_extractor_compact` is **signed off** on its own runs of `0e24e3e`: `signoff run --record` gave SIGNOFF PASS with the lock passing (run signoff-compact-2, 29 passed), the project's own checks all passed on it (checks-compact-2), and `signoff run --release` passed on it with the lock and the record (run release-compact-1, 30 passed, 1,451 s). Its final netlist is proved equal to `rtl/` by the equivalence proof (run equiv-compact-2) and by sign-off's equiv and rtl checks.
 - The clean run rel15-1 of `c87bdc2` made the source copies once, built all eight layouts in three chains side by side to their recorded digests in 29 minutes, and passed the routing trial's frozen check. Its first record run, the compact outline's, failed on one DRC marker of rule V0.M1.AUX.3, and the run was stopped there. The marker went into the compact outline's ECO points (`0e24e3e`), which changed only that layout. The six released layouts keep their digests, and their sign-off stands from rel14-1.
@@ -31,8 +31,8 @@ The compact outline against the low-power layout, whose limits it keeps but for 
 
 What changed since release 1.4:
 
-- **The compact outline.** Release 1.4's RTL (`ID` version 3) at 1.12 GHz in a 244.08 um square die, 59,575 um2 against 78,849 um2, at 57.4% utilization. The two macro rows keep their order and orientations. Every band, channel and the spine is sized from the nets that cross it and the cells that sit in it, counted on the low-power layout (specification, Compact outline): the south band, which no write bus crosses in the released layouts, shrinks from 35.5 to 6.48 um, the north band from 26.4 to 16.2 um, the channels from 20 to 14.04 um, and the spine grows from 46.6 to 49.08 um.
-- **Trials before routing.** Ten trial placements without spares were routed globally, timed and given a drop estimate before any detailed route. The global route never exceeded a gcell edge's tracks, but every trial left 100 to 400 edges one or two tracks over the 75% that the route stage plans (128 for the kept floorplan), and detailed routing was started with that excess (Status). `make DESIGN=tone_extractor_compact trial` and `congestion-map` redo them, and `doc/congestion_compact_trial.png` is the kept trial's map.
+- **The compact outline.** Release 1.4's RTL (`ID` version 3) at 1.12 GHz in a 244.08 um square die, 59,575 um2 against 78,849 um2, at 57.3% utilization. The two macro rows keep their order and orientations. Every band, channel and the spine is sized from the nets that cross it and the cells that sit in it, counted on the low-power layout (specification, Compact outline): the south band, which no write bus crosses in the released layouts, shrinks from 35.5 to 6.48 um, the north band from 26.4 to 16.2 um, the channels from 20 to 14.04 um, and the spine grows from 46.6 to 49.08 um.
+- **Trials before routing.** Ten trial placements without spares were routed globally, timed and given a drop estimate before any detailed route. The global route never exceeded a gcell edge's tracks, but every trial left 128 to 403 edges one or two tracks over the 75% that the route stage plans (128 for the kept floorplan; 3,551 and more where the west band's units were held there), and detailed routing was started with that excess (Status). `make DESIGN=tone_extractor_compact trial` and `congestion-map` redo them, and `doc/congestion_compact_trial.png` is the kept trial's map.
 - **Pins and bumps.** Every pin keeps its edge and its order from the full outline, spread over the middle 85% of each compact edge; sign-off's frozen check and the pin check hold the order. The assumed bump grid has its own phase on the compact die, with 5 x 5 sites for each rail (integration notes).
 - **Spares.** 33 clusters of A0's 18 cells (594 cells), from the compact trial placement's registers. A0's plan of 28 clusters by weighted means left a capture register 45.2 um from every cluster in the first layout, so the plan now adds clusters until every control register lies within 25 um of one on the trial.
 - **Per-layout checks and the clean run.** The planned utilization and its tolerance are settings of each layout. The source copies of earlier releases are made once, and `make signoff` builds the layout chains side by side, then runs every sign-off, check and release run one at a time and logs each step's length.
