@@ -68,7 +68,7 @@ Release 1.5: the compact outline
 --------------------------------
 
 ``tone_extractor_compact`` is release 1.4's function (``ID`` reads 0x5458_0303) at 1.12 GHz in a die of 244.08 x 244.08 um, 59,575 um2 against the full outline's 78,849 um2, for a chip that carries two of these blocks.
-It meets every target of the low-power layout and carries 504 spare cells in 28 clusters, as A0 does.
+It meets every target of the low-power layout and carries 594 spare cells in 33 clusters of A0's 18 cells.
 What the chip sees differently:
 
 * Outline: a new slot on the chip. The macros keep their rows, order and orientations, the bands between them are narrower, and the core sits 2.16 um inside the die as before.

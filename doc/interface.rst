@@ -71,7 +71,7 @@ Ports
      - in
      - 1
      - rx_clk
-     - last subfield of the common field; starts the build
+     - last subfield of the common field; starts the build, with or without ``sigb_valid``
    * - ``lane_valid``
      - out
      - LANES
@@ -265,7 +265,7 @@ The subfields are decoded as in Table 27-26 of IEEE Std 802.11ax-2021, with each
 The user-count bits of a subfield are ignored, so an RU with users carries one user tag.
 An RU without users has null tones and takes no user number.
 Users are numbered 0, 1, 2 and on in ascending tone order of their RUs, the centre 26-tone RU included where it falls.
-That number is the user tag, and the gain shift is ``SIGB_GAIN`` of that number as last copied by a commit.
+That number is the user tag, and the gain shift is the user's field of ``SIGB_GAIN`` in the rx copy (see Commit handshake).
 
 The codes of the RUs of 242 tones and more are these:
 
@@ -323,10 +323,10 @@ At any time one set may be active, and the other idle.
 
 * A build writes only a free set, which is a set that is neither active nor used by a symbol buffer that is being written or read.
   A build that finds the other set still in use waits until the last symbol read with it has left.
-* A set is disarmed before the first write of a build and armed only when the build is complete.
+* A set is armed only when its build is complete.
 * At ``fft_ppdu_start`` an armed set becomes active and is disarmed.
   With nothing armed, the PPDU keeps the active set and ``IRQ_STATUS.NOMAP`` is set.
-  With no valid set at all, as after an rx reset, every tone of the PPDU is treated as null and ``IRQ_STATUS.NOMAP`` is set.
+  Symbols with no valid set, as after an rx reset, are null, whether or not they start a PPDU; ``IRQ_STATUS.NOMAP`` is set only at ``fft_ppdu_start``.
 * A symbol uses the set that was active at its first beat. Its read keeps that set after a later PPDU start.
 
 Both sources can ask for a build.
@@ -337,17 +337,19 @@ Both sources can ask for a build.
    * - case
      - outcome
    * - ``sigb_last`` while the idle set holds an armed trigger allocation
-     - the SIG-B build takes the idle set; the trigger allocation is rebuilt from the rx copy of the user list as soon as a set is free again, and ``STATUS.ARMED`` shows 0 until then
+     - the SIG-B build takes the idle set; if the last commit copied had BUILD set, the trigger allocation is rebuilt from the rx copy of the user list as soon as a set is free again, and ``STATUS.ARMED`` shows 0 until then; otherwise it is dropped
+   * - a commit with BUILD while a SIG-B allocation is armed
+     - the trigger build waits until a PPDU start has taken the SIG-B allocation and a set is free, then arms it for the next PPDU; ``STATUS.ARMED`` shows 0 until then
    * - ``sigb_last`` and a commit in the same cycle, or during each other's build
      - the SIG-B build goes first; the trigger build follows it as above
-   * - a commit while a trigger allocation is armed
+   * - a commit with BUILD while a trigger allocation is armed
      - the new list replaces the armed one
-   * - a commit without BUILD while a displaced trigger allocation waits for its rebuild
-     - the rebuild is dropped, because the rx copy now holds the new tables
+   * - a commit without BUILD while a trigger build waits for a free set, or a displaced trigger allocation waits for its rebuild
+     - the build or rebuild is dropped, because the rx copy now holds the new tables; a build that has started goes on
    * - ``sigb_last`` during a SIG-B build
      - the running build is abandoned and restarted with the new subfields
-   * - ``fft_ppdu_start`` while a build is running
-     - the running build goes on into the idle set, which is not armed yet; the PPDU keeps the active set and ``IRQ_STATUS.NOMAP`` is set
+   * - ``fft_ppdu_start`` while a build is starting or running
+     - the running build goes on into the idle set, which is not armed yet; the PPDU keeps the active set and ``IRQ_STATUS.NOMAP`` is set. A build disarms the set armed before it when it starts, two rx_clk cycles after the cycle of ``sigb_last``, or up to four cycles later while a commit's copy is being confirmed; a PPDU start before then takes that set.
    * - a commit or ``sigb_last`` during a PPDU
      - the build waits for a free set, then arms it for the next PPDU
 
@@ -374,7 +376,7 @@ All registers are 32 bits on apb_pclk. Unlisted bits read 0 and ignore writes; u
    * - 0x004
      - ``STATUS``
      - RO
-     - [0] ARMED, an armed allocation set waits in the rx domain; [1] BUSY, a commit is being copied; [2] ACTIVE, the rx domain has a valid active set
+     - [0] ARMED, an armed allocation set waits in the rx domain and no trigger allocation waits for a build; [1] BUSY, a commit is being copied; [2] ACTIVE, the rx domain has a valid active set
    * - 0x008
      - ``IRQ_STATUS``
      - W1C
@@ -385,7 +387,7 @@ All registers are 32 bits on apb_pclk. Unlisted bits read 0 and ignore writes; u
      - one enable per ``IRQ_STATUS`` bit
    * - 0x010
      - ``COMMIT``
-     - WO
+     - WO, reads 0
      - writing copies ``USER_COUNT``, ``USER`` and ``SIGB_GAIN`` into the rx domain; [0] BUILD, build a trigger allocation from the copy
    * - 0x014
      - ``USER_COUNT``
@@ -394,7 +396,7 @@ All registers are 32 bits on apb_pclk. Unlisted bits read 0 and ignore writes; u
    * - 0x020 to 0x030
      - ``SIGB_GAIN[0..4]``
      - RW
-     - eight signed 4-bit gain shifts per register; user n is in register n/8, bits [4(n%8)+3:4(n%8)]; users 37 to 39 are unused
+     - eight signed 4-bit gain shifts per register; user n is in register n/8, bits [4(n%8)+3:4(n%8)]; users 37 to 39 are unused and read back as written
    * - 0x100 + 4n, n = 0 to 36
      - ``USER[n]``
      - RW
@@ -437,7 +439,7 @@ An event that comes while a change is in flight waits in the cause's pending fla
 
 Resets and events:
 
-* ``rx_rst_n``: the pending flags and toggles clear, and the APB side ignores the rx causes while its copy of the rx domain's alive flag is low, so an event in flight when the reset reaches the rx domain may be lost, and no event is reported for the clearing. ``IRQ_STATUS.RXRST`` is set when the reset ends. The returned copies have settled by then, since the reset lasts at least eight apb_pclk cycles, and an event in the first rx_clk cycle after the reset is sent normally.
+* ``rx_rst_n``: the pending flags and toggles clear, and the APB side ignores the rx causes while its copy of the rx domain's alive flag is low, so an event in flight when the reset reaches the rx domain may be lost, and no event is reported for the clearing. ``IRQ_STATUS.RXRST`` is set within five apb_pclk cycles after the rx domain leaves reset, and only for an rx reset that no APB reset overlaps. The returned copies have settled by then, since the reset lasts at least eight apb_pclk cycles, and an event in the first rx_clk cycle after the reset is sent normally.
 * ``apb_presetn``: the synchronisers and copies on the APB side have no reset and follow the toggles, so the returned copies keep coming back and no cause stalls. A change that the APB side sees while it is in reset sets no bit; one that it sees from the first cycle after the reset on sets its bit.
 * Both: every toggle, flag and bit returns to its reset value, and nothing is reported.
 
@@ -447,7 +449,9 @@ Commit handshake
 ~~~~~~~~~~~~~~~~
 
 A write to ``COMMIT`` sets ``STATUS.BUSY`` and raises a request towards the rx domain.
-The rx domain copies the APB-domain tables in one cycle once the request has passed its synchroniser and the decoder is not reading its copy, then acknowledges.
+The rx domain copies the APB-domain tables in one cycle once the request has passed its synchroniser, then acknowledges.
+The decoder reads its copy for the whole of a build, so a commit written during a build is copied when the build ends, and ``STATUS.BUSY`` stays up until then.
+A SIG-B build takes the gains of the last commit copied before it starts.
 ``STATUS.BUSY`` falls and ``IRQ_STATUS.DONE`` is set when the acknowledge has returned and the request has been withdrawn and acknowledged again.
 While ``STATUS.BUSY`` is 1, writes to ``COMMIT``, ``USER_COUNT``, ``USER`` and ``SIGB_GAIN`` are not performed and answer with ``apb_pslverr``; reads are served.
 ``STATUS.ARMED`` is a synchronised copy of the rx-domain armed flag, so it lags the rx domain by up to three apb_pclk cycles.
@@ -460,6 +464,7 @@ The registers themselves reset synchronously.
 So a domain is in reset from the second rising edge of its clock after the pin falls until the second rising edge after the pin rises, and its registers take their reset values at the third edge after the pin falls.
 The lane and pilot outputs in and after an rx reset are given in the next subsection.
 Both clocks must run while either reset is asserted, and each reset must be held for at least 8 cycles of apb_pclk (80 ns), which also covers 80 cycles of rx_clk.
+Outside a reset either clock may stop; interrupt events and a commit in flight complete once both clocks run.
 While a domain is in reset, every clock gate in that domain is enabled, so that gated registers take their reset value.
 
 .. list-table::
@@ -468,9 +473,9 @@ While a domain is in reset, every clock gate in that domain is enabled, so that 
    * - reset
      - outcome
    * - ``rx_rst_n`` alone
-     - the symbol in flight and both symbol buffers are dropped, lanes and pilots go idle as "Outputs in an rx reset" gives, both allocation sets become invalid, a pending rebuild is dropped, the rx copy of the user list and of ``SIGB_GAIN`` is cleared (a SIG-B build uses gain 0 until the next commit), and ``IRQ_STATUS.RXRST`` is set once the reset ends; APB registers keep their values, and ``STATUS.ARMED`` and ``STATUS.ACTIVE`` fall
+     - the symbol in flight and both symbol buffers are dropped, lanes and pilots go idle as "Outputs in an rx reset" gives, both allocation sets become invalid, a pending rebuild is dropped, the rx copy of the user list and of ``SIGB_GAIN`` is cleared (a SIG-B build uses gain 0 until the next commit), and ``IRQ_STATUS.RXRST`` is set; APB registers keep their values, and ``STATUS.ARMED`` and ``STATUS.ACTIVE`` fall
    * - ``apb_presetn`` alone
-     - all APB registers return to their reset values and ``irq`` falls; a commit whose copy the rx domain has not yet confirmed, three rx cycles after taking it, is cancelled, and a confirmed copy is built; the running PPDU goes on with its allocation set
+     - all APB registers return to their reset values and ``irq`` falls; a commit whose copy the rx domain has not yet confirmed, three rx cycles after taking it, is cancelled: a copy not yet taken leaves the rx copy as it was, and one taken but not yet confirmed clears it as an rx reset does (a SIG-B build uses gain 0 until the next commit) and drops a trigger build or rebuild that waits for a free set; a confirmed copy is built, and the running PPDU goes on with its allocation set
    * - both
      - every register returns to its reset value, and ``IRQ_STATUS.RXRST`` stays 0 because the APB domain was in reset when the rx reset was seen
 
