@@ -31,7 +31,7 @@ module alloc_commit (
   state_t     state;
   logic       request;
   logic       take;
-  logic [1:0] wait_count;
+  logic [2:0] wait_count;
 
   sync_bit u_request (
     .clk(rx_clk),
@@ -42,11 +42,14 @@ module alloc_commit (
   assign take = state == IDLE && request && !copy_hold;
   assign copy_locked = take || state == CHECK;
   assign discard = state == CHECK && !request;
-  assign confirm = state == CHECK && request && wait_count == 2'd2;
+  assign confirm = state == CHECK && request && wait_count == 3'd4;
 
   // HANDSHAKE
-  // The copy counts only if the request is still up three cycles after it was taken. A request
+  // The copy counts only if the request is still up five cycles after it was taken. A request
   // that falls earlier was withdrawn by an APB reset, which may have changed the tables mid-copy.
+  // The reset clears the tables and the request at one apb_pclk edge, and the crossings' bound of
+  // one period ignores clock latency, so the confirm reads a synchroniser sample taken three cycles
+  // after the copy and the withdrawal of a torn copy is seen with two periods to spare.
   always_ff @(posedge rx_clk) begin
     if (rx_rst) begin
       state <= IDLE;
@@ -59,7 +62,7 @@ module alloc_commit (
           if (take) state <= CHECK;
         end
         CHECK: begin
-          wait_count <= wait_count + 2'd1;
+          wait_count <= wait_count + 3'd1;
           if (discard) state <= IDLE;
           if (confirm) begin
             commit_ack <= 1'b1;

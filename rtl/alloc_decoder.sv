@@ -373,8 +373,12 @@ module alloc_decoder #(
   // earlier toggle; an event that comes while a toggle is in flight waits in the cause's pending
   // flag, and events that wait together merge into one toggle. Two events thus never undo each
   // other, and every event is followed by a toggle that the APB side sees.
-  // Toggles clear one cycle after rx_alive falls, so the APB side, which ignores toggles while
-  // its copy of rx_alive is low, never takes the clear for an event.
+  // A toggle changes only once rx_alive has held its value for four cycles: it clears four cycles
+  // after rx_alive falls and is first sent four cycles after it rises, while events wait in their
+  // pending flags. The crossings' one-period bound ignores clock latency, so the alive flag then
+  // reaches the APB side ahead of the toggles with three periods to spare, and the APB side, which
+  // ignores toggles while its copy of rx_alive is low, neither takes the clear for an event nor
+  // misses the first event after the reset.
   logic ack_nomap_sync;
   logic ack_frame_sync;
   logic ack_alloc_sync;
@@ -384,6 +388,9 @@ module alloc_decoder #(
   logic free_nomap;
   logic free_frame;
   logic free_alloc;
+  logic [2:0] alive_history;  // rx_alive in the last three cycles
+  logic alive_held;
+  logic dead_held;
 
   sync_bit u_nomap_ack_sync (.clk(rx_clk), .d(ack_nomap), .q(ack_nomap_sync));
   sync_bit u_frame_ack_sync (.clk(rx_clk), .d(ack_frame), .q(ack_frame_sync));
@@ -392,6 +399,10 @@ module alloc_decoder #(
   assign free_nomap = tgl_nomap == ack_nomap_sync;
   assign free_frame = tgl_frame == ack_frame_sync;
   assign free_alloc = tgl_alloc == ack_alloc_sync;
+  assign alive_held = rx_alive && &alive_history;
+  assign dead_held = !rx_alive && !(|alive_history);
+
+  always_ff @(posedge rx_clk) alive_history <= {alive_history[1:0], rx_alive};
 
   always_ff @(posedge rx_clk) begin
     if (rx_rst) begin
@@ -399,26 +410,26 @@ module alloc_decoder #(
       pend_nomap <= 1'b0;
       pend_frame <= 1'b0;
       pend_alloc <= 1'b0;
-      if (!rx_alive) begin
+      if (dead_held) begin
         tgl_nomap <= 1'b0;
         tgl_frame <= 1'b0;
         tgl_alloc <= 1'b0;
       end
     end else begin
       rx_alive <= 1'b1;
-      if (free_nomap) begin
+      if (free_nomap && alive_held) begin
         tgl_nomap <= tgl_nomap ^ (pend_nomap | nomap_pulse);
         pend_nomap <= 1'b0;
       end else begin
         pend_nomap <= pend_nomap | nomap_pulse;
       end
-      if (free_frame) begin
+      if (free_frame && alive_held) begin
         tgl_frame <= tgl_frame ^ (pend_frame | frame_pulse);
         pend_frame <= 1'b0;
       end else begin
         pend_frame <= pend_frame | frame_pulse;
       end
-      if (free_alloc) begin
+      if (free_alloc && alive_held) begin
         tgl_alloc <= tgl_alloc ^ (pend_alloc | build_reject);
         pend_alloc <= 1'b0;
       end else begin

@@ -32,13 +32,16 @@ check-scan: $(CELL_MODELS)
 RESET_FILES = $(CHECK_DIR)/reset_files.f
 # Release 1.0's full outline has release 1.0's RTL and bench, release 1.1's two outlines and the speed
 # grade have release 1.1's, the low-power layout release 1.3's and the base layout A0 its own, each
-# from its reverse-patched copy. The metal revision A1 has rtl/ and tb/.
+# from its reverse-patched copy, and the metal revision A1 release 1.4's. The compact outline has rtl/
+# and tb/.
 RELEASE_1_0_CHECK = $(filter tone_extractor,$(DESIGN))
 RELEASE_1_1_CHECK = $(filter tone_extractor_eco tone_extractor_short tone_extractor_fast,$(DESIGN))
 RELEASE_1_3_CHECK = $(filter tone_extractor_lp,$(DESIGN))
 RELEASE_A0_CHECK = $(filter tone_extractor_a0,$(DESIGN))
+RELEASE_1_4_CHECK = $(filter tone_extractor_a1,$(DESIGN))
 CHECK_SRC = $(if $(RELEASE_1_0_CHECK),$(RELEASE_1_0_SRC),$(if $(RELEASE_1_1_CHECK),$(RELEASE_1_1_SRC),$\
-	$(if $(RELEASE_1_3_CHECK),$(RELEASE_1_3_SRC),$(if $(RELEASE_A0_CHECK),$(RELEASE_A0_SRC)))))
+	$(if $(RELEASE_1_3_CHECK),$(RELEASE_1_3_SRC),$(if $(RELEASE_A0_CHECK),$(RELEASE_A0_SRC),$\
+	$(if $(RELEASE_1_4_CHECK),$(RELEASE_1_4_SRC))))))
 CHECK_SRC_COPY = $(addsuffix /inputs.sha256,$(CHECK_SRC))
 RESET_RTL_LIST = $(if $(CHECK_SRC),$(CHECK_SRC)/files.f,rtl/files.f)
 
@@ -71,6 +74,16 @@ check-reset-run: $(CELL_MODELS) $(SIM_MODELS) $(CHECK_SRC_COPY)
 		echo "== $(CHECK_STAGE) netlist $(CHECK_NETLIST): $(RESET_RUN)"; \
 		$(call reset_run,$(RESET_RUN_NETLIST_FILES),netlist) || netlist=1; \
 		[ $$rtl -eq 0 ] && [ $$netlist -eq 0 ]; })
+
+# CROSSING ORDER
+# On the layout's RTL, an interrupt toggle changes only after four rx_clk cycles of a steady alive flag,
+# and a commit copy is acknowledged five cycles after it is taken, through both resets.
+CROSSING_ORDER_FILES = $(CHECK_DIR)/crossing_order.f
+
+check-crossing-order: $(SIM_MODELS) $(CHECK_SRC_COPY)
+	@$(call run_check,crossing_order,printf '%s\n' "-f $(RESET_RTL_LIST)" "-f rtl/models.f" $(SIM_MODELS) \
+		tb/crossing_order_tb.sv > $(CROSSING_ORDER_FILES) \
+		&& bash tools/sim_bench.sh $(CROSSING_ORDER_FILES) crossing_order_tb $(CHECK_DIR)/crossing_order.log)
 
 # UTILIZATION
 # Each layout's planned share and tolerance, or its maximum, come from its settings.

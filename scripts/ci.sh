@@ -1,17 +1,18 @@
 #!/usr/bin/env bash
 # Runs every landing check in turn, goes on past a failure, and ends with a pass/fail count.
-# The earlier releases' sources, made from rtl/ (release 1.4) by reverse patches; the bench, coverage
-# and mutants on release 1.4's RTL; release 1.0's full outline to placement and its equivalence with
-# release 1.0's RTL; the ECO on release 1.0's layout and the patched netlist's equivalence with release
-# 1.1's RTL; the short outline, placed from the ECO's layout, to placement; the speed grade, the
-# low-power layout and A0 to placement with their equivalence proofs; A0 to its routed layout, and
-# A1's metal-only patch on it, proved before routing and then routed; the compact outline to placement
-# with its equivalence proof and early checks.
+# The earlier releases' sources, made from rtl/ (release 1.6) by reverse patches; the bench, coverage
+# and mutants on release 1.6's RTL, and the order of its crossings; release 1.0's full outline to
+# placement and its equivalence with release 1.0's RTL; the ECO on release 1.0's layout and the
+# patched netlist's equivalence with release 1.1's RTL; the short outline, placed from the ECO's
+# layout, to placement; the speed grade, the low-power layout and A0 to placement with their
+# equivalence proofs; A0 to its routed layout, and A1's metal-only patch of release 1.4 on it, proved
+# before routing and then routed; the compact outline to placement with its equivalence proof and
+# early checks.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 BUILD=${BUILD:-build}
-CONFIG=signoff/tone_extractor_a1.toml
+CONFIG=signoff/tone_extractor_compact.toml
 passed=0
 failed=0
 failures=()
@@ -56,6 +57,7 @@ mkdir -p $BUILD
 step model python3 -m model check
 step sources make release-1.1-src release-1.0-src
 step function function_checks
+step crossing-order make DESIGN=tone_extractor_compact check-crossing-order
 step flow make ci-flow
 step equivalence make equiv EQUIV_NETLIST=$BUILD/tone_extractor/place.v EQUIV_NAME=place
 step early early_checks tone_extractor

@@ -1,7 +1,8 @@
 # EARLIER RELEASES FROM THE NEWEST SOURCES
-# rtl/ holds release 1.4, and tb/ and design.json the bench of every release. Each earlier release's
-# sources are made by reverse patches applied to copies, newest first: the base layout A0's from rtl/ by
-# eco/release_a0.patch, release 1.3's from A0's by eco/release_1_3.patch, release 1.1's from 1.3's by
+# rtl/ holds release 1.6, and tb/ and design.json the bench of every release. Each earlier release's
+# sources are made by reverse patches applied to copies, newest first: release 1.4's from rtl/ by
+# eco/release_1_4.patch, the base layout A0's from release 1.4's by eco/release_a0.patch, release 1.3's
+# from A0's by eco/release_1_3.patch, release 1.1's from 1.3's by
 # eco/release_1_1.patch and release 1.0's from 1.1's by eco/release_1_0.patch, each in
 # $(BUILD)/release_*/src. make rebuilds release 1.0's layout from its copy in $(BUILD)/tone_extractor,
 # whose final DEF must keep release 1.0's digest. Release 1.1's RTL is synthesised from its copy in the
@@ -22,6 +23,9 @@ RELEASE_1_3_PATCH := eco/release_1_3.patch
 RELEASE_1_3_RTL_SHA256 := eco/release_1_3_rtl.sha256
 RELEASE_A0_SRC = $(BUILD)/release_a0/src
 RELEASE_A0_PATCH := eco/release_a0.patch
+RELEASE_1_4_SRC = $(BUILD)/release_1_4/src
+RELEASE_1_4_PATCH := eco/release_1_4.patch
+RELEASE_1_4_RTL_SHA256 := eco/release_1_4_rtl.sha256
 ECO_LEFS = $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef) \
 	$(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 
@@ -41,11 +45,14 @@ endef
 # holds that content and is rewritten only when it changes. The copy's last step puts the stamp inside
 # it, and the syntheses and checks depend on that file, so a touched file or a phony target never
 # redoes a copy, and layouts that read one can build side by side.
-release_a0_INPUTS = $(RELEASE_A0_PATCH)
+release_1_4_INPUTS = $(RELEASE_1_4_PATCH) $(RELEASE_1_4_RTL_SHA256)
+release_a0_INPUTS = $(release_1_4_INPUTS) $(RELEASE_A0_PATCH)
 release_1_3_INPUTS = $(release_a0_INPUTS) $(RELEASE_1_3_PATCH) $(RELEASE_1_3_RTL_SHA256)
 release_1_1_INPUTS = $(release_1_3_INPUTS) $(RELEASE_1_1_PATCH) $(RELEASE_1_1_RTL_SHA256)
 release_1_0_INPUTS = $(release_1_1_INPUTS) $(RELEASE_1_0_PATCH)
-COPY_STAMPS = $(foreach release,a0 1_3 1_1 1_0,$(BUILD)/release_$(release)/inputs.sha256)
+COPY_STAMPS = $(foreach release,1_4 a0 1_3 1_1 1_0,$(BUILD)/release_$(release)/inputs.sha256)
+
+RELEASE_1_4_COPY = $(RELEASE_1_4_SRC)/inputs.sha256
 
 RELEASE_A0_COPY = $(RELEASE_A0_SRC)/inputs.sha256
 RELEASE_1_3_COPY = $(RELEASE_1_3_SRC)/inputs.sha256
@@ -60,10 +67,23 @@ $(COPY_STAMPS): $(BUILD)/release_%/inputs.sha256: FORCE
 			sha256sum design.json $(release_$*_INPUTS); } > $$new \
 		&& if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
+# RELEASE 1.4'S SOURCES
+# A1's digest rests on these, so the copy is checked against release 1.4's RTL.
+$(RELEASE_1_4_COPY): $(BUILD)/release_1_4/inputs.sha256
+	rm -rf $(RELEASE_1_4_SRC) && mkdir -p $(RELEASE_1_4_SRC) && cp -r rtl tb design.json $(RELEASE_1_4_SRC)/
+	patch -s -p1 --force --fuzz=0 -d $(RELEASE_1_4_SRC) --no-backup-if-mismatch < $(RELEASE_1_4_PATCH)
+	sed '/^#/d' $(RELEASE_1_4_RTL_SHA256) | (cd $(RELEASE_1_4_SRC) && sha256sum --check --quiet --strict -) \
+		|| { echo "FAIL the copy is not release 1.4's RTL"; exit 1; }
+	$(call point_at_copy,$(RELEASE_1_4_SRC))
+	cp $< $@
+
 # A0'S SOURCES
 # Release 1.3's function with the ID version field from tie cells, and the bench set to release 1.3.
-$(RELEASE_A0_COPY): $(BUILD)/release_a0/inputs.sha256
-	rm -rf $(RELEASE_A0_SRC) && mkdir -p $(RELEASE_A0_SRC) && cp -r rtl tb design.json $(RELEASE_A0_SRC)/
+# Release 1.4's copy is made first but is no reason to redo this one, whose stamp holds its inputs as well.
+$(RELEASE_A0_COPY): $(BUILD)/release_a0/inputs.sha256 | $(RELEASE_1_4_COPY)
+	rm -rf $(RELEASE_A0_SRC) && mkdir -p $(RELEASE_A0_SRC)
+	cp -r $(RELEASE_1_4_SRC)/rtl $(RELEASE_1_4_SRC)/tb $(RELEASE_A0_SRC)/
+	sed 's|"$(RELEASE_1_4_SRC)/|"|' $(RELEASE_1_4_SRC)/design.json > $(RELEASE_A0_SRC)/design.json
 	patch -s -p1 --force --fuzz=0 -d $(RELEASE_A0_SRC) --no-backup-if-mismatch < $(RELEASE_A0_PATCH)
 	$(call point_at_copy,$(RELEASE_A0_SRC))
 	cp $< $@
@@ -106,6 +126,7 @@ $(RELEASE_1_0_COPY): $(BUILD)/release_1_0/inputs.sha256 | $(RELEASE_1_1_COPY)
 	cp $< $@
 
 # TARGETS BY RELEASE
+release-1.4-src: $(RELEASE_1_4_COPY)
 release-a0-src: $(RELEASE_A0_COPY)
 release-1.3-src: $(RELEASE_1_3_COPY)
 release-1.1-src: $(RELEASE_1_1_COPY)
@@ -115,8 +136,8 @@ release-src: release-1.0-src
 # SOURCES OF EACH LAYOUT
 # Release 1.0's full outline (DESIGN=tone_extractor) is synthesised from release 1.0's copy and proved
 # against it, release 1.1's two outlines and the speed grade from release 1.1's, the low-power layout
-# from release 1.3's and the base layout A0 from its own. The metal revision A1 and every other build
-# read rtl/. A file list given on the command line still wins. The simulation and lint targets read
+# from release 1.3's, the base layout A0 from its own and the metal revision A1 from release 1.4's.
+# Every other build reads rtl/. A file list given on the command line still wins. The simulation and lint targets read
 # rtl/ in every build.
 ifeq ($(DESIGN),tone_extractor)
 RELEASE_SRC = $(RELEASE_1_0_SRC)
@@ -129,6 +150,9 @@ RELEASE_SRC = $(RELEASE_1_3_SRC)
 endif
 ifeq ($(DESIGN),tone_extractor_a0)
 RELEASE_SRC = $(RELEASE_A0_SRC)
+endif
+ifeq ($(DESIGN),tone_extractor_a1)
+RELEASE_SRC = $(RELEASE_1_4_SRC)
 endif
 
 ifdef RELEASE_SRC
@@ -183,4 +207,4 @@ endif
 eco-final:
 	$(MAKE) DESIGN=$(ECO_DESIGN) final
 
-.PHONY: release-a0-src release-1.3-src release-1.1-src release-1.0-src release-src eco-synth release-1.0 eco-final
+.PHONY: release-1.4-src release-a0-src release-1.3-src release-1.1-src release-1.0-src release-src eco-synth release-1.0 eco-final

@@ -1,8 +1,8 @@
 include = "signoff/tone_extractor_lp.limits.toml"
-design = "design.json"
+design = "build/release_1_4/src/design.json"
 
 # METAL REVISION A1
-# Release 1.4 (rtl/ and the bench at release 1.4's settings) as a metal-only change of A0's routed
+# Release 1.4 (its reverse-patched copy of rtl/, and the bench) as a metal-only change of A0's routed
 # layout: spare cells take the patch of the SIG-B decode and the ID version, no cell moves, is
 # added or removed, and only the nets whose pins changed are routed again (scripts/metal.mk).
 [files]

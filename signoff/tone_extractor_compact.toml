@@ -2,7 +2,7 @@ include = "signoff/tone_extractor_compact.limits.toml"
 design = "design.json"
 
 # COMPACT OUTLINE
-# Release 1.4's RTL laid out at 1.12 GHz in a 244.08 um square die, with the low-power layout's clock
+# Release 1.6's RTL laid out at 1.12 GHz in a 244.08 um square die, with the low-power layout's clock
 # gates and spare-cell clusters.
 [files]
 synth = "build/tone_extractor_compact/synth/tone_extractor.v"
