@@ -10,7 +10,8 @@ work=$(mktemp -d /tmp/sim_reset.XXXXXX)
 trap 'rm -rf "$work"' EXIT
 
 # The ASAP7 kit model has no ICGx1_ASAP7_75t_L, so a behavioural one stands in. The RTL's tie
-# cells get behavioural models too, since the RTL is simulated without the kit's cell models.
+# cells and the reset bypass get behavioural models too, since the RTL is simulated without the kit's
+# cell models.
 if [ "${RESET_CELL_MODELS:-0}" = 1 ]; then
   : > "$work/icg_model.sv"
 else
@@ -25,6 +26,9 @@ module TIEHIx1_ASAP7_75t_L (output logic H);
 endmodule
 module TIELOx1_ASAP7_75t_L (output logic L);
   assign L = 1'b0;
+endmodule
+module AO22x1_ASAP7_75t_L (output logic Y, input logic A1, input logic A2, input logic B1, input logic B2);
+  assign Y = (A1 & A2) | (B1 & B2);
 endmodule
 MODEL
 fi

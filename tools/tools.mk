@@ -106,8 +106,8 @@ SIM_SEED ?= 1
 SIM_ARGS ?=
 
 # The kit has no model of its clock gate, so the four-state reset script's behavioural one stands in,
-# with its models of the tie cells that the RTL instantiates, and the bench's timescale is the one that
-# the design description gives.
+# with its models of the tie cells and the reset bypass cell that the RTL instantiates, and the bench's
+# timescale is the one that the design description gives.
 SIM_TIE_MODELS = $(BUILD)/sim/tie_models.sv
 SIM_MODELS = $(BUILD)/sim/icg_model.sv $(SIM_TIE_MODELS)
 
@@ -115,7 +115,7 @@ $(BUILD)/sim/icg_model.sv: tools/sim_reset.sh
 	mkdir -p $(@D) && sed -n '/^module ICGx1_ASAP7_75t_L/,/^endmodule/p' $< > $@
 
 $(SIM_TIE_MODELS): tools/sim_reset.sh
-	mkdir -p $(@D) && sed -n '/^module TIE/,/^endmodule/p' $< > $@
+	mkdir -p $(@D) && sed -n '/^module \(TIE\|AO22\)/,/^endmodule/p' $< > $@
 
 sim: $(SIM_MODELS)
 	$(SIM) --timescale 1ns/1ps -f $(RTL_LIST) $(BENCH_FILES) $(SIM_MODELS) --top $(BENCH_TOP) --seed $(SIM_SEED) $(SIM_ARGS)
