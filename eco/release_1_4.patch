@@ -1,7 +1,8 @@
 Release 1.4's sources from release 1.6's. rtl/ holds release 1.6, which is release 1.4 with the
-interrupt toggles held until the rx alive flag has been steady for four rx_clk cycles and the commit
-copy confirmed five cycles after it is taken, and this patch takes it back to release 1.4. The bench
-and its runs are the same in both, so the patch changes the RTL only.
+interrupt toggles held until the rx alive flag has been steady for four rx_clk cycles, the commit
+copy confirmed five cycles after it is taken and the reset synchronisers' scan bypass on a kit cell,
+and this patch takes it back to release 1.4. The bench and its runs are the same in both, so the
+patch changes the RTL only.
 make applies it to a copy (scripts/eco.mk, release-1.4-src), from which the metal revision A1 is
 synthesised, proved and checked, and from which release-a0-src makes A0's sources. It is the reverse
 of the change to rtl/, written by git diff with the old and new prefixes swapped. The copy is checked
@@ -117,3 +118,37 @@ index 49399ea..5097ac0 100644
          tgl_alloc <= tgl_alloc ^ (pend_alloc | build_reject);
          pend_alloc <= 1'b0;
        end else begin
+diff --git b/rtl/reset_sync.sv a/rtl/reset_sync.sv
+index a8759da..5cd770f 100644
+--- b/rtl/reset_sync.sv
++++ a/rtl/reset_sync.sv
+@@ -8,27 +8,13 @@ module reset_sync (
+ 
+   logic stage1;
+   logic stage2;
+-  logic pin_asserted;
+-  logic functional;
+ 
+   always_ff @(posedge clk) begin
+     stage1 <= !rst_n_in;
+     stage2 <= stage1;
+   end
+ 
+-  assign pin_asserted = !rst_n_in;
+-  assign functional = !test_mode;
+-
+-  // SCAN BYPASS
+-  // Scan tests drive the pin directly. The bypass is a kit cell, because synthesis may cover a
+-  // multiplexer with a redundant term that takes the pin around the synchroniser while test_mode is
+-  // low, and that term is a path from the asynchronous pin into the reset tree.
+-  AO22x1_ASAP7_75t_L u_bypass (
+-    .Y  (rst_out),
+-    .A1 (test_mode),
+-    .A2 (pin_asserted),
+-    .B1 (functional),
+-    .B2 (stage2)
+-  );
++  // scan tests drive the pin directly
++  assign rst_out = test_mode ? !rst_n_in : stage2;
+ 
+ endmodule
