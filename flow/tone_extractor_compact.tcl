@@ -43,10 +43,9 @@ set macro_clock_parent_feeds 1
 set sram_hold_derate 1.26
 
 # ECO
-# The route left two corner-spacing violations on M3 and M4 in the spine (run compact-2), and
-# sign-off's DRC found one marker of rule V0.M1.AUX.3 in the west band on the routed layout (run
-# rel15-1). The cells beneath move one site and every net is routed again, as in A0.
-set eco_drc_points {151.77 130.20 152.40 129.11 27.19 196.96}
+# Release 1.6's route leaves no violation and sign-off's DRC finds no marker, so the routed layout
+# passes through. Release 1.5's points are kept in eco/release_1_5_compact_drc_points.tcl.
+set eco_drc_points {}
 set eco_route_every_net 1
 
 # CHECKS
