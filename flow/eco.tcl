@@ -116,5 +116,49 @@ if {$eco_slew_margin ne ""} {
   }
 }
 
+# HOLD ON THE ROUTED WIRES
+# Sign-off takes each port budget from a register of its own choice, a few ps from the flow's, so an
+# input path that the route stage leaves with a few ps of hold can miss at sign-off alone. Where a
+# layout sets a margin, hold is repaired to it on the extracted wires, and only the nets of the
+# cells that the repair adds or changes are routed again.
+if {$eco_hold_margin_ps ne ""} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/eco.spef
+  foreach corner $corner_names {
+    read_spef -corner $corner $build_dir/eco.spef
+  }
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $eco_hold_margin_ps
+  detailed_placement
+  check_placement -verbose
+  set repaired [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+          dict set repaired [$net getName] $net
+        }
+      }
+    }
+  }
+  puts "ECO: the hold repair changed [dict size $repaired] nets: [dict keys $repaired]"
+  dict for {name net} $repaired {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7
+  if {[file size $build_dir/reports/eco_drc.rpt] > 0} {
+    error "the router left violations after the hold repair; see $build_dir/reports/eco_drc.rpt"
+  }
+}
+
 write_db $build_dir/eco.odb
 write_def $build_dir/eco.def

@@ -70,6 +70,7 @@ set eco_drc_points {238.44 133.79}
 set eco_shift_sites 1
 set eco_route_every_net 0      ;# 0 routes only the nets at the markers again
 set eco_slew_margin ""         ;# % below the slew limit for a repair on the extracted wires, "" for none
+set eco_hold_margin_ps ""      ;# hold margin of a repair on the extracted wires, "" for none
 
 # CHECKS
 # Utilization is held to the target within the tolerance, or to the maximum alone where one is set.

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] tone_extractor.tcl]
 
 # DESIGN
-# Release 1.4's RTL (rtl/) in the compact outline, with the low-power layout's clock gates.
+# Release 1.6's RTL (rtl/) in the compact outline, with the low-power layout's clock gates.
 set sdc_files {constraints/func.sdc constraints/sram_checks.sdc}
 set shift_sdc_files {constraints/shift.sdc constraints/sram_checks.sdc}
 
@@ -43,10 +43,13 @@ set macro_clock_parent_feeds 1
 set sram_hold_derate 1.26
 
 # ECO
-# Release 1.6's route leaves no violation and sign-off's DRC finds no marker, so the routed layout
-# passes through. Release 1.5's points are kept in eco/release_1_5_compact_drc_points.tcl.
+# Release 1.6's route leaves no violation, so no cell moves; release 1.5's points are kept in
+# eco/release_1_5_compact_drc_points.tcl. Sign-off found one port path 0.3 fs short of hold at FF
+# where the flow read +2.1 ps (run signoff-compact-16c), so hold is repaired to 5 ps on the routed
+# wires.
 set eco_drc_points {}
 set eco_route_every_net 1
+set eco_hold_margin_ps 5
 
 # CHECKS
 # Cells and macros over the core: the low-power layout's 9,680 um2 of cells after layout, spares and
