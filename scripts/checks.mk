@@ -102,6 +102,8 @@ check-clocks:
 		--liberty-dir $(KIT_DIR)/lib/NLDM --mode func=constraints/func.sdc --mode shift=constraints/shift.sdc \
 		--corners SS TT FF --slew-limit-ps 60 --jobs $(CHECK_JOBS) --work $(CHECK_DIR)/clock_tree)
 
+include scripts/crossing.mk
+
 # PINS OF EVERY LAYOUT
 PIN_STAGE ?= final
 
@@ -184,8 +186,10 @@ check-masks:
 # ALL
 # Every check runs even after a miss. The low-power layout and both layouts of release 1.4, which
 # keep its targets, and the compact outline add the clock-gate and power checks, A0, A1 and the
-# compact outline the spare-cell report, and A1 the mask change list.
-CHECKS := scan reset reset-run utilization slvt clocks pins bench views $(if $(filter %_short,$(DESIGN)),wire) \
+# compact outline the spare-cell report, A1 the mask change list, and the compact outline, whose RTL
+# has the crossing gaps, the crossing-order testbench.
+CHECKS := scan reset reset-run utilization slvt clocks crossings pins bench views $(if $(filter %_short,$(DESIGN)),wire) \
+	$(if $(filter %_compact,$(DESIGN)),crossing-order) \
 	$(if $(filter %_lp %_a0 %_a1 %_compact,$(DESIGN)),gates power) $(if $(filter %_a0 %_a1 %_compact,$(DESIGN)),spares) \
 	$(if $(filter %_a1,$(DESIGN)),masks)
 
