@@ -137,7 +137,7 @@ doc/layout.png: $(STAGE_DIR)/final.odb flow/picture.tcl
 
 # The pictures of release 1.1's routed outlines, doc/layout_eco.png (the full outline's ECO) and
 # doc/layout_short.png, of release 1.2's speed grade, doc/layout_fast.png, of release 1.3's
-# low-power layout, doc/layout_lp.png, of release 1.4's base A0 and metal revision A1, and of release 1.5's
+# low-power layout, doc/layout_lp.png, of release 1.4's base A0 and metal revision A1, and of release 1.6's
 # compact outline.
 doc/layout_eco.png doc/layout_short.png doc/layout_fast.png doc/layout_lp.png doc/layout_a0.png doc/layout_a1.png \
 		doc/layout_compact.png: \
@@ -182,7 +182,7 @@ RELEASE_OUTLINE := tone_extractor_compact
 # DIGESTS
 # The final DEFs of release 1.0's full outline (rebuilt for the ECO), of release 1.1's two outlines, of
 # release 1.2's speed grade, of release 1.3's low-power layout, of release 1.4's A0 and A1 and of release
-# 1.5's compact outline keep the SHA-256 digests recorded in eco/, each file's one line that is not a
+# 1.6's compact outline keep the SHA-256 digests recorded in eco/, each file's one line that is not a
 # comment.
 DIGESTS := tone_extractor:eco/release_1_0_final_def.sha256 \
 	tone_extractor_eco:eco/release_1_1_eco_final_def.sha256 \
@@ -191,7 +191,7 @@ DIGESTS := tone_extractor:eco/release_1_0_final_def.sha256 \
 	tone_extractor_lp:eco/release_1_3_lp_final_def.sha256 \
 	tone_extractor_a0:eco/release_1_4_a0_final_def.sha256 \
 	tone_extractor_a1:eco/release_1_4_a1_final_def.sha256 \
-	tone_extractor_compact:eco/release_1_5_compact_final_def.sha256
+	tone_extractor_compact:eco/release_1_6_compact_final_def.sha256
 
 digests:
 	@status=0; \

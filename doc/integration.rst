@@ -67,7 +67,8 @@ What the chip sees differently:
 Release 1.5: the compact outline
 --------------------------------
 
-``tone_extractor_compact`` is release 1.4's function (``ID`` reads 0x5458_0303) at 1.12 GHz in a die of 244.08 x 244.08 um, 59,575 um2 against the full outline's 78,849 um2, for a chip that carries two of these blocks.
+``tone_extractor_compact`` puts the block at 1.12 GHz in a die of 244.08 x 244.08 um, 59,575 um2 against the full outline's 78,849 um2, for a chip that carries two of these blocks.
+It had release 1.4's function at release 1.5 and has release 1.6's now (``ID`` reads 0x5458_0303 in both).
 It meets every target of the low-power layout and carries 594 spare cells in 33 clusters of A0's 18 cells.
 What the chip sees differently:
 
@@ -76,6 +77,18 @@ What the chip sees differently:
 * Bumps: the block's assumed bump grid has its own phase on the compact die, given under Power, which the chip's bump plan must match or exceed.
 * Scan: the compact stitches its own 16 chains, so its test patterns are its own. The spare flip-flops are on no chain.
 * Views: ``make DESIGN=tone_extractor_compact views`` writes them under the file names ``tone_extractor_compact.*``; the cell in them is ``tone_extractor``.
+
+Release 1.6: the crossing gaps
+------------------------------
+
+Release 1.6 is release 1.4's function with two crossing orders set by rx_clk cycles rather than by the layout, and is laid out in the compact outline only.
+What the chip sees differently:
+
+* Interrupts: the interrupt toggles clear four rx_clk cycles after the rx domain's alive flag falls, and the first event after an rx reset is sent four cycles after the flag rises. An rx reset thus sets ``IRQ_STATUS.RXRST`` alone, and an event of the first cycles after it is reported with RXRST or later.
+* Commit: the rx domain confirms a commit copy five rx_clk cycles after taking it, two more than before, which keeps ``STATUS.BUSY`` up for at most one more apb_pclk cycle.
+* ``ID``: the version field still reads 3, so software cannot tell release 1.6 from release 1.4 by the ``ID`` register; the layout name and the hand-off views tell them apart.
+* Reset synchronisers: the scan bypass is one AO22 cell per reset, which scan tests and the functional reset both pass as before.
+* Views: the compact outline's views and digest are new; the other layouts and their views are those of their releases.
 
 Outlines
 --------

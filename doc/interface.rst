@@ -349,7 +349,7 @@ Both sources can ask for a build.
    * - ``sigb_last`` during a SIG-B build
      - the running build is abandoned and restarted with the new subfields
    * - ``fft_ppdu_start`` while a build is starting or running
-     - the running build goes on into the idle set, which is not armed yet; the PPDU keeps the active set and ``IRQ_STATUS.NOMAP`` is set. A build disarms the set armed before it when it starts, two rx_clk cycles after the cycle of ``sigb_last``, or up to four cycles later while a commit's copy is being confirmed; a PPDU start before then takes that set.
+     - the running build goes on into the idle set, which is not armed yet; the PPDU keeps the active set and ``IRQ_STATUS.NOMAP`` is set. A build disarms the set armed before it when it starts, two rx_clk cycles after the cycle of ``sigb_last``, or up to six cycles later while a commit's copy is being confirmed; a PPDU start before then takes that set.
    * - a commit or ``sigb_last`` during a PPDU
      - the build waits for a free set, then arms it for the next PPDU
 
@@ -439,7 +439,7 @@ An event that comes while a change is in flight waits in the cause's pending fla
 
 Resets and events:
 
-* ``rx_rst_n``: the pending flags and toggles clear, and the APB side ignores the rx causes while its copy of the rx domain's alive flag is low, so an event in flight when the reset reaches the rx domain may be lost, and no event is reported for the clearing. ``IRQ_STATUS.RXRST`` is set within five apb_pclk cycles after the rx domain leaves reset, and only for an rx reset that no APB reset overlaps. The returned copies have settled by then, since the reset lasts at least eight apb_pclk cycles, and an event in the first rx_clk cycle after the reset is sent normally.
+* ``rx_rst_n``: the pending flags clear at once, and the toggles four rx_clk cycles after the rx domain's alive flag falls. The APB side ignores the rx causes while its copy of the alive flag is low, so an event in flight when the reset reaches the rx domain may be lost, and no event is reported for the clearing. ``IRQ_STATUS.RXRST`` is set within five apb_pclk cycles after the rx domain leaves reset, and only for an rx reset that no APB reset overlaps. The returned copies have settled by then, since the reset lasts at least eight apb_pclk cycles. A toggle is first sent four rx_clk cycles after the alive flag rises, and an event in those cycles waits in its pending flag and is reported with ``IRQ_STATUS.RXRST`` or after it.
 * ``apb_presetn``: the synchronisers and copies on the APB side have no reset and follow the toggles, so the returned copies keep coming back and no cause stalls. A change that the APB side sees while it is in reset sets no bit; one that it sees from the first cycle after the reset on sets its bit.
 * Both: every toggle, flag and bit returns to its reset value, and nothing is reported.
 
@@ -475,7 +475,7 @@ While a domain is in reset, every clock gate in that domain is enabled, so that 
    * - ``rx_rst_n`` alone
      - the symbol in flight and both symbol buffers are dropped, lanes and pilots go idle as "Outputs in an rx reset" gives, both allocation sets become invalid, a pending rebuild is dropped, the rx copy of the user list and of ``SIGB_GAIN`` is cleared (a SIG-B build uses gain 0 until the next commit), and ``IRQ_STATUS.RXRST`` is set; APB registers keep their values, and ``STATUS.ARMED`` and ``STATUS.ACTIVE`` fall
    * - ``apb_presetn`` alone
-     - all APB registers return to their reset values and ``irq`` falls; a commit whose copy the rx domain has not yet confirmed, three rx cycles after taking it, is cancelled: a copy not yet taken leaves the rx copy as it was, and one taken but not yet confirmed clears it as an rx reset does (a SIG-B build uses gain 0 until the next commit) and drops a trigger build or rebuild that waits for a free set; a confirmed copy is built, and the running PPDU goes on with its allocation set
+     - all APB registers return to their reset values and ``irq`` falls; a commit whose copy the rx domain has not yet confirmed, five rx cycles after taking it, is cancelled: a copy not yet taken leaves the rx copy as it was, and one taken but not yet confirmed clears it as an rx reset does (a SIG-B build uses gain 0 until the next commit) and drops a trigger build or rebuild that waits for a free set; a confirmed copy is built, and the running PPDU goes on with its allocation set
    * - both
      - every register returns to its reset value, and ``IRQ_STATUS.RXRST`` stays 0 because the APB domain was in reset when the rx reset was seen
 

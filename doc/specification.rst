@@ -243,8 +243,23 @@ From release 1.1 each rx-domain interrupt cause (NOMAP, FRAME, ALLOC) crosses as
 An event that comes while a change is in flight sets the cause's pending flag, which is sent as one change once the copy is back.
 A change is thus never followed by another before the APB side has sampled it, so two events cannot cancel, and every event is followed by a change that the APB side sees.
 The round trip is at most three apb_pclk cycles and three rx_clk cycles, so a lone event sets its bit within four apb_pclk cycles and one rx_clk cycle, and an event that waits within about seven apb_pclk cycles and four rx_clk cycles; the interface gives five and nine apb_pclk cycles.
-The APB side's synchronisers have no reset, so the copies keep returning through an APB reset and no cause stalls; an rx reset clears the toggles one cycle after the rx alive flag falls, as before, and the pending flags at once.
+The APB side's synchronisers have no reset, so the copies keep returning through an APB reset and no cause stalls; an rx reset clears the pending flags at once and the toggles later, as the next paragraphs give.
 Release 1.0 sent each event as a change at once, so two events of one cause within one apb_pclk sample cancelled.
+
+Two crossings are correct only in order, and the constraints bound each crossing by one rx_clk period with clock latency ignored, which bounds neither order.
+
+* The APB side takes a change of a toggle as an event only while its copy of the rx alive flag is 1. At an rx reset the alive flag must therefore reach its synchroniser before the cleared toggles reach theirs, and after the reset before the first new change.
+* The rx domain confirms a commit copy only if the synchronised request is still up, because an APB reset clears the tables and withdraws the request at one apb_pclk edge and may tear the copy. The withdrawal must reach the request's synchroniser early enough for the confirm to see it.
+
+From release 1.6 both orders are set by rx_clk cycles, not by the layout.
+A toggle changes only once the alive flag has held its value for four rx_clk cycles, so it clears four cycles after the flag falls and is first sent four cycles after it rises; events of those cycles wait in their pending flags.
+The confirm comes five cycles after the copy is taken and reads the request's first synchroniser stage as it was three cycles after the copy.
+The flag and the withdrawal each arrive at most one period after their launch, so the toggles follow the flag by at least three periods (2.68 ns at 1.12 GHz), and the confirm's sample follows the withdrawal by at least two (1.79 ns), less the launch and capture latency differences that the bound ignores.
+On the layouts of releases 1.0 to 1.5, whose gaps are one cycle for each order (two after the reset), the measured margin is 0.66 to 0.81 ns at SS (``check-crossings``), so data paths and latency differences there take at most 0.16 ns of a period.
+Reset lasts at least 80 rx_clk cycles, so the four cycles are well inside it.
+The reset synchronisers' scan bypass is a kit AO22 cell in the RTL, because synthesis once covered the bypass multiplexer with a redundant term that took the raw reset pin into the reset tree while ``test_mode`` was low.
+In the RTL of release 1.4 and before, the toggles cleared one cycle after the flag fell and the confirm read the sample one cycle after the copy, so both orders rested on the slack that a layout left on the two paths.
+``tb/crossing_order_tb.sv`` asserts both gaps on the RTL through both resets, and ``check-crossings`` measures the margin of each order on a layout.
 
 Each reset passes a ``reset_sync`` in its own domain, two flip-flops that delay both edges, and the registers reset synchronously because ASAP7 scan flip-flops have no reset pin.
 While a domain is in reset, every clock gate of that domain is enabled, so that gated registers see the reset.
@@ -331,9 +346,9 @@ The full outline's core is 276.48 x 276.48 um inside a die of 280.80 x 280.80 um
 From then on an RTL change needs a reason from a report, a review or a failing test, and the frozen netlist stays buildable for the short outline.
 
 Release 1.1 moves the freeze to the commit that brings the change of the interrupt crossing, for the reason that two events of one rx cause within one apb_pclk sample cancelled (the bench test ``irq_events``, failing on release 1.0).
-Release 1.4's RTL, the SIG-B decode of codes 114 and 115 and the ID version field on tie cells, is in ``rtl/``. ``tb/`` and ``design.json`` hold one bench and one list of bench runs for every release, and what differs between releases at the ports is a setting of the bench (``SIGB_SHARED_USERS`` and ``ID_VALUE``).
-The earlier sources are made by reverse patches applied to copies, newest first: A0's from ``rtl/`` and ``tb/`` by ``eco/release_a0.patch``, release 1.3's from A0's by ``eco/release_1_3.patch``, release 1.1's from 1.3's by ``eco/release_1_1.patch`` and release 1.0's from 1.1's by ``eco/release_1_0.patch``.
-Each layout is synthesised, proved and checked from its own release's copy, and the released layouts keep their recorded final DEF digests. The copies of releases 1.1 and 1.3 are also held to the digests of their RTL files.
+Release 1.6's RTL, release 1.4's with the crossing gaps of Clocks, resets and modes, is in ``rtl/``. ``tb/`` and ``design.json`` hold one bench and one list of bench runs for every release, and what differs between releases at the ports is a setting of the bench (``SIGB_SHARED_USERS`` and ``ID_VALUE``).
+The earlier sources are made by reverse patches applied to copies, newest first: release 1.4's from ``rtl/`` and ``tb/`` by ``eco/release_1_4.patch``, A0's from release 1.4's by ``eco/release_a0.patch``, release 1.3's from A0's by ``eco/release_1_3.patch``, release 1.1's from 1.3's by ``eco/release_1_1.patch`` and release 1.0's from 1.1's by ``eco/release_1_0.patch``.
+Each layout is synthesised, proved and checked from its own release's copy, and the released layouts keep their recorded final DEF digests. The copies of releases 1.1, 1.3 and 1.4 are also held to the digests of their RTL files.
 
 Functional ECO
 --------------
@@ -638,6 +653,7 @@ Compact outline
 
 Release 1.5 adds ``tone_extractor_compact``, release 1.4's RTL (``ID`` version 3, with the low-power layout's clock gates) laid out at 1.12 GHz in a square die of at most 60,000 um2, a quarter less than the full outline's 78,849 um2.
 Every other target of the low-power layout stays.
+From release 1.6 the compact outline carries release 1.6's RTL in the same floorplan.
 The core is 239.76 um on the 2.16 um step with a 2.16 um margin, so the die is 244.08 um on a side (59,575 um2).
 At 9,680 um2 of cells after layout (the low-power layout, run rel14-1), a spare allowance and 23,046 um2 of macros, the utilization is about 57%, which the floorplan and utilization checks take from the layout's settings with a tolerance of 3 points.
 
@@ -696,3 +712,4 @@ The clock enters at the middle of the south edge.
 Spare clusters hold A0's 18 cells each, at centres from the registers of the compact's own trial placement (F1).
 The weighted means that placed A0's 28 clusters left lone control registers far from every centre, and in the first compact layout a buffer-control capture register in channel 0 lay 45.2 um from its nearest cluster, over the report's 40 um.
 ``scripts/spare_plan.py`` therefore takes 24 clusters by the means and adds one at the farthest control register until every control register of the trial placement lies within 25 um of a centre, which gave 33 clusters (594 cells, 1.2% of the 48,798 synthesised instances).
+Release 1.6's netlist, placed with the same clusters, leaves one pilot-path register (``u_pilot.pilot_data[6]``) 44.5 um from its nearest cluster, over the report's 40 um, and every other control register within 34.0 um.

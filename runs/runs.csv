@@ -201,3 +201,15 @@ checks-compact-2,make checks on compact-4: every check passes (clock-tree slew 5
 release-compact-1,signoff run --release on compact-4: SIGNOFF PASS (30 passed with the lock and the record) in 1451 s,48798,134.2,0.0,7.5,,0,59575,0e24e3e,release_1_5.rst
 equiv-compact-2,the equivalence proof of compact-4's final netlist against rtl/: EQUIVALENT,48798,,,,,,,0e24e3e,release_1_5.rst
 ci-15b,make ci on a clean clone of b80e9b3 with only PATH and an empty HOME and nothing beside it: 24 of 24 steps pass in 2567 s,,,,,,,,b80e9b3,release_1_5.rst
+fn-16a,"signoff run --only lock,design,bench,coverage,mutants on release 1.6's RTL before the reset bypass cell: 5 passed (lines 99.0%, branches 97.5%, mutants 28 of 30 and 17 of 20)",,,,,,,,484b8e1,crossings_1.rst
+crossing-order-16,make check-crossing-order: fails on release 1.4's RTL (4 errors) and passes on release 1.6's,,,,,,,,484b8e1,crossings_1.rst
+margins-16,check-crossings on the eight layouts of 365d2bf with gaps 1/2/1: worst at SS 658.2 ps (commit; speed grade) to 806.3 ps; fails with the floor at 810 ps and with a missing SPEF,,,,,,,,365d2bf,crossings_1.rst
+signoff-compact-16a,signoff run --record on compact-16a: SIGNOFF FAIL on crossings (the rx reset pin reaches 1019 clock-gate enables through an OA222 consensus term),50193,,,,,,59575,484b8e1,crossings_1.rst
+signoff-compact-16b,signoff run --record on compact-16b (release 1.5's ECO points): SIGNOFF PASS (29 passed),50193,124.3,0.0,6.9,,0,59575,661936a,crossings_1.rst
+signoff-compact-16c,signoff run --record on compact-16c (no ECO): slack fails at FF hold -0.3 fs on fft_data[250]; stopped after 20 checks,50193,,,-0.0003,,,59575,1b5abec,crossings_1.rst
+compact-16d,final with the ECO stage's hold repair to 5 ps: 1029 hold buffers and 416 resized cells; 2844 nets routed again; 0 violations,50193,83.8,0.0,10.4,157/126/162,0,59575,c233c0f,crossings_1.rst
+signoff-compact-16d,signoff run --record on compact-16d: SIGNOFF PASS (29 passed); drop 1.48%; 67.99 mW; lock 3 of 3,50193,104.1,0.0,10.1,,0,59575,c233c0f,crossings_1.rst
+checks-compact-16,make checks on compact-16d with BENCH_RUNS=tone_extractor_compact: every check passes but the spare report (u_pilot.pilot_data[6] 44.5 um against 40),50193,,,,,,,c233c0f,crossings_1.rst
+compact-16e,final with four more spare clusters (cover 25 um on compact-16d's placement): spare report 24.5 um; views check fails (fft_sym_start setup 2.99 ps off); not kept,50193,93.0,0.0,9.5,265/228/238,0,59575,6b04754,crossings_1.rst
+verify-16,make layouts on a clean clone of c233c0f (two chains): all eight final DEFs equal their digests in 3059 s,,,,,,,,c233c0f,crossings_1.rst
+release-compact-16,signoff run --release on compact-16d: SIGNOFF PASS (30 passed with the lock and the record) in 2555 s beside CI,50193,104.1,0.0,10.1,,0,59575,c233c0f,crossings_1.rst
