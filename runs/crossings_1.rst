@@ -222,4 +222,6 @@ The final DEF digest of compact-16d is in ``eco/release_1_6_compact_final_def.sh
 
 A1 is now synthesised and proved from release 1.4's copy rather than from ``rtl/``; a build of A1 from A0's database on ``484b8e1`` kept its digest before this run.
 
+CI (``.ci/run``) on a clean clone of ``5b82a76`` with only PATH and an empty HOME, beside the release run, passed all 25 steps in 3,381 s (run ci-16), the crossing-order step among them.
+
 Not run: a clean ``make signoff`` of the final commit, the record runs and checks of the seven earlier layouts (their DEFs are unchanged), and the views of compact-16e beyond the failing check.

@@ -213,3 +213,4 @@ checks-compact-16,make checks on compact-16d with BENCH_RUNS=tone_extractor_comp
 compact-16e,final with four more spare clusters (cover 25 um on compact-16d's placement): spare report 24.5 um; views check fails (fft_sym_start setup 2.99 ps off); not kept,50193,93.0,0.0,9.5,265/228/238,0,59575,6b04754,crossings_1.rst
 verify-16,make layouts on a clean clone of c233c0f (two chains): all eight final DEFs equal their digests in 3059 s,,,,,,,,c233c0f,crossings_1.rst
 release-compact-16,signoff run --release on compact-16d: SIGNOFF PASS (30 passed with the lock and the record) in 2555 s beside CI,50193,104.1,0.0,10.1,,0,59575,c233c0f,crossings_1.rst
+ci-16,make ci (.ci/run) on a clean clone of 5b82a76 with only PATH and an empty HOME beside the release run: 25 of 25 steps pass in 3381 s,,,,,,,,5b82a76,crossings_1.rst

@@ -3,21 +3,39 @@
 Sado-RUX is the 802.11ax uplink OFDMA tone extractor of an 8x8 access point.
 It takes the FFT output of an 80 MHz, eight-chain receiver, two tones of all chains per cycle, decodes the RU allocation (from the HE-SIG-B common field or from a trigger frame's user list written over APB), drops null tones, sends pilots to their own stream and hands each user's data tones, scaled by the user's gain, to one of three equalizer lanes.
 It is one flat block in ASAP7 with ten SRAM macros (two symbol buffers of four 256x256 banks and two 256x32 tone maps) and about 49,000 synthesized instances.
-It is delivered in seven layouts: `tone_extractor`, 280.80 x 280.80 um at 1.12 GHz; `tone_extractor_short`, 280.80 x 269.46 um at 1.12 GHz, which gives up the south of the die to the channel estimator; from release 1.2, `tone_extractor_fast`, the full outline's die and pins at 1.28 GHz; from release 1.3, `tone_extractor_lp`, the full outline's die and pins at 1.12 GHz with clock gates on the SRAMs and on the seldom-written registers, at 68.5 mW against 100.0 mW; from release 1.4, `tone_extractor_a0`, the low-power layout's function and floorplan with 504 spare cells, and `tone_extractor_a1`, its metal-only revision that fixes the SIG-B decode of 484 and 996-tone RUs; and from release 1.5, `tone_extractor_compact`, release 1.4's function at 1.12 GHz in a 244.08 x 244.08 um die, a quarter less area, for a chip that carries two of these blocks.
+It is delivered in seven layouts: `tone_extractor`, 280.80 x 280.80 um at 1.12 GHz; `tone_extractor_short`, 280.80 x 269.46 um at 1.12 GHz, which gives up the south of the die to the channel estimator; from release 1.2, `tone_extractor_fast`, the full outline's die and pins at 1.28 GHz; from release 1.3, `tone_extractor_lp`, the full outline's die and pins at 1.12 GHz with clock gates on the SRAMs and on the seldom-written registers, at 68.5 mW against 100.0 mW; from release 1.4, `tone_extractor_a0`, the low-power layout's function and floorplan with 504 spare cells, and `tone_extractor_a1`, its metal-only revision that fixes the SIG-B decode of 484 and 996-tone RUs; and from release 1.5, `tone_extractor_compact`, at 1.12 GHz in a 244.08 x 244.08 um die, a quarter less area, for a chip that carries two of these blocks, which from release 1.6 carries release 1.6's function: release 1.4's, with the interrupt and commit crossings kept in order by rx_clk cycles.
 
-<img src="doc/layout_eco.png" width="160" alt="Routed layout of release 1.1's full outline: eight symbol-buffer banks in two rows around the spine, tone maps in the west band"> <img src="doc/layout_short.png" width="160" alt="Routed layout of release 1.1's short outline: the same macro rows, the die 11.34 um shorter"> <img src="doc/layout_fast.png" width="160" alt="Routed layout of release 1.2's speed grade: the full outline's floorplan laid out again at 1.28 GHz"> <img src="doc/layout_lp.png" width="160" alt="Routed layout of release 1.3's low-power layout: the full outline's floorplan laid out again with its clock gates"> <img src="doc/layout_a0.png" width="160" alt="Routed layout of release 1.4's base A0: the low-power layout's floorplan with 28 spare clusters"> <img src="doc/layout_a1.png" width="160" alt="Routed layout of release 1.4's A1: A0 with nine spare cells wired into the SIG-B decode, metal and vias only"> <img src="doc/layout_compact.png" width="140" alt="Routed layout of release 1.5's compact outline: the same two macro rows in a 244 um die, with narrow bands and channels">
+<img src="doc/layout_eco.png" width="160" alt="Routed layout of release 1.1's full outline: eight symbol-buffer banks in two rows around the spine, tone maps in the west band"> <img src="doc/layout_short.png" width="160" alt="Routed layout of release 1.1's short outline: the same macro rows, the die 11.34 um shorter"> <img src="doc/layout_fast.png" width="160" alt="Routed layout of release 1.2's speed grade: the full outline's floorplan laid out again at 1.28 GHz"> <img src="doc/layout_lp.png" width="160" alt="Routed layout of release 1.3's low-power layout: the full outline's floorplan laid out again with its clock gates"> <img src="doc/layout_a0.png" width="160" alt="Routed layout of release 1.4's base A0: the low-power layout's floorplan with 28 spare clusters"> <img src="doc/layout_a1.png" width="160" alt="Routed layout of release 1.4's A1: A0 with nine spare cells wired into the SIG-B decode, metal and vias only"> <img src="doc/layout_compact.png" width="140" alt="Routed layout of release 1.6's compact outline: the same two macro rows in a 244 um die, with narrow bands and channels">
 
-The routed layouts: release 1.1's full outline, release 1.1's short outline, release 1.2's speed grade, release 1.3's low-power layout, release 1.4's A0 and A1, and release 1.5's compact outline, left to right at one scale, drawn by `make doc/layout_<name>.png` from final DEFs that keep their recorded digests. `doc/layout.png` is release 1.0's full outline (`make doc/layout.png`).
+The routed layouts: release 1.1's full outline, release 1.1's short outline, release 1.2's speed grade, release 1.3's low-power layout, release 1.4's A0 and A1, and release 1.6's compact outline, left to right at one scale, drawn by `make doc/layout_<name>.png` from final DEFs that keep their recorded digests. `doc/layout.png` is release 1.0's full outline (`make doc/layout.png`).
+
+## Release 1.6
+
+Release 1.6 puts the interrupt and commit crossings in order by rx_clk cycles, in the compact outline, in the layouts of commit `c233c0f`, which the later commits keep.
+
+- `tone_extractor_compact` is **signed off** with release 1.6's RTL on its own runs: `signoff run --record` gave SIGNOFF PASS with the lock passing (run signoff-compact-16d, 29 passed), the project's own checks passed on it but for the spare report (checks-compact-16, below), and `signoff run --release` passed on it with the lock and the record (run release-compact-16, 30 passed, 2,555 s beside CI). Its final netlist is proved equal to `rtl/` by sign-off's equiv and rtl checks.
+- A clean clone of `c233c0f` rebuilt all eight layouts with `make layouts` to their recorded digests, two chains side by side beside other runs, in 51 minutes (run verify-16); the seven layouts of earlier releases are unchanged, byte for byte, and their sign-off of rel14-1 stands.
+- **Miss: the seven layouts of releases 1.0 to 1.4 keep the crossings without the mend.** In each, a false NOMAP, FRAME or ALLOC at an rx reset and a torn commit copy at an APB reset are kept out by the margin that its placement left, which the constraints do not promise. The measured margins (run margins-16, worst at SS) are at least 692 ps at an rx reset and 658 ps at a commit, in the speed grade, and at least 788 ps and 747 ps in the other six.
+- **Miss: one spare distance.** In the compact outline `u_pilot.pilot_data[6]` lies 44.5 um from its nearest spare cluster, over the specification's 40 um; release 1.6's netlist placed it farther than release 1.5's. A plan with four more clusters closed it (24.5 um, run compact-16e), but that layout's SS timing view missed the views check by 0.99 ps on `fft_sym_start`, and it was not kept.
+- The runs are recorded in [runs/crossings_1.rst](runs/crossings_1.rst); the compact outline's figures below come from them.
+
+What changed since release 1.5:
+
+- **The crossing gaps.** An interrupt toggle changes only once the rx domain's alive flag has held its value for four rx_clk cycles, so the toggles clear four cycles after an rx reset begins and the first event after it is sent four cycles after it ends; until release 1.5 they cleared one cycle after. A commit copy is confirmed five cycles after it is taken, on a request sample taken three cycles after the copy, where it was one. Each order now holds with at least two periods beyond the crossings' one-period bound (specification, Clocks, resets and modes). `ID` still reads version 3 (Status).
+- **Checks.** `tb/crossing_order_tb.sv` asserts both gaps through both resets, fails on release 1.4's RTL and passes on release 1.6's (`make DESIGN=tone_extractor_compact check-crossing-order`, also in CI). `check-crossings` measures each order's margin on every routed layout with the gaps of its RTL.
+- **The reset synchronisers' scan bypass** is a kit AO22 cell, since synthesis of release 1.6 covered the bypass multiplexer with a redundant term that took the raw rx reset pin into the reset tree, and sign-off's crossing check failed on it (run signoff-compact-16a).
+- **The compact outline's ECO.** Release 1.6's route leaves no router violation, so release 1.5's three ECO points are kept in `eco/release_1_5_compact_drc_points.tcl`, which no build reads; they run in the layout of `0e24e3e`. Sign-off without them found one port path 0.3 fs short of hold at FF (signoff-compact-16c), so the ECO stage now repairs hold to a layout's margin on the routed wires and routes only the changed nets: 1,029 hold buffers at 5 ps in the compact outline.
+- **Sources of record.** `rtl/` holds release 1.6. Release 1.4's sources come from it by `eco/release_1_4.patch`, checked against `eco/release_1_4_rtl.sha256`, and A1 is built, checked and signed off from them; A0's and the earlier copies follow as before.
 
 ## Release 1.5
 
-Release 1.5 is **not closed**: its layouts are those of commit `0e24e3e`, and one clean `make signoff` of a commit that holds them, which the release needs, has not passed yet.
+Release 1.5 was **not closed**: its layouts are those of commit `0e24e3e`, and one clean `make signoff` of a commit that holds them, which the release needed, was not run. Release 1.6 replaces its compact layout, which rebuilds from `365d2bf` to the digest in `eco/release_1_5_compact_final_def.sha256`.
 
 - `tone_extractor_compact` is **signed off** on its own runs of `0e24e3e`: `signoff run --record` gave SIGNOFF PASS with the lock passing (run signoff-compact-2, 29 passed), the project's own checks all passed on it (checks-compact-2), and `signoff run --release` passed on it with the lock and the record (run release-compact-1, 30 passed, 1,451 s). Its final netlist is proved equal to `rtl/` by the equivalence proof (run equiv-compact-2) and by sign-off's equiv and rtl checks.
 - The clean run rel15-1 of `c87bdc2` made the source copies once, built all eight layouts in three chains side by side to their recorded digests in 29 minutes, and passed the routing trial's frozen check. Its first record run, the compact outline's, failed on one DRC marker of rule V0.M1.AUX.3, and the run was stopped there. The marker went into the compact outline's ECO points (`0e24e3e`), which changed only that layout. The six released layouts keep their digests, and their sign-off stands from rel14-1.
 - The floorplan, its trials and the layouts of the compact outline are recorded in [runs/compact_1.rst](runs/compact_1.rst), and the clean run in [runs/release_1_5.rst](runs/release_1_5.rst); the compact outline's figures below come from them.
 
-The compact outline against the low-power layout, whose limits it keeps but for the die:
+Release 1.5's compact outline (`0e24e3e`) against the low-power layout, whose limits it keeps but for the die:
 
 | figure | `tone_extractor_lp` | `tone_extractor_compact` | change |
 |---|---|---|---|
@@ -59,32 +77,33 @@ Release 1.4 remains the build of commit `f7a2a6e` (run rel14-1, [runs/release_1_
 
 ## Targets and results
 
-Release 1.5, from the runs above. The six released layouts' figures are those of release 1.4 (clean run rel14-1), whose layouts they are, byte for byte; the compact outline's come from its sign-off run signoff-compact-2 and its checks. `tone_extractor` is the full outline's ECO (`tone_extractor_eco` in the build and in sign-off); its layout, the short outline's, the speed grade's and the low-power layout's are the released ones, byte for byte, and their figures are those of release 1.3 but for the coverage, which the extended bench raised. A0 and A1 are judged against the low-power layout's targets, and the compact outline against the same targets with its own die.
+Release 1.6, from the runs above. The seven earlier layouts' figures are those of release 1.4 (clean run rel14-1), whose layouts they are, byte for byte, but for the crossing margins (run margins-16); the compact outline's come from its sign-off run signoff-compact-16d and its checks (checks-compact-16). `tone_extractor` is the full outline's ECO (`tone_extractor_eco` in the build and in sign-off), whose crossing margins are release 1.1's full outline's; its layout, the short outline's, the speed grade's and the low-power layout's figures are those of release 1.3 but for the coverage, which the extended bench raised. A0 and A1 are judged against the low-power layout's targets, and the compact outline against the same targets with its own die.
 
 | target | required | `tone_extractor` | `tone_extractor_short` | `tone_extractor_fast` | `tone_extractor_lp` | `tone_extractor_a0` | `tone_extractor_a1` | `tone_extractor_compact` | source |
 |---|---|---|---|---|---|---|---|---|---|
-| sign-off verdict, both modes, every corner | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS, on its own runs (the clean run is open) | `signoff run` with `--record`, and `--release` for A0, A1 and the compact outline |
+| sign-off verdict, both modes, every corner | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS, on its own runs (signoff-compact-16d, release-compact-16) | `signoff run` with `--record`, and `--release` for A0, A1 and the compact outline |
 | clock rx_clk | 0.8928 ns; speed grade 0.78125 ns | met | met | met | met | met | met | met | sign-off slack |
-| setup slack, func, SS / TT / FF | >= 0 | +149.1 / +226.8 / +262.8 ps | +166.7 / +233.5 / +267.5 ps | +61.5 / +128.1 / +160.7 ps | +133.3 / +214.0 / +252.5 ps | +145.9 / +239.1 / +270.9 ps | +140.9 / +238.7 / +271.7 ps | +134.2 / +226.5 / +261.3 ps | sign-off slack |
-| hold slack, func, SS / TT / FF | >= 0 | +10.1 / +15.1 / +5.8 ps | +23.9 / +13.5 / +6.8 ps | +21.9 / +15.0 / +7.7 ps | +17.4 / +11.7 / +6.0 ps | +10.1 / +13.8 / +7.4 ps | +9.9 / +13.4 / +7.4 ps | +17.8 / +14.4 / +7.5 ps | sign-off slack |
-| setup and hold, shift mode (worst corner) | >= 0 | +676.5 / +5.8 ps | +666.5 / +6.8 ps | +555.4 / +7.7 ps | +677.6 / +6.0 ps | +661.3 / +7.4 ps | +661.3 / +7.4 ps | +626.9 / +7.5 ps | sign-off slack |
+| setup slack, func, SS / TT / FF | >= 0 | +149.1 / +226.8 / +262.8 ps | +166.7 / +233.5 / +267.5 ps | +61.5 / +128.1 / +160.7 ps | +133.3 / +214.0 / +252.5 ps | +145.9 / +239.1 / +270.9 ps | +140.9 / +238.7 / +271.7 ps | +104.1 / +227.4 / +262.8 ps | sign-off slack |
+| hold slack, func, SS / TT / FF | >= 0 | +10.1 / +15.1 / +5.8 ps | +23.9 / +13.5 / +6.8 ps | +21.9 / +15.0 / +7.7 ps | +17.4 / +11.7 / +6.0 ps | +10.1 / +13.8 / +7.4 ps | +9.9 / +13.4 / +7.4 ps | +15.4 / +17.3 / +10.1 ps | sign-off slack |
+| setup and hold, shift mode (worst corner) | >= 0 | +676.5 / +5.8 ps | +666.5 / +6.8 ps | +555.4 / +7.7 ps | +677.6 / +6.0 ps | +661.3 / +7.4 ps | +661.3 / +7.4 ps | +640.8 / +10.1 ps | sign-off slack |
 | latency, last beat to first tone on every lane | <= 11 cycles | 10 (RTL), 10 (final netlist) | 10 (final netlist) | 10 (final netlist) | 10 (RTL), 10 (final netlist) | 10 (RTL), 10 (final netlist) | 10 (RTL), 10 (final netlist) | 10 (RTL), 10 (final netlist) | sign-off bench and gate simulation; scripts/bench_figures.py |
 | symbol period | <= 512 cycles | 512 (RTL), 512 (final netlist) | 512 (final netlist) | 512 (final netlist) | 512 (RTL), 512 (final netlist) | 512 (RTL), 512 (final netlist) | 512 (RTL), 512 (final netlist) | 512 (RTL), 512 (final netlist) | sign-off bench and gate simulation; scripts/bench_figures.py |
-| power at the workload (seed-1 `workload` run), SS | (reported); low-power layouts <= 90.0 mW | 100.0 mW, estimate | 100.3 mW, estimate | 109.1 mW, estimate | 68.5 mW, estimate | 67.9 mW, estimate | 67.9 mW, estimate | 67.5 mW, estimate | sign-off power and goals |
-| standard-cell power (power less macro power) | low-power layouts <= 85% of the full outline's | 34.1 mW | - | - | 22.6 mW (66.4%) | 22.3 mW (65.4%) | 22.3 mW (65.4%) | 21.9 mW (64.4%) | scripts/power_classes.py (check-power) |
+| power at the workload (seed-1 `workload` run), SS | (reported); low-power layouts <= 90.0 mW | 100.0 mW, estimate | 100.3 mW, estimate | 109.1 mW, estimate | 68.5 mW, estimate | 67.9 mW, estimate | 67.9 mW, estimate | 68.0 mW, estimate | sign-off power and goals |
+| standard-cell power (power less macro power) | low-power layouts <= 85% of the full outline's | 34.1 mW | - | - | 22.6 mW (66.4%) | 22.3 mW (65.4%) | 22.3 mW (65.4%) | 22.4 mW (65.8%) | scripts/power_classes.py (check-power) |
 | clock-gate enabled shares | within the specification's bounds | - | - | - | within bounds on RTL and final netlist; every SRAM clock through its own gate | the same | the same | the same | scripts/gate_share.py (check-gates) |
-| static IR drop at SS | <= 3% | 2.22% (14.0 mV), estimate | 2.62% (16.5 mV), estimate | 2.62% (16.5 mV), estimate | 1.43% (9.0 mV), estimate | 1.39% (8.7 mV), estimate | 1.39% (8.7 mV), estimate | 1.55% (9.8 mV), estimate | sign-off ir |
-| SLVT share of cells | <= 35% | 0.93% (571 of 61560) | 2.91% (1754 of 60239) | 0.48% (292 of 61148) | 0.66% (420 of 63488) | 0.94% (590 of 62901) | 0.94% (590 of 62901) | 0.57% (352 of 61862) | scripts/slvt_share.py |
+| static IR drop at SS | <= 3% | 2.22% (14.0 mV), estimate | 2.62% (16.5 mV), estimate | 2.62% (16.5 mV), estimate | 1.43% (9.0 mV), estimate | 1.39% (8.7 mV), estimate | 1.39% (8.7 mV), estimate | 1.48% (9.4 mV), estimate | sign-off ir |
+| SLVT share of cells | <= 35% | 0.93% (571 of 61560) | 2.91% (1754 of 60239) | 0.48% (292 of 61148) | 0.66% (420 of 63488) | 0.94% (590 of 62901) | 0.94% (590 of 62901) | 0.74% (477 of 64756) | scripts/slvt_share.py |
 | four-state reset simulation | no control output unknown | pass on RTL and final netlist | pass on RTL and final netlist | pass on RTL and final netlist | pass on RTL and final netlist | pass on RTL and final netlist | pass on RTL and final netlist | pass on RTL and final netlist | tools/sim_reset.sh |
 | bench run `+test=reset_access +seed=11` from a known start (left out of sign-off's twelve) | BENCH PASS | pass on RTL and final netlist | pass on RTL and final netlist | pass on RTL and final netlist at 0.78125 ns | pass on RTL and final netlist | pass on RTL and final netlist | pass on RTL and final netlist | pass on RTL and final netlist | tools/sim_bench.sh (check-reset-run) |
-| utilization | 42% at the start; short <= 48%; compact as planned, 57 +- 3% | 43.0% | 44.8% | 43.0% | 43.2% | 43.3% | 43.3% | 57.3% (planned 57 +- 3%) | scripts/utilization.py |
+| utilization | 42% at the start; short <= 48%; compact as planned, 57 +- 3% | 43.0% | 44.8% | 43.0% | 43.2% | 43.3% | 43.3% | 57.6% (planned 57 +- 3%) | scripts/utilization.py |
 | die area | <= 78,849 um2; short <= 75,694.7 um2; compact <= 60,000 um2 | 78,848.6 um2 (280.8 x 280.8 um) | 75,664.4 um2 (280.8 x 269.46 um) | 78,848.6 um2 (280.8 x 280.8 um) | 78,848.6 um2 (280.8 x 280.8 um) | 78,848.6 um2 (280.8 x 280.8 um) | 78,848.6 um2 (280.8 x 280.8 um) | 59,575.0 um2 (244.08 x 244.08 um), at most 60,000 | sign-off goals |
-| clock pin slew at TT | <= 60 ps | 32.0 ps | 31.3 ps | 34.4 ps | 37.4 ps | 32.1 ps | 32.1 ps | 32.4 ps | sign-off clocks |
-| clock-tree pin slew, rx_clk, SS / TT / FF | <= 60 ps | 48.7 / 38.2 / 33.4 ps | 58.9 / 39.5 / 31.1 ps | 57.5 / 39.2 / 35.9 ps | 58.3 / 39.0 / 35.5 ps | 58.8 / 42.1 / 38.0 ps | 58.8 / 42.1 / 38.0 ps | 58.5 / 41.6 / 37.0 ps | scripts/clock_tree.py |
-| port register skew from the mean arrival | <= 44.6 ps; speed grade <= 39.1 ps | 9.0 ps | 10.0 ps | 11.6 ps | 16.2 ps | 13.0 ps | 12.9 ps | 12.7 ps | sign-off clocks |
+| clock pin slew at TT | <= 60 ps | 32.0 ps | 31.3 ps | 34.4 ps | 37.4 ps | 32.1 ps | 32.1 ps | 34.6 ps | sign-off clocks |
+| clock-tree pin slew, rx_clk, SS / TT / FF | <= 60 ps | 48.7 / 38.2 / 33.4 ps | 58.9 / 39.5 / 31.1 ps | 57.5 / 39.2 / 35.9 ps | 58.3 / 39.0 / 35.5 ps | 58.8 / 42.1 / 38.0 ps | 58.8 / 42.1 / 38.0 ps | 58.4 / 43.7 / 39.8 ps | scripts/clock_tree.py |
+| port register skew from the mean arrival | <= 44.6 ps; speed grade <= 39.1 ps | 9.0 ps | 10.0 ps | 11.6 ps | 16.2 ps | 13.0 ps | 12.9 ps | 19.1 ps | sign-off clocks |
 | DRC, LVS | clean | 0 markers beyond the stock rules; LVS clean | 0 markers beyond the stock rules; LVS clean | 0 markers beyond the stock rules; LVS clean | 0 markers beyond the stock rules; LVS clean | 0 markers beyond the stock rules; LVS clean | 0 markers beyond the stock rules; LVS clean | 0 markers beyond the stock rules; LVS clean | sign-off drc, lvs |
-| total wire length | (reported) | 884,837 um | 882,262 um | 884,694 um | 907,349 um | 854,739 um | 855,144 um | 811,981 um | sign-off routing |
-| gcell edges over the adjusted tracks, route stage's three global routes | (reported); none over its tracks | - (ECO on release 1.0) | 270 / 258 / 236 | 348 / 340 / 286 | 418 / 390 / 336 | 48 / 48 / 93 | - (metal-only route) | 122 / 109 / 109 | route stage logs |
+| crossing order margin at SS, rx reset entry / exit / commit | held by the RTL's gaps, margin >= 0 at every corner | 793.4 / 1,693.8 / 762.0 ps, **miss**: gaps of 1, 2 and 1 cycles | 804.7 / 1,703.9 / 747.6 ps, **miss** | 692.2 / 1,480.6 / 658.2 ps, **miss** | 789.6 / 1,689.3 / 756.8 ps, **miss** | 788.5 / 1,687.7 / 752.8 ps, **miss** | 788.5 / 1,687.7 / 752.8 ps, **miss** | 3,468.6 / 3,475.5 / 2,562.2 ps, gaps of 4, 4 and 3 cycles | scripts/crossing_margin.py (check-crossings); tb/crossing_order_tb.sv (check-crossing-order) |
+| total wire length | (reported) | 884,837 um | 882,262 um | 884,694 um | 907,349 um | 854,739 um | 855,144 um | 817,090 um | sign-off routing |
+| gcell edges over the adjusted tracks, route stage's three global routes | (reported); none over its tracks | - (ECO on release 1.0) | 270 / 258 / 236 | 348 / 340 / 286 | 418 / 390 / 336 | 48 / 48 / 93 | - (metal-only route) | 157 / 126 / 162 | route stage logs |
 | line and branch coverage | >= 90% | 99.0% / 97.8% | (same RTL and bench) | (same RTL and bench) | 99.0% / 97.5% | 99.0% / 97.5% | 99.0% / 97.5% | 99.0% / 97.5% | sign-off coverage |
 | mutants caught, all / control | >= 85% / 70% | 96.7% / 95.0% | (same RTL and bench) | (same RTL and bench) | 93.3% / 85.0% | 93.3% / 85.0% | 93.3% / 85.0% | 93.3% / 85.0% | sign-off mutants |
 | pins | 0 moved | 0 of 1746 moved against release 1.0 | 0 of 1746 moved against the full outline | 0 of 1746 moved against the full outline | 0 of 1746 moved against the full outline | 0 of 1746 moved against the full outline | 0 of 1746 moved against the full outline; kept from A0 | order of all 1746 pins kept against the full outline, 0 outside the middle 85% | scripts/compare_pins.py; sign-off frozen |
@@ -92,9 +111,9 @@ Release 1.5, from the runs above. The six released layouts' figures are those of
 | ECO: cells added / removed / moved | goals of the ECO | 168 / 46 / 0 (at most 200 / 50 / 0) | - | - | - | - | 0 / 0 / 0 (at most 0 / 0 / 0) | - | sign-off frozen and goals |
 | nets routed again | A1: the trial's one for each changed net | 4,891 for a 317-net patch | - | - | - | trial: 6 for 6 changed | 33 for 33 changed (at most 33) | - | sign-off frozen and goals |
 | base layers against A0 | A1: unchanged | - | - | - | - | - | 0 changes; 13 masks differ, all metal and via (M1 to M7, V1 to V6) | - | sign-off frozen; scripts/mask_list.py (check-masks) |
-| spare cells | about 1% of the instances, near the control logic | - | - | - | - | 504 in 28 clusters (1.03% of 48,846); every control register within 33.9 um of a cluster (at most 40) | 9 used by the patch, 495 free | 594 in 33 clusters (0.96% of 61,862); every control register within 37.6 um of a cluster | scripts/spare_report.py (check-spares) |
-| scan flush through every chain | 16 chains | 16 chains, 13485 flops | 16 chains, 13485 flops | 16 chains, 13485 flops | 16 chains, 13491 flops | 16 chains, 13491 flops | 16 chains, 13491 flops | 16 chains, 13491 flops | scripts/scan_flush.py |
-| final DEF digest | recorded SHA-256 | equal | equal | equal | equal | equal (recorded before rel14-1) | equal (recorded before rel14-1) | recorded from run compact-4; rel15-1 rebuilt the layout before its last ECO point to its digest | make digests |
+| spare cells | about 1% of the instances, near the control logic | - | - | - | - | 504 in 28 clusters (1.03% of 48,846); every control register within 33.9 um of a cluster (at most 40) | 9 used by the patch, 495 free | 594 in 33 clusters (0.92% of 64,756); **miss**: one control register, `u_pilot.pilot_data[6]`, 44.5 um from its nearest cluster (at most 40), every other within 34.0 um | scripts/spare_report.py (check-spares) |
+| scan flush through every chain | 16 chains | 16 chains, 13485 flops | 16 chains, 13485 flops | 16 chains, 13485 flops | 16 chains, 13491 flops | 16 chains, 13491 flops | 16 chains, 13491 flops | 16 chains, 13495 flops | scripts/scan_flush.py |
+| final DEF digest | recorded SHA-256 | equal | equal | equal | equal | equal (recorded before rel14-1) | equal (recorded before rel14-1) | recorded from run compact-16d; verify-16 rebuilt it to its digest from a clean clone | make digests |
 
 Figures marked as estimates rest on the kit's typical-only SRAM views and the specification's macro power.
 
@@ -102,38 +121,42 @@ Figures marked as estimates rest on the kit's typical-only SRAM views and the sp
 
 Closed:
 
-- The compact outline meets every target of the low-power layout in a die of 59,575 um2, under the 60,000 um2 goal, with SIGNOFF PASS on its own record run and all of the project's checks, its pins in the full outline's order within the middle 85% of each edge, and its spare report within the 40 um bound.
-- The six released layouts rebuild to their digests with the source copies made once and three chains side by side (rel15-1), and their sign-off of rel14-1 stands.
-- The floorplan and utilization checks read each layout's planned figure, the run table names no tool outside `tools/`, and CI takes the compact outline through placement, its proof and its early checks (24 of 24 steps, runs ci-15a and ci-15b).
-- All six layouts of release 1.4 passed sign-off and the project's checks in its clean run, with `--release` on A0 and A1, and the findings of release 1.4 stay closed.
+- Release 1.6's compact outline meets every target of the low-power layout in its 59,575 um2 die with release 1.6's RTL: SIGNOFF PASS on its own record run, `--release` PASS, and every one of the project's checks but the spare report, the crossing-order testbench and the crossing margins among them.
+- Both crossing orders are set by the RTL: the toggles wait four rx_clk cycles of a steady alive flag and the commit confirm reads a sample three cycles after the copy, so each order holds with two or three periods to spare whatever a layout's slack (3.47 ns at an rx reset and 2.56 ns at a commit, at SS, in the compact outline).
+- The seven layouts of releases 1.0 to 1.4 rebuild to their digests from a clean clone with the changed sources and flow (verify-16), and their sign-off of rel14-1 stands.
+- CI takes the compact outline through placement, its proof and its early checks, and runs the crossing-order testbench on `rtl/`: 25 of 25 steps passed on a clean clone of `5b82a76` with only PATH and an empty HOME (run ci-16).
 
 Open:
 
-- **The clean `make signoff` of release 1.5.** The release needs one uninterrupted run of the final commit that builds all eight layouts, signs off all seven with `--record`, runs the own checks on each and `--release` on the compact outline, about 4.6 hours by rel15-1's steps. rel15-1 failed on the compact outline's DRC marker and was stopped; the next run starts early in a session. Until then the compact outline's sign-off rests on its own runs.
-- **Global-route excess before detailed routing.** No trial of the compact floorplan, and no global route of the released layouts, came to zero gcell edges over the 75% of tracks that the route stage plans: the kept trial had 128 edges one or two tracks over (none over its tracks), and the compact outline's route stage 109 to 122, against 336 to 418 in the low-power layout. Detailed routing was started with that excess, which departs from the rule to route only once the global route has no overflow, if overflow is read against the adjusted tracks. Every layout then routed with no violation after its ECO.
-- **The drop estimate on the trial** read 2.82% (VDD) and 3.07% (VSS), above the 2.5% at which the plan widens the M5 and M6 straps. The same estimate reads A0 1.4 to 1.7 times above sign-off, and we kept the straps, since M6 is the layer that the spine is short of. Sign-off's ir check read 1.55%.
-- Mutant survivors. On release 1.4's RTL, 7 and 28 of the draw over all modules and 92, 98 and 100 of the control draw survive, for the reasons in [runs/mutants_lp_2.rst](runs/mutants_lp_2.rst), which rest on an argument and a probe, not on a formal proof. On release 1.1's RTL, 8 (the same line as 7) and control 108 survive, as at its release.
+- **Miss: the crossings of the seven earlier layouts.** `tone_extractor` (release 1.0), `tone_extractor_eco` and `tone_extractor_short` (1.1), `tone_extractor_fast` (1.2), `tone_extractor_lp` (1.3), `tone_extractor_a0` and `tone_extractor_a1` (1.4) keep their RTL, in which the toggles clear one rx_clk cycle after the alive flag falls and the commit confirm reads a sample one cycle after the copy. Their orders hold by the margin that each placement left, 692 ps at an rx reset and 658 ps at a commit in the speed grade and at least 788 ps and 747 ps in the others (run margins-16, SS), not by a constraint. A metal-only fix of A1 would need new flip-flops, which the patch search of A1 does not place.
+- **The spare report of the compact outline** fails on one register: `u_pilot.pilot_data[6]` at 44.5 um from its nearest cluster against 40 um (checks-compact-16). The fix that was tried, four more clusters by the cover step on release 1.6's placement, is in runs/crossings_1.rst with the views miss that kept it out.
+- **`ID` does not tell release 1.6 from release 1.4.** Both read version 3, because the bench expects 0x5458_0303 and is held unchanged for this release. Software must take the layout's name from the hand-off.
+- **No clean `make signoff` of release 1.6.** The compact outline is signed off on its own runs and the seven others rest on rel14-1 and on their unchanged digests (verify-16); the uninterrupted run of all seven record runs, the checks and the release run that releases 1.2 to 1.4 had, about 4.6 hours, was not made. Release 1.5's clean run was not made either.
+- **The hold repair of the compact outline's ECO** added 1,029 hold buffers, mostly on the fft_data input paths, because sign-off takes port budgets from another reference register than the flow's constraints, 3.7 ps apart at the path that missed. The two references are not reconciled.
+- **Global-route excess before detailed routing.** No trial of the compact floorplan came to zero gcell edges over the 75% of tracks that the route stage plans, and release 1.6's route stage reads 157, 126 and 162 such edges in its three global routes (none over its tracks). Detailed routing was started with that excess, which departs from the rule to route only once the global route has no overflow, if overflow is read against the adjusted tracks. The router left no violation.
+- **The drop estimate on the compact trial** read 2.82% (VDD) and 3.07% (VSS), above the 2.5% at which the plan widens the M5 and M6 straps; we kept the straps, since M6 is the layer that the spine is short of, and sign-off's ir check reads 1.48%.
+- Mutant survivors. On release 1.6's RTL, 7 and 28 of the draw over all modules and 92, 97 and 99 of the control draw survive (signoff-compact-16d). 7, 28 and 92 are release 1.4's survivors, and 97 and 99 sit in the same table writes of `rtl/alloc_tables.sv` as its 98 and 100, whose reasons in [runs/mutants_lp_2.rst](runs/mutants_lp_2.rst) rest on an argument and a probe, not on a formal proof; no probe was made of 97 and 99. On release 1.1's RTL, 8 (the same line as 7) and control 108 survive, as at its release.
 - The patch search of A1 works on random patterns, so the proofs, not the search, establish A1's function. A spare flip-flop's tied clock would join the nearest leaf net in a patch that needs one, which no run has tried.
 - SRAM timing, power and IR drop rest on the kit's typical-only views and the specification's macro power, so they are estimates. The kit has no SRAM layout, so DRC and LVS take the macros as black boxes.
-- Sign-off's DRC runs the deck on a sample of windows, not on the whole die; the compact outline's marker was found in the sample of the clean run after its first layouts had passed.
-- Clock-tree pins at SS come close to the 60 ps limit in the short outline (58.9 ps), the speed grade (57.5 ps), the low-power layout (58.3 ps), A0 and A1 (58.8 ps) and the compact outline (58.5 ps).
-- Hold slack at FF stays thin in every layout (+5.8 to +7.7 ps, the 8 ps uncertainty included).
+- Sign-off's DRC runs the deck on a sample of windows, not on the whole die.
+- Clock-tree pins at SS come close to the 60 ps limit in the short outline (58.9 ps), the speed grade (57.5 ps), the low-power layout (58.3 ps), A0 and A1 (58.8 ps) and the compact outline (58.4 ps).
+- Hold slack at FF stays thin in the earlier layouts (+5.8 to +7.7 ps, the 8 ps uncertainty included).
 - Power was judged on the routed layout, not at global route (design review row 26).
-- CI now takes 43 minutes (run ci-15b), over the 20 that we aim at, since it builds A0 to its routed layout for A1's patch and now places the compact outline.
+- CI takes about 43 minutes alone (ci-15b) and took 56 beside the release run (ci-16), over the 20 that we aim at, since it builds A0 to its routed layout for A1's patch and places the compact outline.
 - The SPEF views carry one RC model under each corner's name, because the kit's extraction rules hold one.
-- The reference model does not model the interrupt crossing; the bench checks it against the interface description.
+- The reference model does not model the interrupt crossing; the bench checks it against the interface description, and the crossing-order testbench checks its gaps.
 - The speed grade, the low-power layout, A0 and the compact outline stitch their own scan chains, so their test patterns differ from the two outlines', which share theirs; A1 keeps A0's.
 - The views carry the build name (`tone_extractor_eco`, `_fast`, `_lp`, `_a0`, `_a1`, `_compact`) in their file names; the cell in all is `tone_extractor`.
 
 ## Building and testing
 
-The test command is `make ci`. It runs the reference model's checks, makes the earlier releases' sources with the reverse patches, runs the sign-off command's lock, design, bench, coverage and mutant checks on release 1.4's RTL (A1's configuration), release 1.0's full outline through global placement with the constraint, macro, supply and floorplan checks and the equivalence proof of its placed netlist, the ECO on release 1.0's layout with the proof of the patched netlist against release 1.1's RTL, the short outline, the speed grade, the low-power layout and A0 through global placement with the proofs of the last three, and the sign-off command's early checks on the five placed DEFs. It then takes A0 to its routed layout, derives A1's patch, proves it against release 1.4's RTL and routes it, and takes the compact outline through global placement with its floorplan checks, the proof of its placed netlist and its early checks. It ends with a line `N passed, N failed`. At release 1.5 its 24 steps passed on a clean clone of `b80e9b3` with only PATH and an empty HOME in 2,567 s (43 minutes) with nothing beside it (run ci-15b); at release 1.4, beside the clean run, 21 steps took 2,130 s. The function step's verdict is SIGNOFF PARTIAL, since it runs only part of sign-off, which the step accepts.
+The test command is `make ci`. It runs the reference model's checks, makes the earlier releases' sources with the reverse patches, runs the sign-off command's lock, design, bench, coverage and mutant checks on release 1.6's RTL (the compact outline's configuration) and the crossing-order testbench on it, release 1.0's full outline through global placement with the constraint, macro, supply and floorplan checks and the equivalence proof of its placed netlist, the ECO on release 1.0's layout with the proof of the patched netlist against release 1.1's RTL, the short outline, the speed grade, the low-power layout and A0 through global placement with the proofs of the last three, and the sign-off command's early checks on the five placed DEFs. It then takes A0 to its routed layout, derives A1's patch, proves it against release 1.4's RTL and routes it, and takes the compact outline through global placement with its floorplan checks, the proof of its placed netlist and its early checks. It ends with a line `N passed, N failed`. At release 1.6 its 25 steps passed on a clean clone of `5b82a76` with only PATH and an empty HOME in 3,381 s (56 minutes) beside the compact outline's release run (run ci-16); at release 1.5, with nothing beside it, 24 steps took 2,567 s (run ci-15b). The function step's verdict is SIGNOFF PARTIAL, since it runs only part of sign-off, which the step accepts.
 
 | command | result |
 |---|---|
 | `make ci` | the landing checks |
 | `make model` | the reference model's bounds over every accepted allocation |
-| `make release-1.1-src` | the sources of A0, release 1.3 and release 1.1 in `build/release_*/src`, from `rtl/` by the reverse patches `eco/release_a0.patch`, `eco/release_1_3.patch` and `eco/release_1_1.patch` (`release-1.0-src` adds release 1.0's and `release-src` makes all four). A copy is made again only when the content of `rtl/`, `tb/`, `design.json` or one of its patches or RTL digests changes. |
+| `make release-1.1-src` | the sources of release 1.4, A0, release 1.3 and release 1.1 in `build/release_*/src`, from `rtl/` by the reverse patches `eco/release_1_4.patch`, `eco/release_a0.patch`, `eco/release_1_3.patch` and `eco/release_1_1.patch` (`release-1.0-src` adds release 1.0's and `release-src` makes all five). A copy is made again only when the content of `rtl/`, `tb/`, `design.json` or one of its patches or RTL digests changes. |
 | `make release-1.0` | release 1.0's full outline to GDS, checked against release 1.0's final DEF digest |
 | `make eco-final` | release 1.1's full outline: the ECO on release 1.0's layout (`build/tone_extractor_eco/`) |
 | `make short-final` | release 1.1's short outline to GDS (`build/tone_extractor_short/`) |
@@ -142,12 +165,12 @@ The test command is `make ci`. It runs the reference model's checks, makes the e
 | `make DESIGN=tone_extractor_a0 final` | release 1.4's base A0 to GDS (`build/tone_extractor_a0/`) |
 | `make DESIGN=tone_extractor_a1 final` | A1: the patch (`patch`), its proofs before routing (`build/tone_extractor_a1/patched.proof`), the connections on A0's routed database, the route of the changed nets and the GDS |
 | `make DESIGN=tone_extractor_a0_trial final` | the routing trial on A0 |
-| `make DESIGN=tone_extractor_compact final` | release 1.5's compact outline to GDS (`build/tone_extractor_compact/`) |
+| `make DESIGN=tone_extractor_compact final` | release 1.6's compact outline to GDS (`build/tone_extractor_compact/`) |
 | `make DESIGN=<layout> trial` | global route, setup at SS and a static drop estimate on the placed layout, before the clock tree (`build/<layout>/trial.log`, `reports/trial_*`) |
 | `make DESIGN=<layout> congestion-map` | the trial's route guides binned against the adjusted tracks, as `build/<layout>/congestion.png` and the worst bins |
 | `make DESIGN=<layout> views` | the hand-off views in `build/<layout>/views/` (`short-views` for the short outline) |
-| `make DESIGN=<layout> checks` | the project's own checks: scan flush, four-state reset simulation, the bench's reset run from a known start, utilization, SLVT share, clock trees, pin comparison, bench figures, views, the wire bound of the short outline, the clock-gate shares and standard-cell power of the low-power layout, A0, A1 and the compact outline, their spare report but for the low-power layout's, and A1's mask list |
-| `make digests` | the eight final DEFs (releases 1.0 to 1.5) against their recorded SHA-256 digests |
+| `make DESIGN=<layout> checks` | the project's own checks: scan flush, four-state reset simulation, the bench's reset run from a known start, utilization, SLVT share, clock trees, pin comparison, bench figures, views, the wire bound of the short outline, the clock-gate shares and standard-cell power of the low-power layout, A0, A1 and the compact outline, their spare report but for the low-power layout's, A1's mask list, the crossing margins of every layout (`check-crossings`) and the compact outline's crossing-order testbench (`check-crossing-order`) |
+| `make digests` | the eight final DEFs (releases 1.0 to 1.4 and 1.6) against their recorded SHA-256 digests |
 | `make layouts` | the layouts of `LAYOUT_CHAINS` in the Makefile to GDS, with views but for release 1.0's full outline and the routing trial, up to `CHAIN_JOBS` (3) chains side by side and each chain in order. Each layout's output goes to `build/logs/<layout>.log`. |
 | `make signoff` | from a clean checkout: the source copies, `make layouts`, the digests, the routing trial's frozen check, sign-off with `--record` on each layout of `OUTLINES` one at a time, the own checks on each, then `--release` on `RELEASE_OUTLINE`. The start, end and length of each step go to `build/logs/steps.log`. |
 
@@ -160,5 +183,5 @@ Synthesis, place and route, simulation and equivalence run on the tools describe
 - [doc/specification.rst](doc/specification.rst): data flow, pipeline and latency, units, memories, allocation decoder, clocks, resets, floorplan, power grid, clock tree, RTL freeze, the functional ECO, the short outline, the speed grade, power recovery, the clock-gate bounds, the metal-only fix and the compact outline.
 - [doc/interface.rst](doc/interface.rst): ports, registers, interrupt events, the outputs in an rx reset and the outcome of every case where requests meet.
 - [doc/design_review.rst](doc/design_review.rst): review findings and the tests that cover them.
-- [doc/integration.rst](doc/integration.rst): what releases 1.1 to 1.5 change for the chip, the mask change list of release 1.4, outlines, pins, supplies, clocks, resets, modes, port budgets and hand-off views.
+- [doc/integration.rst](doc/integration.rst): what releases 1.1 to 1.6 change for the chip, the mask change list of release 1.4, outlines, pins, supplies, clocks, resets, modes, port budgets and hand-off views.
 - [runs/](runs/): the table of layout and sign-off runs and a record of each run that decided something.
