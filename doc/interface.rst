@@ -349,7 +349,7 @@ Both sources can ask for a build.
    * - ``sigb_last`` during a SIG-B build
      - the running build is abandoned and restarted with the new subfields
    * - ``fft_ppdu_start`` while a build is starting or running
-     - the running build goes on into the idle set, which is not armed yet; the PPDU keeps the active set and ``IRQ_STATUS.NOMAP`` is set. A build disarms the set armed before it when it starts, two rx_clk cycles after the cycle of ``sigb_last``, or up to six cycles later while a commit's copy is being confirmed; a PPDU start before then takes that set.
+     - the running build goes on into the idle set, which is not armed yet; the PPDU keeps the active set and ``IRQ_STATUS.NOMAP`` is set. A SIG-B build starts two rx_clk cycles after the cycle of ``sigb_last``, but no build starts in the two cycles after the cycle of a PPDU start, and a commit's copy taken by the cycle of a start holds it until six cycles after the copy. A build disarms the set armed before it when it starts, and a PPDU start before then takes that set.
    * - a commit or ``sigb_last`` during a PPDU
      - the build waits for a free set, then arms it for the next PPDU
 
