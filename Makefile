@@ -54,12 +54,12 @@ SHIFT_SDC = constraints/shift.sdc
 # STAGE INPUTS
 # Each stage is redone only when the content of one of its inputs changes, not its date.
 COMMON_INPUTS = flow/setup.tcl flow/layer_rc.tcl $(SETTINGS) $(sort $(wildcard constraints/*.sdc)) $(REPAIR_HOOK)
-floorplan_INPUTS = $(NETLIST) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl flow/spares.tcl \
+floorplan_INPUTS = $(NETLIST) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl flow/spares.tcl flow/spare_cells.tcl \
 	$(wildcard flow/$(DESIGN)_spares.tcl)
 place_INPUTS = $(STAGE_DIR)/floorplan.odb flow/place.tcl flow/scan.tcl
 cts_INPUTS = $(STAGE_DIR)/place.odb flow/cts.tcl $(CTS_HOOK)
 route_INPUTS = $(STAGE_DIR)/cts.odb flow/route.tcl $(SHIFT_SDC)
-eco_INPUTS = $(STAGE_DIR)/route.odb flow/eco.tcl
+eco_INPUTS = $(STAGE_DIR)/route.odb flow/eco.tcl flow/spare_cells.tcl
 final_INPUTS = $(STAGE_DIR)/eco.odb flow/final.tcl flow/final_reports.tcl $(SHIFT_SDC)
 
 $(STAGE_DIR)/%.sha256: FORCE

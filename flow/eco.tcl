@@ -4,6 +4,26 @@ set block [ord::get_db_block]
 set dbu_per_um [[ord::get_db_tech] getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
 
+# Every routed signal or clock net whose pins span one of the boxes (database units), by name. An
+# ECO that routes a net again at a new or changed cell routes these too, since the wiring above the
+# cell can leave its pins no track.
+proc nets_spanning {boxes} {
+  set found [dict create]
+  foreach box $boxes {
+    lassign $box left bottom right top
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+        continue
+      }
+      set span [$net getTermBBox]
+      if {[$span xMin] < $right && [$span xMax] > $left && [$span yMin] < $top && [$span yMax] > $bottom} {
+        dict set found [$net getName] $net
+      }
+    }
+  }
+  return $found
+}
+
 # NETS AT THE MARKERS
 # Every signal net of a cell under a sign-off DRC marker loses its wiring and is routed again, so
 # the router reaches those pins afresh.
@@ -116,6 +136,68 @@ if {$eco_slew_margin ne ""} {
   }
 }
 
+# CLOCK CELLS SIZED ON THE ROUTED WIRES
+# A layout may give clock-tree cells another size, as instance and master pairs, where the parasitics
+# that sign-off extracts leave a clock pin over the constraints' clock-path slew. Each cell keeps its
+# place as far as legalisation allows, and the nets of every cell that changed or moved are routed
+# again.
+if {[llength $eco_clock_cells] > 0} {
+  set db [ord::get_db]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  global_route -start_incremental
+  foreach {name master_name} $eco_clock_cells {
+    set inst [$block findInst $name]
+    set master [$db findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+      error "no cell $name or no master $master_name for the clock ECO"
+    }
+    puts "ECO: clock cell $name from [[$inst getMaster] getName] to $master_name"
+    $inst swapMaster $master
+  }
+  detailed_placement
+  check_placement -verbose
+  set changed [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+          dict set changed [$net getName] $net
+        }
+      }
+    }
+  }
+  puts "ECO: the clock cells changed [dict size $changed] nets: [dict keys $changed]"
+
+  # The router found no track to two pins of those nets alone in run lp-3, so every net with a pin
+  # within $eco_clear_um of a cell on them, or spanning one, is routed again with them.
+  set clear [expr {round($eco_clear_um * $dbu_per_um)}]
+  set boxes {}
+  dict for {name net} $changed {
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      lappend boxes [list [expr {[$box xMin] - $clear}] [expr {[$box yMin] - $clear}] \
+        [expr {[$box xMax] + $clear}] [expr {[$box yMax] + $clear}]]
+    }
+  }
+  set changed [dict merge $changed [nets_spanning $boxes]]
+  puts "ECO: [dict size $changed] nets routed again with the clock cells"
+  dict for {name net} $changed {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7
+  if {[file size $build_dir/reports/eco_drc.rpt] > 0} {
+    error "the router left violations after the clock cells; see $build_dir/reports/eco_drc.rpt"
+  }
+}
+
 # HOLD ON THE ROUTED WIRES
 # Sign-off takes each port budget from a register of its own choice, a few ps from the flow's, so an
 # input path that the route stage leaves with a few ps of hold can miss at sign-off alone. Where a
@@ -158,6 +240,65 @@ if {$eco_hold_margin_ps ne ""} {
   if {[file size $build_dir/reports/eco_drc.rpt] > 0} {
     error "the router left violations after the hold repair; see $build_dir/reports/eco_drc.rpt"
   }
+}
+
+# SPARE CLUSTERS ON THE ROUTED LAYOUT
+# A layout may add spare clusters at the end, at centres in um, where its placement left a control
+# register farther from the floorplan's clusters than the specification allows. Each takes free
+# sites near its centre, as the floorplan's clusters do, so no placed cell moves, and only the nets
+# around it are routed again.
+if {[llength $eco_spare_clusters] > 0} {
+  set dbu $dbu_per_um
+  source $flow_dir/spare_cells.tcl
+  set spare_index 0
+  while {[$block findInst [format "%s%02d_tiehi" $spare_prefix $spare_index]] ne "NULL"} {
+    incr spare_index
+  }
+  set first_new_cluster $spare_index
+  global_route -start_incremental
+  set spare_count 0
+  foreach centre $eco_spare_clusters {
+    set cluster [format "%s%02d" $spare_prefix $spare_index]
+    incr spare_count [spare_add_cluster $cluster $centre]
+    puts "ECO: spare cluster $cluster at $centre um"
+    incr spare_index
+  }
+  global_connect
+  check_placement -verbose
+
+  # Every net with a pin within $eco_clear_um of a new cluster, or spanning one, is routed again with
+  # the ties.
+  set clear [expr {round($eco_clear_um * $dbu)}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![string match ${spare_prefix}* [$inst getName]]} {
+      continue
+    }
+    set cluster [lindex [split [string range [$inst getName] [string length $spare_prefix] end] _] 0]
+    set box [$inst getBBox]
+    if {![dict exists $boxes $cluster]} {
+      dict set boxes $cluster [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    lassign [dict get $boxes $cluster] left bottom right top
+    dict set boxes $cluster [list [expr {min($left, [$box xMin])}] [expr {min($bottom, [$box yMin])}] \
+      [expr {max($right, [$box xMax])}] [expr {max($top, [$box yMax])}]]
+  }
+  set new_boxes {}
+  for {set index $first_new_cluster} {$index < $spare_index} {incr index} {
+    lassign [dict get $boxes [format %02d $index]] left bottom right top
+    lappend new_boxes [list [expr {$left - $clear}] [expr {$bottom - $clear}] [expr {$right + $clear}] [expr {$top + $clear}]]
+  }
+  set cleared [nets_spanning $new_boxes]
+  puts "ECO: [dict size $cleared] nets near the new spare clusters routed again"
+  dict for {name net} $cleared {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7
+  if {[file size $build_dir/reports/eco_drc.rpt] > 0} {
+    error "the router left violations after the spare clusters; see $build_dir/reports/eco_drc.rpt"
+  }
+  puts "ECO: $spare_count spare cells added"
 }
 
 write_db $build_dir/eco.odb

@@ -70,7 +70,10 @@ set eco_drc_points {238.44 133.79}
 set eco_shift_sites 1
 set eco_route_every_net 0      ;# 0 routes only the nets at the markers again
 set eco_slew_margin ""         ;# % below the slew limit for a repair on the extracted wires, "" for none
+set eco_clock_cells {}          ;# instance and master pairs of clock-tree cells sized on the routed wires
 set eco_hold_margin_ps ""      ;# hold margin of a repair on the extracted wires, "" for none
+set eco_spare_clusters {}       ;# x y centres in um of spare clusters added on the routed layout
+set eco_clear_um 1.0            ;# um around a cell that an ECO adds or sizes, in which every net is routed again
 
 # CHECKS
 # Utilization is held to the target within the tolerance, or to the maximum alone where one is set.

@@ -50,6 +50,11 @@ set sram_hold_derate 1.26
 set eco_drc_points {}
 set eco_route_every_net 1
 set eco_hold_margin_ps 5
+# Release 1.6's placement left 15 control registers of the pilot path 34 to 44.5 um from the nearest
+# floorplan cluster, against the specification's 40 um (spare report of compact-16d). One more
+# cluster, at their mean, is added on the routed layout, where it moves no cell: a plan with four
+# more floorplan clusters closed the distance but placed the design anew (compact-16e).
+set eco_spare_clusters {{208.54 215.71}}
 
 # CHECKS
 # Cells and macros over the core: the low-power layout's 9,680 um2 of cells after layout, spares and

@@ -46,7 +46,7 @@ tone_extractor_a1,timed_endpoints,60704
 tone_extractor_a1,wire_length_um,855144
 tone_extractor_compact,bench_latency_cycles,10
 tone_extractor_compact,bench_symbol_cycles,512
-tone_extractor_compact,cell_area_um2,9768.85
+tone_extractor_compact,cell_area_um2,9770.93
 tone_extractor_compact,core_area_um2,57484.9
 tone_extractor_compact,die_area_um2,59575
 tone_extractor_compact,excepted_endpoints,3236
@@ -54,11 +54,11 @@ tone_extractor_compact,exceptions,13
 tone_extractor_compact,hold_slack_ns,0.010079
 tone_extractor_compact,max_delays_ns,10.8928
 tone_extractor_compact,period_ns,0.8928
-tone_extractor_compact,power_mw,67.9878
+tone_extractor_compact,power_mw,67.9865
 tone_extractor_compact,setup_slack_ns,0.10413
 tone_extractor_compact,synth_cells,50193
 tone_extractor_compact,timed_endpoints,60720
-tone_extractor_compact,wire_length_um,817093
+tone_extractor_compact,wire_length_um,817104
 tone_extractor_eco,bench_latency_cycles,10
 tone_extractor_eco,bench_symbol_cycles,512
 tone_extractor_eco,cell_area_um2,9548.72
