@@ -22,3 +22,7 @@ set sram_hold_derate 1.26      ;# SRAM hold repaired 8 ps above the constraints'
 # found one marker of rule V0.M1.AUX.3 on the first routed layout.
 set eco_drc_points {116.99 127.84}
 set eco_slew_margin 20
+# The parasitics that sign-off extracts take clkbuf_2_1__f_apb_pclk's net, a BUFx12 with 155 um of
+# wire to three leaf buffers, to 62.7 ps at the SS leaf inputs against the 60 ps clock-path limit. A
+# BUFx16f takes them to 57.1 ps on the same wires, 8.7 ps earlier.
+set eco_clock_cells {clkbuf_2_1__f_apb_pclk BUFx16f_ASAP7_75t_L}

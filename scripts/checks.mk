@@ -97,8 +97,14 @@ check-slvt:
 	@$(call run_check,slvt,python3 scripts/slvt_share.py --netlist $(CHECK_NETLIST) --max-pct 35)
 
 # CLOCK TREES
+# The trees are timed on the flow's parasitics and on the views' per corner, which the open OpenROAD
+# extracts from the final DEF as sign-off does. The flow's extraction reads more wire capacitance in
+# all, but the open one can read more slew on a long clock net, so each is held to the limit.
+CHECK_OPEN_SPEF ?= $(STAGE_DIR)/views/$(DESIGN)_{corner}.spef
+
 check-clocks:
 	@$(call run_check,clocks,python3 scripts/clock_tree.py --netlist $(CHECK_NETLIST) --spef $(CHECK_SPEF) \
+		--spef 'open=$(CHECK_OPEN_SPEF)' \
 		--liberty-dir $(KIT_DIR)/lib/NLDM --mode func=constraints/func.sdc --mode shift=constraints/shift.sdc \
 		--corners SS TT FF --slew-limit-ps 60 --jobs $(CHECK_JOBS) --work $(CHECK_DIR)/clock_tree)
 

@@ -7,6 +7,8 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
+# Parasitics given without a label: the first is the flow's, whose figures and logs carry no label.
+FIRST = "flow"
 FLAVOR_LIBRARIES = {"R": "RVT", "L": "LVT", "SL": "SLVT", "SRAM": "SRAM"}
 
 
@@ -59,12 +61,12 @@ def clock_path_limit(sdc_files):
     return min(limits) if limits else None
 
 
-def run_session(arguments, mode, sdc_files, limit, corner, libraries, work):
-    log = work / f"{mode}_{corner}.log"
+def run_session(arguments, mode, sdc_files, limit, corner, libraries, work, label, spef):
+    log = work / (f"{mode}_{corner}.log" if label == FIRST else f"{mode}_{corner}_{label}.log")
     environment = dict(os.environ,
                        CLOCK_LIBERTY=" ".join(str(p) for p in libraries),
                        CLOCK_NETLIST=str(Path(arguments.netlist).resolve()),
-                       CLOCK_SPEF=str(Path(arguments.spef).resolve()),
+                       CLOCK_SPEF=str(Path(spef_path(spef, corner)).resolve()),
                        CLOCK_SDC=" ".join(sdc_files),
                        CLOCK_MODE=mode,
                        CLOCK_TOP=arguments.top,
@@ -73,13 +75,18 @@ def run_session(arguments, mode, sdc_files, limit, corner, libraries, work):
     with open(log, "w") as output:
         result = subprocess.run([*arguments.sta.split(), str(script)], env=environment, stdout=output,
                                 stderr=subprocess.STDOUT)
-    return mode, corner, result.returncode, log
+    return mode, corner, label, result.returncode, log
+
+
+def spef_path(pattern, corner):
+    return pattern.replace("{corner}", corner)
 
 
 def main():
     parser = argparse.ArgumentParser(description="Clock latency, skew and tree slew of a routed layout.")
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--spef", required=True)
+    parser.add_argument("--spef", action="append", required=True, metavar="[LABEL=]PATH",
+                        help="parasitics, {corner} in PATH standing for the corner; each is judged on its own")
     parser.add_argument("--liberty-dir", required=True)
     parser.add_argument("--mode", action="append", required=True, metavar="NAME=SDC[,SDC]")
     parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
@@ -95,7 +102,17 @@ def main():
     for entry in arguments.mode:
         name, _, files = entry.partition("=")
         modes[name] = files.split(",")
-    needed = [arguments.netlist, arguments.spef, *[f for files in modes.values() for f in files]]
+    spefs = {}
+    for entry in arguments.spef:
+        label, _, path = entry.rpartition("=")
+        if not label:
+            label = FIRST if not spefs else f"spef{len(spefs) + 1}"
+        if label in spefs:
+            print(f"FAIL two parasitics labelled {label}")
+            return 1
+        spefs[label] = path
+    needed = [arguments.netlist, *[spef_path(path, corner) for path in spefs.values() for corner in arguments.corners],
+              *[f for files in modes.values() for f in files]]
     missing = [path for path in needed if not Path(path).is_file()]
     if missing:
         print(f"FAIL missing {', '.join(missing)}")
@@ -125,37 +142,38 @@ def main():
     work = Path(arguments.work)
     work.mkdir(parents=True, exist_ok=True)
     with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        sessions = [pool.submit(run_session, arguments, mode, files, limits[mode], corner, libraries[corner], work)
-                    for mode, files in modes.items() for corner in arguments.corners]
+        sessions = [pool.submit(run_session, arguments, mode, files, limits[mode], corner, libraries[corner], work, label, spef)
+                    for label, spef in spefs.items() for mode, files in modes.items() for corner in arguments.corners]
         results = [session.result() for session in sessions]
 
     failures = []
-    for mode, corner, status, log in results:
+    for mode, corner, label, status, log in results:
         text = log.read_text()
+        where = f"{mode} {corner}" if label == FIRST else f"{mode} {corner} ({label})"
         if status != 0 or "CLOCK TREE DONE" not in text:
-            failures.append(f"{mode} {corner}: the timer stopped ({status}); see {log}")
+            failures.append(f"{where}: the timer stopped ({status}); see {log}")
             continue
-        tag = f"{mode}_{corner}"
+        tag = f"{mode}_{corner}" if label == FIRST else f"{mode}_{corner}_{label}"
 
         measured = set(re.findall(r"^LATENCY (\S+) register \d+ ", text, re.M))
         for clock in arguments.clocks:
             if clock not in measured:
-                failures.append(f"{mode} {corner}: no latency of {clock}")
+                failures.append(f"{where}: no latency of {clock}")
 
         unannotated = int(re.search(r"^UNANNOTATED (\d+)", text, re.M).group(1))
         print(f"FIGURE clock_unannotated_drivers_{tag} {unannotated}")
         if unannotated:
-            failures.append(f"{mode} {corner}: {unannotated} drivers without parasitics")
+            failures.append(f"{where}: {unannotated} drivers without parasitics")
 
         for clock, count in re.findall(r"^UNCLOCKED (\S+) (\d+)", text, re.M):
             if int(count):
-                failures.append(f"{mode} {corner}: {count} clock pins of {clock} get no clock")
+                failures.append(f"{where}: {count} clock pins of {clock} get no clock")
 
         for clock, kind, count, values in re.findall(r"^LATENCY (\S+) (\S+) (\d+)(.*)$", text, re.M):
             prefix = f"clock_{clock}_{tag}" + ("_macro" if kind == "macro" else "")
             if int(count) == 0:
                 if kind == "register":
-                    failures.append(f"{mode} {corner}: {clock} reaches no register")
+                    failures.append(f"{where}: {clock} reaches no register")
                 continue
             low, high, mean = (float(v) for v in values.split())
             print(f"FIGURE {prefix}_latency_min_ps {low:.1f}")
@@ -167,23 +185,23 @@ def main():
         for clock, buffers in re.findall(r"^TREE (\S+) (\d+)$", text, re.M):
             print(f"FIGURE clock_{clock}_{tag}_tree_cells {buffers}")
             if int(buffers) == 0:
-                failures.append(f"{mode} {corner}: {clock} has no tree")
+                failures.append(f"{where}: {clock} has no tree")
         for clock, group, pins, over, worst, worst_pin in re.findall(
                 r"^SLEW (\S+) (tree|sinks) (\d+) (\d+) (\S+) ?(\S*)$", text, re.M):
             label = "slew" if group == "tree" else "sink_slew"
             print(f"FIGURE clock_{clock}_{tag}_{label}_max_ps {float(worst):.1f}")
             print(f"FIGURE clock_{clock}_{tag}_{label}_over_limit {over}")
             if int(over) and group == "tree":
-                failures.append(f"{mode} {corner} {clock}: {over} of {pins} tree pins over {limits[mode]:g} ps, "
+                failures.append(f"{where} {clock}: {over} of {pins} tree pins over {limits[mode]:g} ps, "
                                 f"the worst {float(worst):.1f} ps at {worst_pin}")
         for clock, pin in re.findall(r"^STRAY (\S+) (\S+)", text, re.M):
-            failures.append(f"{mode} {corner}: {clock} reaches {pin}, which is no clock pin")
+            failures.append(f"{where}: {clock} reaches {pin}, which is no clock pin")
 
     for failure in failures:
         print(f"FAIL {failure}")
     if failures:
         return 1
-    print(f"clock trees measured in {len(modes)} modes at {len(arguments.corners)} corners")
+    print(f"clock trees measured in {len(modes)} modes at {len(arguments.corners)} corners with {len(spefs)} extractions")
     return 0
 
 

@@ -20,7 +20,9 @@ if {$::env(CLOCK_MODE) eq "shift"} {
 }
 
 # ANNOTATION
-# A driver whose net has no load is never routed, so it has no parasitics and is only counted.
+# A driver whose net has no load is never routed, so it has no parasitics and is only counted. An
+# input port is such a driver where nothing reads it, and an extraction from the DEF writes no net
+# for it.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
   error "no parasitic annotation report"
@@ -31,9 +33,17 @@ foreach line [split $annotation "\n"] {
   if {![regexp {^ (\S+)$} $line -> name]} {
     continue
   }
-  set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
-  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0
-      && [llength [get_ports -quiet -of_objects $net]] == 0} {
+  set port [get_ports -quiet $name]
+  if {$port ne "" && [get_property $port direction] eq "input"} {
+    set net [get_nets -quiet $name]
+    set loaded [expr {$net ne "" && ([llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0
+                                    || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0)}]
+  } else {
+    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+    set loaded [expr {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0
+                      || [llength [get_ports -quiet -of_objects $net]] > 0}]
+  }
+  if {!$loaded} {
     incr unloaded
   } else {
     incr unannotated
