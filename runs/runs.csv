@@ -214,3 +214,9 @@ compact-16e,final with four more spare clusters (cover 25 um on compact-16d's pl
 verify-16,make layouts on a clean clone of c233c0f (two chains): all eight final DEFs equal their digests in 3059 s,,,,,,,,c233c0f,crossings_1.rst
 release-compact-16,signoff run --release on compact-16d: SIGNOFF PASS (30 passed with the lock and the record) in 2555 s beside CI,50193,104.1,0.0,10.1,,0,59575,c233c0f,crossings_1.rst
 ci-16,make ci (.ci/run) on a clean clone of 5b82a76 with only PATH and an empty HOME beside the release run: 25 of 25 steps pass in 3381 s,,,,,,,,5b82a76,crossings_1.rst
+compact-16f,final with one spare cluster added by the ECO stage at 208.54 215.71 um: the router left 2 opens at the new tie pins; not kept,50193,,,,,2,59575,uncommitted,
+compact-16g,final with the same cluster and every net within 1 um of it routed again: 0 router violations; spare report 34.0 um (was 44.5),50193,,,,,0,59575,86cb0e9,
+signoff-compact-16g,signoff run --record on compact-16g: SIGNOFF PASS (29 passed),50193,104.1,0.0,10.1,,0,59575,86cb0e9,
+compact-16h,final of 86cb0e9 with the shared clearance step: final DEF equal to compact-16g's,50193,,,,,0,59575,86cb0e9,
+lp-2b,final with clkbuf_2_1__f_apb_pclk sized to BUFx16f and only its 2 nets routed again: the router left 2 opens; not kept,,,,,,2,78849,uncommitted,
+lp-3,final with the same sizing and every net within 1 um of the cells on its nets routed again (1370 nets): 0 router violations; views check passes; not signed off,,,,,,0,78849,b6a4009,

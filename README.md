@@ -16,7 +16,8 @@ Release 1.6 puts the interrupt and commit crossings in order by rx_clk cycles, i
 - `tone_extractor_compact` is **signed off** with release 1.6's RTL on its own runs: `signoff run --record` gave SIGNOFF PASS with the lock passing (run signoff-compact-16d, 29 passed), the project's own checks passed on it but for the spare report (checks-compact-16, below), and `signoff run --release` passed on it with the lock and the record (run release-compact-16, 30 passed, 2,555 s beside CI). Its final netlist is proved equal to `rtl/` by sign-off's equiv and rtl checks.
 - A clean clone of `c233c0f` rebuilt all eight layouts with `make layouts` to their recorded digests, two chains side by side beside other runs, in 51 minutes (run verify-16); the seven layouts of earlier releases are unchanged, byte for byte, and their sign-off of rel14-1 stands.
 - **Miss: the seven layouts of releases 1.0 to 1.4 keep the crossings without the mend.** In each, a false NOMAP, FRAME or ALLOC at an rx reset and a torn commit copy at an APB reset are kept out by the margin that its placement left, which the constraints do not promise. The measured margins (run margins-16, worst at SS) are at least 692 ps at an rx reset and 658 ps at a commit, in the speed grade, and at least 788 ps and 747 ps in the other six.
-- **Miss: one spare distance.** In the compact outline `u_pilot.pilot_data[6]` lies 44.5 um from its nearest spare cluster, over the specification's 40 um; release 1.6's netlist placed it farther than release 1.5's. A plan with four more clusters closed it (24.5 um, run compact-16e), but that layout's SS timing view missed the views check by 0.99 ps on `fft_sym_start`, and it was not kept.
+- **Spare distance closed in the compact outline (commit `86cb0e9`).** The ECO stage adds one spare cluster of 18 cells on the routed layout near the pilot path and routes the nets around it again with its ties; every control register now lies within 34.0 um of a cluster (44.5 um before, limit 40), the router leaves no violation, the route stage's DEF is unchanged, and `signoff run --record` gave SIGNOFF PASS on it (run signoff-compact-16g, 29 passed). The project's other checks and `--release` were not run again on this DEF.
+- **Low-power layout clock slew (commit `b6a4009`), not yet signed off.** The open extraction that sign-off reads gave `tone_extractor_lp:electrical:slew/func/SS` and `slew/shift/SS` 2 pins over the SDC's 60 ps clock-path limit: `clkbuf_leaf_11_apb_pclk/A` 62.74 ps and `clkbuf_leaf_10_apb_pclk/A` 62.73 ps. The ECO stage now sizes their driver `clkbuf_2_1__f_apb_pclk` from BUFx12 to BUFx16f (run lp-3; 57.1 ps by a timer what-if on the old wires). `check-clocks` now also times the trees on that extraction and fails on the layout before the change; no sign-off run was made of lp-3's DEF, so the two pins stay listed under Open.
 - The runs are recorded in [runs/crossings_1.rst](runs/crossings_1.rst); the compact outline's figures below come from them.
 
 What changed since release 1.5:
@@ -111,7 +112,7 @@ Release 1.6, from the runs above. The seven earlier layouts' figures are those o
 | ECO: cells added / removed / moved | goals of the ECO | 168 / 46 / 0 (at most 200 / 50 / 0) | - | - | - | - | 0 / 0 / 0 (at most 0 / 0 / 0) | - | sign-off frozen and goals |
 | nets routed again | A1: the trial's one for each changed net | 4,891 for a 317-net patch | - | - | - | trial: 6 for 6 changed | 33 for 33 changed (at most 33) | - | sign-off frozen and goals |
 | base layers against A0 | A1: unchanged | - | - | - | - | - | 0 changes; 13 masks differ, all metal and via (M1 to M7, V1 to V6) | - | sign-off frozen; scripts/mask_list.py (check-masks) |
-| spare cells | about 1% of the instances, near the control logic | - | - | - | - | 504 in 28 clusters (1.03% of 48,846); every control register within 33.9 um of a cluster (at most 40) | 9 used by the patch, 495 free | 594 in 33 clusters (0.92% of 64,756); **miss**: one control register, `u_pilot.pilot_data[6]`, 44.5 um from its nearest cluster (at most 40), every other within 34.0 um | scripts/spare_report.py (check-spares) |
+| spare cells | about 1% of the instances, near the control logic | - | - | - | - | 504 in 28 clusters (1.03% of 48,846); every control register within 33.9 um of a cluster (at most 40) | 9 used by the patch, 495 free | 612 in 34 clusters, one added by the ECO stage; every control register within 34.0 um of a cluster (at most 40), run compact-16g | scripts/spare_report.py (check-spares) |
 | scan flush through every chain | 16 chains | 16 chains, 13485 flops | 16 chains, 13485 flops | 16 chains, 13485 flops | 16 chains, 13491 flops | 16 chains, 13491 flops | 16 chains, 13491 flops | 16 chains, 13495 flops | scripts/scan_flush.py |
 | final DEF digest | recorded SHA-256 | equal | equal | equal | equal | equal (recorded before rel14-1) | equal (recorded before rel14-1) | recorded from run compact-16d; verify-16 rebuilt it to its digest from a clean clone | make digests |
 
@@ -129,7 +130,8 @@ Closed:
 Open:
 
 - **Miss: the crossings of the seven earlier layouts.** `tone_extractor` (release 1.0), `tone_extractor_eco` and `tone_extractor_short` (1.1), `tone_extractor_fast` (1.2), `tone_extractor_lp` (1.3), `tone_extractor_a0` and `tone_extractor_a1` (1.4) keep their RTL, in which the toggles clear one rx_clk cycle after the alive flag falls and the commit confirm reads a sample one cycle after the copy. Their orders hold by the margin that each placement left, 692 ps at an rx reset and 658 ps at a commit in the speed grade and at least 788 ps and 747 ps in the others (run margins-16, SS), not by a constraint. A metal-only fix of A1 would need new flip-flops, which the patch search of A1 does not place.
-- **The spare report of the compact outline** fails on one register: `u_pilot.pilot_data[6]` at 44.5 um from its nearest cluster against 40 um (checks-compact-16). The fix that was tried, four more clusters by the cover step on release 1.6's placement, is in runs/crossings_1.rst with the views miss that kept it out.
+- **Known issue: the low-power layout's apb_pclk leaf slew until its ECO is signed off.** `tone_extractor_lp:electrical:slew/func/SS` and `tone_extractor_lp:electrical:slew/shift/SS`: 2 pins over, worst `clkbuf_leaf_11_apb_pclk/A` 0.06274 ns and `clkbuf_leaf_10_apb_pclk/A` 0.06273 ns (at most 0.06), on the layout of digest `1a48a0f5...`. The layout of run lp-3 (`b6a4009`) sizes their driver up; its record run, its checks and a clean `make signoff` were not run, so the fix is not yet shown at sign-off.
+- **`make signoff` of `23e4318` failed** on the compact outline's checks, through the spare report, on two machines (10,714 s). The spare report passes on compact-16g; no clean `make signoff` of `b6a4009` or later was run.
 - **`ID` does not tell release 1.6 from release 1.4.** Both read version 3, because the bench expects 0x5458_0303 and is held unchanged for this release. Software must take the layout's name from the hand-off.
 - **No clean `make signoff` of release 1.6.** The compact outline is signed off on its own runs and the seven others rest on rel14-1 and on their unchanged digests (verify-16); the uninterrupted run of all seven record runs, the checks and the release run that releases 1.2 to 1.4 had, about 4.6 hours, was not made. Release 1.5's clean run was not made either.
 - **The hold repair of the compact outline's ECO** added 1,029 hold buffers, mostly on the fft_data input paths, because sign-off takes port budgets from another reference register than the flow's constraints, 3.7 ps apart at the path that missed. The two references are not reconciled.
