@@ -220,3 +220,4 @@ signoff-compact-16g,signoff run --record on compact-16g: SIGNOFF PASS (29 passed
 compact-16h,final of 86cb0e9 with the shared clearance step: final DEF equal to compact-16g's,50193,,,,,0,59575,86cb0e9,
 lp-2b,final with clkbuf_2_1__f_apb_pclk sized to BUFx16f and only its 2 nets routed again: the router left 2 opens; not kept,,,,,,2,78849,uncommitted,
 lp-3,final with the same sizing and every net within 1 um of the cells on its nets routed again (1370 nets): 0 router violations; views check passes; not signed off,,,,,,0,78849,b6a4009,
+clocks-lp-3,make check-clocks on lp-3 (flow and open extraction): pass; apb_pclk worst tree pin 59.2 ps at SS on the open extraction,,,,,,,,b6a4009,

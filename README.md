@@ -17,7 +17,7 @@ Release 1.6 puts the interrupt and commit crossings in order by rx_clk cycles, i
 - A clean clone of `c233c0f` rebuilt all eight layouts with `make layouts` to their recorded digests, two chains side by side beside other runs, in 51 minutes (run verify-16); the seven layouts of earlier releases are unchanged, byte for byte, and their sign-off of rel14-1 stands.
 - **Miss: the seven layouts of releases 1.0 to 1.4 keep the crossings without the mend.** In each, a false NOMAP, FRAME or ALLOC at an rx reset and a torn commit copy at an APB reset are kept out by the margin that its placement left, which the constraints do not promise. The measured margins (run margins-16, worst at SS) are at least 692 ps at an rx reset and 658 ps at a commit, in the speed grade, and at least 788 ps and 747 ps in the other six.
 - **Spare distance closed in the compact outline (commit `86cb0e9`).** The ECO stage adds one spare cluster of 18 cells on the routed layout near the pilot path and routes the nets around it again with its ties; every control register now lies within 34.0 um of a cluster (44.5 um before, limit 40), the router leaves no violation, the route stage's DEF is unchanged, and `signoff run --record` gave SIGNOFF PASS on it (run signoff-compact-16g, 29 passed). The project's other checks and `--release` were not run again on this DEF.
-- **Low-power layout clock slew (commit `b6a4009`), not yet signed off.** The open extraction that sign-off reads gave `tone_extractor_lp:electrical:slew/func/SS` and `slew/shift/SS` 2 pins over the SDC's 60 ps clock-path limit: `clkbuf_leaf_11_apb_pclk/A` 62.74 ps and `clkbuf_leaf_10_apb_pclk/A` 62.73 ps. The ECO stage now sizes their driver `clkbuf_2_1__f_apb_pclk` from BUFx12 to BUFx16f (run lp-3; 57.1 ps by a timer what-if on the old wires). `check-clocks` now also times the trees on that extraction and fails on the layout before the change; no sign-off run was made of lp-3's DEF, so the two pins stay listed under Open.
+- **Low-power layout clock slew (commit `b6a4009`), not yet signed off.** The open extraction that sign-off reads gave `tone_extractor_lp:electrical:slew/func/SS` and `slew/shift/SS` 2 pins over the SDC's 60 ps clock-path limit: `clkbuf_leaf_11_apb_pclk/A` 62.74 ps and `clkbuf_leaf_10_apb_pclk/A` 62.73 ps. The ECO stage now sizes their driver `clkbuf_2_1__f_apb_pclk` from BUFx12 to BUFx16f (run lp-3; 57.1 ps by a timer what-if on the old wires). `check-clocks` now also times the trees on that extraction and fails on the layout before the change; on lp-3 it passes, with apb_pclk's worst tree pin at 59.2 ps at SS on that extraction, 0.8 ps inside the limit (run clocks-lp-3); no sign-off run was made of lp-3's DEF, so the two pins stay listed under Open.
 - The runs are recorded in [runs/crossings_1.rst](runs/crossings_1.rst); the compact outline's figures below come from them.
 
 What changed since release 1.5:
