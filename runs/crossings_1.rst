@@ -206,10 +206,10 @@ Its plan and the kept centres are in commit ``6b04754``. That layout (compact-16
     FAIL setup constraint: 573 arcs within 2 ps of the session, worst fft_sym_start +2.99 ps (view 25.47, session 22.48)
 
 Its placement had put a BUFx3 at ``fft_sym_start`` where compact-16d has a BUFx6f, and the SS timing view's interpolation of that port's setup constraint parts from the session by 3 ps, on the pessimistic side.
-We stopped its record run after the lock check and went back to compact-16d (``5b82a76``), which passes the views check, and list the spare distance as a miss.
+We stopped its record run after the lock check and went back to compact-16d (``5b82a76``), which passes the views check. The spare distance was then closed by one cluster added in the ECO stage (compact-16g, recorded in *Release 1.6 sign-off*).
 The views' model of such a port was not investigated further.
 
-The final DEF digest of compact-16d is in ``eco/release_1_6_compact_final_def.sha256``, and a clean clone of ``c233c0f`` rebuilt all eight layouts with ``make layouts`` to their digests, the seven earlier ones to theirs of release 1.4 and before (run verify-16, 3,059 s with two chains side by side, beside sign-off and view runs)::
+The final DEF digest of compact-16d was recorded in ``eco/release_1_6_compact_final_def.sha256``, which now holds compact-16g's, and a clean clone of ``c233c0f`` rebuilt all eight layouts with ``make layouts`` to their digests, the seven earlier ones to theirs of release 1.4 and before (run verify-16, 3,059 s with two chains side by side, beside sign-off and view runs)::
 
     build/tone_extractor/final.def: OK
     build/tone_extractor_eco/final.def: OK

@@ -219,5 +219,9 @@ compact-16g,final with the same cluster and every net within 1 um of it routed a
 signoff-compact-16g,signoff run --record on compact-16g: SIGNOFF PASS (29 passed),50193,104.1,0.0,10.1,,0,59575,86cb0e9,
 compact-16h,final of 86cb0e9 with the shared clearance step: final DEF equal to compact-16g's,50193,,,,,0,59575,86cb0e9,
 lp-2b,final with clkbuf_2_1__f_apb_pclk sized to BUFx16f and only its 2 nets routed again: the router left 2 opens; not kept,,,,,,2,78849,uncommitted,
-lp-3,final with the same sizing and every net within 1 um of the cells on its nets routed again (1370 nets): 0 router violations; views check passes; not signed off,,,,,,0,78849,b6a4009,
+lp-3,final with the same sizing and every net within 1 um of the cells on its nets routed again (1370 nets): 0 router violations; views check passes; signed off in signoff-lp-3,,,,,,0,78849,b6a4009,
 clocks-lp-3,make check-clocks on lp-3 (flow and open extraction): pass; apb_pclk worst tree pin 59.2 ps at SS on the open extraction,,,,,,,,b6a4009,
+signoff-lp-3,signoff run --record on lp-3: SIGNOFF PASS (29 passed; lock PASS),49349,135.0,0.0,5.3,,0,78849,d499ca3,signoff_1_6.rst
+clocks-lp-3s,check-clocks on lp-3 with sign-off's own extraction of signoff-lp-3 in place of the views': no tree pin over 60 ps; worst clkbuf_leaf_11_apb_pclk/A 59.18 ps at SS,,,,,,,,d499ca3,signoff_1_6.rst
+rel16-1,clean make signoff of d499ca3 on a fresh clone: exit 0 in 13644 s; eight digests OK; trial frozen PASS; SIGNOFF PASS on all seven with --record (lock not compared); own checks pass on all seven; --release PASS on the compact outline with lock and record,,,,,,,,d499ca3,signoff_1_6.rst
+checks-compact-s40,make check-<name> for twelve checks of the compact outline on the working build of compact-16h: all pass but views (final.gds written after the views of compact-16g; equal DEFs),,,,,,,,d499ca3,signoff_1_6.rst

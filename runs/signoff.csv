@@ -91,19 +91,19 @@ tone_extractor_fast,timed_endpoints,60632
 tone_extractor_fast,wire_length_um,884694
 tone_extractor_lp,bench_latency_cycles,10
 tone_extractor_lp,bench_symbol_cycles,512
-tone_extractor_lp,cell_area_um2,9679.57
+tone_extractor_lp,cell_area_um2,9679.66
 tone_extractor_lp,core_area_um2,76441.2
 tone_extractor_lp,die_area_um2,78848.6
 tone_extractor_lp,excepted_endpoints,3236
 tone_extractor_lp,exceptions,13
-tone_extractor_lp,hold_slack_ns,0.00596
+tone_extractor_lp,hold_slack_ns,0.005348
 tone_extractor_lp,max_delays_ns,10.8928
 tone_extractor_lp,period_ns,0.8928
-tone_extractor_lp,power_mw,68.5226
-tone_extractor_lp,setup_slack_ns,0.133329
+tone_extractor_lp,power_mw,68.5222
+tone_extractor_lp,setup_slack_ns,0.135042
 tone_extractor_lp,synth_cells,49349
 tone_extractor_lp,timed_endpoints,60704
-tone_extractor_lp,wire_length_um,907349
+tone_extractor_lp,wire_length_um,907538
 tone_extractor_short,bench_latency_cycles,10
 tone_extractor_short,bench_symbol_cycles,512
 tone_extractor_short,cell_area_um2,9513.28

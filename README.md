@@ -11,14 +11,15 @@ The routed layouts: release 1.1's full outline, release 1.1's short outline, rel
 
 ## Release 1.6
 
-Release 1.6 puts the interrupt and commit crossings in order by rx_clk cycles, in the compact outline, in the layouts of commit `c233c0f`, which the later commits keep.
+Release 1.6 puts the interrupt and commit crossings in order by rx_clk cycles, in the compact outline, in the layouts of commit `d499ca3`, which the later commits keep.
 
-- `tone_extractor_compact` is **signed off** with release 1.6's RTL on its own runs: `signoff run --record` gave SIGNOFF PASS with the lock passing (run signoff-compact-16d, 29 passed), the project's own checks passed on it but for the spare report (checks-compact-16, below), and `signoff run --release` passed on it with the lock and the record (run release-compact-16, 30 passed, 2,555 s beside CI). Its final netlist is proved equal to `rtl/` by sign-off's equiv and rtl checks.
-- A clean clone of `c233c0f` rebuilt all eight layouts with `make layouts` to their recorded digests, two chains side by side beside other runs, in 51 minutes (run verify-16); the seven layouts of earlier releases are unchanged, byte for byte, and their sign-off of rel14-1 stands.
+- **All eight layouts are signed off in one clean run.** `make signoff` of `d499ca3` on a fresh clone (run rel16-1) rebuilt all eight layouts to their recorded digests, passed the routing trial's frozen check, gave SIGNOFF PASS on all seven outlines with `--record`, passed the project's own checks on all seven, and gave `signoff run --release` SIGNOFF PASS on the compact outline with the lock and the record passing (30 passed, 916 s), in 13,644 s (227 minutes) with exit status 0. Its record runs compared no lock, since the locked files were placed beside the clone only after they had started; the record runs of the two changed layouts on the same DEFs, signoff-compact-16g and signoff-lp-3, compared it and passed, and the locked files equal the committed ones. [runs/signoff_1_6.rst](runs/signoff_1_6.rst) records the run.
+- `tone_extractor_compact` is **signed off** with release 1.6's RTL. Its final netlist is proved equal to `rtl/` by sign-off's equiv and rtl checks.
+- Six layouts of earlier releases are unchanged, byte for byte, since release 1.4 (verify-16, rel16-1). The low-power layout's ECO now sizes one apb_pclk driver (below).
 - **Miss: the seven layouts of releases 1.0 to 1.4 keep the crossings without the mend.** In each, a false NOMAP, FRAME or ALLOC at an rx reset and a torn commit copy at an APB reset are kept out by the margin that its placement left, which the constraints do not promise. The measured margins (run margins-16, worst at SS) are at least 692 ps at an rx reset and 658 ps at a commit, in the speed grade, and at least 788 ps and 747 ps in the other six.
-- **Spare distance closed in the compact outline (commit `86cb0e9`).** The ECO stage adds one spare cluster of 18 cells on the routed layout near the pilot path and routes the nets around it again with its ties; every control register now lies within 34.0 um of a cluster (44.5 um before, limit 40), the router leaves no violation, the route stage's DEF is unchanged, and `signoff run --record` gave SIGNOFF PASS on it (run signoff-compact-16g, 29 passed). The project's other checks and `--release` were not run again on this DEF.
-- **Low-power layout clock slew (commit `b6a4009`), not yet signed off.** The open extraction that sign-off reads gave `tone_extractor_lp:electrical:slew/func/SS` and `slew/shift/SS` 2 pins over the SDC's 60 ps clock-path limit: `clkbuf_leaf_11_apb_pclk/A` 62.74 ps and `clkbuf_leaf_10_apb_pclk/A` 62.73 ps. The ECO stage now sizes their driver `clkbuf_2_1__f_apb_pclk` from BUFx12 to BUFx16f (run lp-3; 57.1 ps by a timer what-if on the old wires). `check-clocks` now also times the trees on that extraction and fails on the layout before the change; on lp-3 it passes, with apb_pclk's worst tree pin at 59.2 ps at SS on that extraction, 0.8 ps inside the limit (run clocks-lp-3); no sign-off run was made of lp-3's DEF, so the two pins stay listed under Open.
-- The runs are recorded in [runs/crossings_1.rst](runs/crossings_1.rst); the compact outline's figures below come from them.
+- **Spare distance closed in the compact outline.** The ECO stage adds one spare cluster of 18 cells on the routed layout near the pilot path and routes the nets around it again with its ties. Every control register lies within 34.0 um of a cluster (limit 40), the router leaves no violation, and the spare report passes in rel16-1.
+- **Low-power layout clock slew closed.** `tone_extractor_lp:electrical:slew/func/SS` and `slew/shift/SS` are met: the ECO stage sizes the driver of `clkbuf_leaf_10_apb_pclk` and `clkbuf_leaf_11_apb_pclk`, `clkbuf_2_1__f_apb_pclk`, from BUFx12 to BUFx16f, and routes every net within 1 um of the cells on its nets again with no violation left. On sign-off's own extraction of the layout the worst apb_pclk tree pin is `clkbuf_leaf_11_apb_pclk/A` at 59.18 ps at SS in both modes, 0.8 ps inside the SDC's 60 ps clock-path limit (run clocks-lp-3s). `check-clocks` times every tree on the views' extraction, which is made as sign-off extracts, as well as on the layout tool's own, and passes on all seven layouts in rel16-1. The sign-off command on this machine does not report clock-path transition against that limit, so these figures come from the project's check. The layout's record run gave SIGNOFF PASS with the lock passing (signoff-lp-3, 29 passed).
+- The crossing runs are recorded in [runs/crossings_1.rst](runs/crossings_1.rst), and the runs above in [runs/signoff_1_6.rst](runs/signoff_1_6.rst).
 
 What changed since release 1.5:
 
@@ -74,36 +75,37 @@ What changed since release 1.3:
 - **A1.** The patch was found at internal points by simulation: six users-mismatch signals of A0's decode take constants, one input takes an existing net, and three small cones on 9 spare cells mend the presence of the 484 and 996-tone RUs; the `ID` bit moves to a spare tie. It was proved equal to release 1.4's RTL before routing, routes 33 nets and changes 13 masks, M1 to M7 and V1 to V6. At sign-off A1's worst setup at SS is +140.9 ps against A0's +145.9 ps, and hold at FF +7.4 ps in both, so every patched path meets both.
 - **Sources of record.** `rtl/` holds release 1.4. A0's sources come from it by `eco/release_a0.patch`, release 1.3's from A0's by `eco/release_1_3.patch`, and releases 1.1 and 1.0 as before, each applied to a copy that its layout builds, checks and signs off from.
 
-Release 1.4 remains the build of commit `f7a2a6e` (run rel14-1, [runs/release_1_4.rst](runs/release_1_4.rst)), release 1.3 that of `248d034` (run rel13-2, [runs/release_1_3.rst](runs/release_1_3.rst)), release 1.2 that of `66ba32b` (run rel12-2, [runs/release_1_2.rst](runs/release_1_2.rst)), release 1.1 that of `f219b80` (run rel11-3, [runs/release_1_1.rst](runs/release_1_1.rst)) and release 1.0 that of `df306f7` (layouts of `a5dbea1`, [runs/release_1.rst](runs/release_1.rst)). `make release-1.0`, `make eco-final`, `make short-final`, `make DESIGN=tone_extractor_fast final`, `make DESIGN=tone_extractor_lp final`, `make DESIGN=tone_extractor_a0 final` and `make DESIGN=tone_extractor_a1 final` rebuild their layouts from this commit with the recorded digests.
+Release 1.4 remains the build of commit `f7a2a6e` (run rel14-1, [runs/release_1_4.rst](runs/release_1_4.rst)), release 1.3 that of `248d034` (run rel13-2, [runs/release_1_3.rst](runs/release_1_3.rst)), release 1.2 that of `66ba32b` (run rel12-2, [runs/release_1_2.rst](runs/release_1_2.rst)), release 1.1 that of `f219b80` (run rel11-3, [runs/release_1_1.rst](runs/release_1_1.rst)) and release 1.0 that of `df306f7` (layouts of `a5dbea1`, [runs/release_1.rst](runs/release_1.rst)). `make release-1.0`, `make eco-final`, `make short-final`, `make DESIGN=tone_extractor_fast final`, `make DESIGN=tone_extractor_a0 final` and `make DESIGN=tone_extractor_a1 final` rebuild their layouts from this commit with the recorded digests. `make DESIGN=tone_extractor_lp final` rebuilds release 1.3's layout with the apb_pclk driver sized by the ECO stage, to the digest in `eco/release_1_3_lp_final_def.sha256`; release 1.3's layout without it rebuilds from `248d034`.
 
 ## Targets and results
 
-Release 1.6, from the runs above. The seven earlier layouts' figures are those of release 1.4 (clean run rel14-1), whose layouts they are, byte for byte, but for the crossing margins (run margins-16); the compact outline's come from its sign-off run signoff-compact-16d and its checks (checks-compact-16). `tone_extractor` is the full outline's ECO (`tone_extractor_eco` in the build and in sign-off), whose crossing margins are release 1.1's full outline's; its layout, the short outline's, the speed grade's and the low-power layout's figures are those of release 1.3 but for the coverage, which the extended bench raised. A0 and A1 are judged against the low-power layout's targets, and the compact outline against the same targets with its own die.
+Release 1.6, from the clean run rel16-1 of `d499ca3` (sign-off runs with `--record` and the project's checks), but for the crossing margins of the seven earlier layouts (run margins-16). `tone_extractor` is the full outline's ECO (`tone_extractor_eco` in the build and in sign-off), whose crossing margins are release 1.1's full outline's. The low-power layout is release 1.3's with its apb_pclk driver sized by the ECO stage. A0 and A1 are judged against the low-power layout's targets, and the compact outline against the same targets with its own die.
 
 | target | required | `tone_extractor` | `tone_extractor_short` | `tone_extractor_fast` | `tone_extractor_lp` | `tone_extractor_a0` | `tone_extractor_a1` | `tone_extractor_compact` | source |
 |---|---|---|---|---|---|---|---|---|---|
-| sign-off verdict, both modes, every corner | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS, on its own runs (signoff-compact-16d, release-compact-16) | `signoff run` with `--record`, and `--release` for A0, A1 and the compact outline |
+| sign-off verdict, both modes, every corner | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS (rel16-1, with `--release`) | `signoff run` with `--record`, and `--release` for A0, A1 and the compact outline |
 | clock rx_clk | 0.8928 ns; speed grade 0.78125 ns | met | met | met | met | met | met | met | sign-off slack |
-| setup slack, func, SS / TT / FF | >= 0 | +149.1 / +226.8 / +262.8 ps | +166.7 / +233.5 / +267.5 ps | +61.5 / +128.1 / +160.7 ps | +133.3 / +214.0 / +252.5 ps | +145.9 / +239.1 / +270.9 ps | +140.9 / +238.7 / +271.7 ps | +104.1 / +227.4 / +262.8 ps | sign-off slack |
-| hold slack, func, SS / TT / FF | >= 0 | +10.1 / +15.1 / +5.8 ps | +23.9 / +13.5 / +6.8 ps | +21.9 / +15.0 / +7.7 ps | +17.4 / +11.7 / +6.0 ps | +10.1 / +13.8 / +7.4 ps | +9.9 / +13.4 / +7.4 ps | +15.4 / +17.3 / +10.1 ps | sign-off slack |
-| setup and hold, shift mode (worst corner) | >= 0 | +676.5 / +5.8 ps | +666.5 / +6.8 ps | +555.4 / +7.7 ps | +677.6 / +6.0 ps | +661.3 / +7.4 ps | +661.3 / +7.4 ps | +640.8 / +10.1 ps | sign-off slack |
+| setup slack, func, SS / TT / FF | >= 0 | +149.1 / +226.8 / +262.8 ps | +166.7 / +233.5 / +267.5 ps | +61.5 / +128.1 / +160.7 ps | +135.0 / +214.6 / +251.5 ps | +145.9 / +239.1 / +270.9 ps | +140.9 / +238.7 / +271.7 ps | +104.1 / +227.7 / +262.1 ps | sign-off slack |
+| hold slack, func, SS / TT / FF | >= 0 | +10.1 / +15.1 / +5.8 ps | +23.9 / +13.5 / +6.8 ps | +21.9 / +15.0 / +7.7 ps | +15.8 / +11.0 / +5.3 ps | +10.1 / +13.8 / +7.4 ps | +9.9 / +13.4 / +7.4 ps | +15.2 / +17.3 / +10.1 ps | sign-off slack |
+| setup and hold, shift mode (worst corner) | >= 0 | +676.5 / +5.8 ps | +666.5 / +6.8 ps | +555.4 / +7.7 ps | +672.3 / +5.3 ps | +661.3 / +7.4 ps | +661.3 / +7.4 ps | +640.8 / +10.1 ps | sign-off slack |
 | latency, last beat to first tone on every lane | <= 11 cycles | 10 (RTL), 10 (final netlist) | 10 (final netlist) | 10 (final netlist) | 10 (RTL), 10 (final netlist) | 10 (RTL), 10 (final netlist) | 10 (RTL), 10 (final netlist) | 10 (RTL), 10 (final netlist) | sign-off bench and gate simulation; scripts/bench_figures.py |
 | symbol period | <= 512 cycles | 512 (RTL), 512 (final netlist) | 512 (final netlist) | 512 (final netlist) | 512 (RTL), 512 (final netlist) | 512 (RTL), 512 (final netlist) | 512 (RTL), 512 (final netlist) | 512 (RTL), 512 (final netlist) | sign-off bench and gate simulation; scripts/bench_figures.py |
 | power at the workload (seed-1 `workload` run), SS | (reported); low-power layouts <= 90.0 mW | 100.0 mW, estimate | 100.3 mW, estimate | 109.1 mW, estimate | 68.5 mW, estimate | 67.9 mW, estimate | 67.9 mW, estimate | 68.0 mW, estimate | sign-off power and goals |
-| standard-cell power (power less macro power) | low-power layouts <= 85% of the full outline's | 34.1 mW | - | - | 22.6 mW (66.4%) | 22.3 mW (65.4%) | 22.3 mW (65.4%) | 22.4 mW (65.8%) | scripts/power_classes.py (check-power) |
+| standard-cell power (power less macro power) | low-power layouts <= 85% of the full outline's | 34.1 mW | - | - | 22.6 mW (66.4%) | 22.3 mW (65.4%) | 22.3 mW (65.4%) | 22.4 mW (65.7%) | scripts/power_classes.py (check-power) |
 | clock-gate enabled shares | within the specification's bounds | - | - | - | within bounds on RTL and final netlist; every SRAM clock through its own gate | the same | the same | the same | scripts/gate_share.py (check-gates) |
-| static IR drop at SS | <= 3% | 2.22% (14.0 mV), estimate | 2.62% (16.5 mV), estimate | 2.62% (16.5 mV), estimate | 1.43% (9.0 mV), estimate | 1.39% (8.7 mV), estimate | 1.39% (8.7 mV), estimate | 1.48% (9.4 mV), estimate | sign-off ir |
-| SLVT share of cells | <= 35% | 0.93% (571 of 61560) | 2.91% (1754 of 60239) | 0.48% (292 of 61148) | 0.66% (420 of 63488) | 0.94% (590 of 62901) | 0.94% (590 of 62901) | 0.74% (477 of 64756) | scripts/slvt_share.py |
+| static IR drop at SS | <= 3% | 2.22% (14.0 mV), estimate | 2.62% (16.5 mV), estimate | 2.62% (16.5 mV), estimate | 1.44% (9.0 mV), estimate | 1.39% (8.7 mV), estimate | 1.39% (8.7 mV), estimate | 1.48% (9.4 mV), estimate | sign-off ir |
+| SLVT share of cells | <= 35% | 0.93% (571 of 61560) | 2.91% (1754 of 60239) | 0.48% (292 of 61148) | 0.66% (420 of 63488) | 0.94% (590 of 62901) | 0.94% (590 of 62901) | 0.74% (477 of 64774) | scripts/slvt_share.py |
 | four-state reset simulation | no control output unknown | pass on RTL and final netlist | pass on RTL and final netlist | pass on RTL and final netlist | pass on RTL and final netlist | pass on RTL and final netlist | pass on RTL and final netlist | pass on RTL and final netlist | tools/sim_reset.sh |
 | bench run `+test=reset_access +seed=11` from a known start (left out of sign-off's twelve) | BENCH PASS | pass on RTL and final netlist | pass on RTL and final netlist | pass on RTL and final netlist at 0.78125 ns | pass on RTL and final netlist | pass on RTL and final netlist | pass on RTL and final netlist | pass on RTL and final netlist | tools/sim_bench.sh (check-reset-run) |
 | utilization | 42% at the start; short <= 48%; compact as planned, 57 +- 3% | 43.0% | 44.8% | 43.0% | 43.2% | 43.3% | 43.3% | 57.6% (planned 57 +- 3%) | scripts/utilization.py |
 | die area | <= 78,849 um2; short <= 75,694.7 um2; compact <= 60,000 um2 | 78,848.6 um2 (280.8 x 280.8 um) | 75,664.4 um2 (280.8 x 269.46 um) | 78,848.6 um2 (280.8 x 280.8 um) | 78,848.6 um2 (280.8 x 280.8 um) | 78,848.6 um2 (280.8 x 280.8 um) | 78,848.6 um2 (280.8 x 280.8 um) | 59,575.0 um2 (244.08 x 244.08 um), at most 60,000 | sign-off goals |
-| clock pin slew at TT | <= 60 ps | 32.0 ps | 31.3 ps | 34.4 ps | 37.4 ps | 32.1 ps | 32.1 ps | 34.6 ps | sign-off clocks |
-| clock-tree pin slew, rx_clk, SS / TT / FF | <= 60 ps | 48.7 / 38.2 / 33.4 ps | 58.9 / 39.5 / 31.1 ps | 57.5 / 39.2 / 35.9 ps | 58.3 / 39.0 / 35.5 ps | 58.8 / 42.1 / 38.0 ps | 58.8 / 42.1 / 38.0 ps | 58.4 / 43.7 / 39.8 ps | scripts/clock_tree.py |
-| port register skew from the mean arrival | <= 44.6 ps; speed grade <= 39.1 ps | 9.0 ps | 10.0 ps | 11.6 ps | 16.2 ps | 13.0 ps | 12.9 ps | 19.1 ps | sign-off clocks |
+| clock pin slew at TT | <= 60 ps | 32.0 ps | 31.3 ps | 34.4 ps | 34.8 ps | 32.1 ps | 32.1 ps | 34.6 ps | sign-off clocks |
+| clock-tree pin slew, rx_clk, SS / TT / FF | <= 60 ps | 48.7 / 38.2 / 33.4 ps | 58.9 / 39.5 / 31.1 ps | 57.5 / 39.2 / 35.9 ps | 58.2 / 39.1 / 35.5 ps | 58.8 / 42.1 / 38.0 ps | 58.8 / 42.1 / 38.0 ps | 58.4 / 43.7 / 39.8 ps | scripts/clock_tree.py |
+| clock-tree pin slew on sign-off's extraction at SS, rx_clk / apb_pclk | <= 60 ps, the SDC's clock-path limit | 49.7 / 35.6 ps | 58.9 / 39.7 ps | 59.3 / 34.5 ps | 58.1 / 59.2 ps | 58.7 / 40.2 ps | 58.7 / 40.2 ps | 58.3 / 45.7 ps | scripts/clock_tree.py on the views' extraction (check-clocks) |
+| port register skew from the mean arrival | <= 44.6 ps; speed grade <= 39.1 ps | 9.0 ps | 9.8 ps | 11.6 ps | 8.3 ps | 13.0 ps | 12.9 ps | 19.1 ps | sign-off clocks |
 | DRC, LVS | clean | 0 markers beyond the stock rules; LVS clean | 0 markers beyond the stock rules; LVS clean | 0 markers beyond the stock rules; LVS clean | 0 markers beyond the stock rules; LVS clean | 0 markers beyond the stock rules; LVS clean | 0 markers beyond the stock rules; LVS clean | 0 markers beyond the stock rules; LVS clean | sign-off drc, lvs |
 | crossing order margin at SS, rx reset entry / exit / commit | held by the RTL's gaps, margin >= 0 at every corner | 793.4 / 1,693.8 / 762.0 ps, **miss**: gaps of 1, 2 and 1 cycles | 804.7 / 1,703.9 / 747.6 ps, **miss** | 692.2 / 1,480.6 / 658.2 ps, **miss** | 789.6 / 1,689.3 / 756.8 ps, **miss** | 788.5 / 1,687.7 / 752.8 ps, **miss** | 788.5 / 1,687.7 / 752.8 ps, **miss** | 3,468.6 / 3,475.5 / 2,562.2 ps, gaps of 4, 4 and 3 cycles | scripts/crossing_margin.py (check-crossings); tb/crossing_order_tb.sv (check-crossing-order) |
-| total wire length | (reported) | 884,837 um | 882,262 um | 884,694 um | 907,349 um | 854,739 um | 855,144 um | 817,090 um | sign-off routing |
+| total wire length | (reported) | 884,837 um | 882,262 um | 884,694 um | 907,538 um | 854,739 um | 855,144 um | 817,104 um | sign-off routing |
 | gcell edges over the adjusted tracks, route stage's three global routes | (reported); none over its tracks | - (ECO on release 1.0) | 270 / 258 / 236 | 348 / 340 / 286 | 418 / 390 / 336 | 48 / 48 / 93 | - (metal-only route) | 157 / 126 / 162 | route stage logs |
 | line and branch coverage | >= 90% | 99.0% / 97.8% | (same RTL and bench) | (same RTL and bench) | 99.0% / 97.5% | 99.0% / 97.5% | 99.0% / 97.5% | 99.0% / 97.5% | sign-off coverage |
 | mutants caught, all / control | >= 85% / 70% | 96.7% / 95.0% | (same RTL and bench) | (same RTL and bench) | 93.3% / 85.0% | 93.3% / 85.0% | 93.3% / 85.0% | 93.3% / 85.0% | sign-off mutants |
@@ -114,7 +116,7 @@ Release 1.6, from the runs above. The seven earlier layouts' figures are those o
 | base layers against A0 | A1: unchanged | - | - | - | - | - | 0 changes; 13 masks differ, all metal and via (M1 to M7, V1 to V6) | - | sign-off frozen; scripts/mask_list.py (check-masks) |
 | spare cells | about 1% of the instances, near the control logic | - | - | - | - | 504 in 28 clusters (1.03% of 48,846); every control register within 33.9 um of a cluster (at most 40) | 9 used by the patch, 495 free | 612 in 34 clusters, one added by the ECO stage; every control register within 34.0 um of a cluster (at most 40), run compact-16g | scripts/spare_report.py (check-spares) |
 | scan flush through every chain | 16 chains | 16 chains, 13485 flops | 16 chains, 13485 flops | 16 chains, 13485 flops | 16 chains, 13491 flops | 16 chains, 13491 flops | 16 chains, 13491 flops | 16 chains, 13495 flops | scripts/scan_flush.py |
-| final DEF digest | recorded SHA-256 | equal | equal | equal | equal | equal (recorded before rel14-1) | equal (recorded before rel14-1) | recorded from run compact-16d; verify-16 rebuilt it to its digest from a clean clone | make digests |
+| final DEF digest | recorded SHA-256 | equal | equal | equal | equal; recorded from run lp-3 | equal | equal | equal; recorded from run compact-16g | make digests |
 
 Figures marked as estimates rest on the kit's typical-only SRAM views and the specification's macro power.
 
@@ -122,18 +124,17 @@ Figures marked as estimates rest on the kit's typical-only SRAM views and the sp
 
 Closed:
 
-- Release 1.6's compact outline meets every target of the low-power layout in its 59,575 um2 die with release 1.6's RTL: SIGNOFF PASS on its own record run, `--release` PASS, and every one of the project's checks but the spare report, the crossing-order testbench and the crossing margins among them.
+- Release 1.6's compact outline meets every target of the low-power layout in its 59,575 um2 die with release 1.6's RTL: SIGNOFF PASS with `--record` and `--release`, and every one of the project's checks, the spare report, the crossing-order testbench and the crossing margins among them (rel16-1).
+- All eight layouts rebuild to their recorded digests from a clean clone, and all seven outlines give SIGNOFF PASS with `--record` and pass the project's checks, in one clean `make signoff` (rel16-1, exit status 0).
+- The low-power layout's apb_pclk tree keeps the 60 ps clock-path limit at SS on sign-off's extraction (59.2 ps, clocks-lp-3s), which closes `tone_extractor_lp:electrical:slew/func/SS` and `tone_extractor_lp:electrical:slew/shift/SS`.
 - Both crossing orders are set by the RTL: the toggles wait four rx_clk cycles of a steady alive flag and the commit confirm reads a sample three cycles after the copy, so each order holds with two or three periods to spare whatever a layout's slack (3.47 ns at an rx reset and 2.56 ns at a commit, at SS, in the compact outline).
-- The seven layouts of releases 1.0 to 1.4 rebuild to their digests from a clean clone with the changed sources and flow (verify-16), and their sign-off of rel14-1 stands.
 - CI takes the compact outline through placement, its proof and its early checks, and runs the crossing-order testbench on `rtl/`: 25 of 25 steps passed on a clean clone of `5b82a76` with only PATH and an empty HOME (run ci-16).
 
 Open:
 
 - **Miss: the crossings of the seven earlier layouts.** `tone_extractor` (release 1.0), `tone_extractor_eco` and `tone_extractor_short` (1.1), `tone_extractor_fast` (1.2), `tone_extractor_lp` (1.3), `tone_extractor_a0` and `tone_extractor_a1` (1.4) keep their RTL, in which the toggles clear one rx_clk cycle after the alive flag falls and the commit confirm reads a sample one cycle after the copy. Their orders hold by the margin that each placement left, 692 ps at an rx reset and 658 ps at a commit in the speed grade and at least 788 ps and 747 ps in the others (run margins-16, SS), not by a constraint. A metal-only fix of A1 would need new flip-flops, which the patch search of A1 does not place.
-- **Known issue: the low-power layout's apb_pclk leaf slew until its ECO is signed off.** `tone_extractor_lp:electrical:slew/func/SS` and `tone_extractor_lp:electrical:slew/shift/SS`: 2 pins over, worst `clkbuf_leaf_11_apb_pclk/A` 0.06274 ns and `clkbuf_leaf_10_apb_pclk/A` 0.06273 ns (at most 0.06), on the layout of digest `1a48a0f5...`. The layout of run lp-3 (`b6a4009`) sizes their driver up; its record run, its checks and a clean `make signoff` were not run, so the fix is not yet shown at sign-off.
-- **`make signoff` of `23e4318` failed** on the compact outline's checks, through the spare report, on two machines (10,714 s). The spare report passes on compact-16g; no clean `make signoff` of `b6a4009` or later was run.
 - **`ID` does not tell release 1.6 from release 1.4.** Both read version 3, because the bench expects 0x5458_0303 and is held unchanged for this release. Software must take the layout's name from the hand-off.
-- **No clean `make signoff` of release 1.6.** The compact outline is signed off on its own runs and the seven others rest on rel14-1 and on their unchanged digests (verify-16); the uninterrupted run of all seven record runs, the checks and the release run that releases 1.2 to 1.4 had, about 4.6 hours, was not made. Release 1.5's clean run was not made either.
+- **The clean run's record runs compared no lock.** The locked files were placed beside the clone of rel16-1 only after its record runs had started, so those runs show the lock as not applicable; its release run compared it. The locked files equal the committed ones, and the record runs signoff-compact-16g and signoff-lp-3 of the same two changed DEFs compared the lock and passed. Release 1.5's clean run was not made.
 - **The hold repair of the compact outline's ECO** added 1,029 hold buffers, mostly on the fft_data input paths, because sign-off takes port budgets from another reference register than the flow's constraints, 3.7 ps apart at the path that missed. The two references are not reconciled.
 - **Global-route excess before detailed routing.** No trial of the compact floorplan came to zero gcell edges over the 75% of tracks that the route stage plans, and release 1.6's route stage reads 157, 126 and 162 such edges in its three global routes (none over its tracks). Detailed routing was started with that excess, which departs from the rule to route only once the global route has no overflow, if overflow is read against the adjusted tracks. The router left no violation.
 - **The drop estimate on the compact trial** read 2.82% (VDD) and 3.07% (VSS), above the 2.5% at which the plan widens the M5 and M6 straps; we kept the straps, since M6 is the layer that the spine is short of, and sign-off's ir check reads 1.48%.
@@ -141,7 +142,7 @@ Open:
 - The patch search of A1 works on random patterns, so the proofs, not the search, establish A1's function. A spare flip-flop's tied clock would join the nearest leaf net in a patch that needs one, which no run has tried.
 - SRAM timing, power and IR drop rest on the kit's typical-only views and the specification's macro power, so they are estimates. The kit has no SRAM layout, so DRC and LVS take the macros as black boxes.
 - Sign-off's DRC runs the deck on a sample of windows, not on the whole die.
-- Clock-tree pins at SS come close to the 60 ps limit in the short outline (58.9 ps), the speed grade (57.5 ps), the low-power layout (58.3 ps), A0 and A1 (58.8 ps) and the compact outline (58.4 ps).
+- Clock-tree pins at SS come close to the 60 ps limit: on sign-off's extraction, apb_pclk's `clkbuf_leaf_11_apb_pclk/A` in the low-power layout at 59.2 ps, and rx_clk in the speed grade at 59.3 ps, the short outline at 58.9 ps, A0 and A1 at 58.7 ps and the compact outline at 58.3 ps (rel16-1).
 - Hold slack at FF stays thin in the earlier layouts (+5.8 to +7.7 ps, the 8 ps uncertainty included).
 - Power was judged on the routed layout, not at global route (design review row 26).
 - CI takes about 43 minutes alone (ci-15b) and took 56 beside the release run (ci-16), over the 20 that we aim at, since it builds A0 to its routed layout for A1's patch and places the compact outline.
@@ -163,7 +164,7 @@ The test command is `make ci`. It runs the reference model's checks, makes the e
 | `make eco-final` | release 1.1's full outline: the ECO on release 1.0's layout (`build/tone_extractor_eco/`) |
 | `make short-final` | release 1.1's short outline to GDS (`build/tone_extractor_short/`) |
 | `make DESIGN=tone_extractor_fast final` | release 1.2's speed grade to GDS (`build/tone_extractor_fast/`) |
-| `make DESIGN=tone_extractor_lp final` | release 1.3's low-power layout to GDS (`build/tone_extractor_lp/`) |
+| `make DESIGN=tone_extractor_lp final` | release 1.3's low-power layout, with its apb_pclk driver sized by the ECO stage, to GDS (`build/tone_extractor_lp/`) |
 | `make DESIGN=tone_extractor_a0 final` | release 1.4's base A0 to GDS (`build/tone_extractor_a0/`) |
 | `make DESIGN=tone_extractor_a1 final` | A1: the patch (`patch`), its proofs before routing (`build/tone_extractor_a1/patched.proof`), the connections on A0's routed database, the route of the changed nets and the GDS |
 | `make DESIGN=tone_extractor_a0_trial final` | the routing trial on A0 |
