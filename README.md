@@ -16,7 +16,7 @@ Release 1.6 puts the interrupt and commit crossings in order by rx_clk cycles, i
 - **All eight layouts are signed off in one clean run.** `make signoff` of `d499ca3` on a fresh clone (run rel16-1) rebuilt all eight layouts to their recorded digests, passed the routing trial's frozen check, gave SIGNOFF PASS on all seven outlines with `--record`, passed the project's own checks on all seven, and gave `signoff run --release` SIGNOFF PASS on the compact outline with the lock and the record passing (30 passed, 916 s), in 13,644 s (227 minutes) with exit status 0. Its record runs compared no lock, since the locked files were placed beside the clone only after they had started; the record runs of the two changed layouts on the same DEFs, signoff-compact-16g and signoff-lp-3, compared it and passed, and the locked files equal the committed ones. [runs/signoff_1_6.rst](runs/signoff_1_6.rst) records the run.
 - `tone_extractor_compact` is **signed off** with release 1.6's RTL. Its final netlist is proved equal to `rtl/` by sign-off's equiv and rtl checks.
 - Six layouts of earlier releases are unchanged, byte for byte, since release 1.4 (verify-16, rel16-1). The low-power layout's ECO now sizes one apb_pclk driver (below).
-- **Miss: the seven layouts of releases 1.0 to 1.4 keep the crossings without the mend.** In each, a false NOMAP, FRAME or ALLOC at an rx reset and a torn commit copy at an APB reset are kept out by the margin that its placement left, which the constraints do not promise. The measured margins (run margins-16, worst at SS) are at least 692 ps at an rx reset and 658 ps at a commit, in the speed grade, and at least 788 ps and 747 ps in the other six.
+- **Miss: the seven layouts of releases 1.0 to 1.4 keep the crossings without the mend.** In each, a false NOMAP, FRAME or ALLOC at an rx reset and a torn commit copy at an APB reset are kept out by the margin that its placement left, which the constraints do not promise. The measured margins (runs margins-16 and rel16-1, worst at SS) are at least 692 ps at an rx reset and 658 ps at a commit, in the speed grade, and at least 788 ps and 747 ps in the other six.
 - **Spare distance closed in the compact outline.** The ECO stage adds one spare cluster of 18 cells on the routed layout near the pilot path and routes the nets around it again with its ties. Every control register lies within 34.0 um of a cluster (limit 40), the router leaves no violation, and the spare report passes in rel16-1.
 - **Low-power layout clock slew closed.** `tone_extractor_lp:electrical:slew/func/SS` and `slew/shift/SS` are met: the ECO stage sizes the driver of `clkbuf_leaf_10_apb_pclk` and `clkbuf_leaf_11_apb_pclk`, `clkbuf_2_1__f_apb_pclk`, from BUFx12 to BUFx16f, and routes every net within 1 um of the cells on its nets again with no violation left. On sign-off's own extraction of the layout the worst apb_pclk tree pin is `clkbuf_leaf_11_apb_pclk/A` at 59.18 ps at SS in both modes, 0.8 ps inside the SDC's 60 ps clock-path limit (run clocks-lp-3s). `check-clocks` times every tree on the views' extraction, which is made as sign-off extracts, as well as on the layout tool's own, and passes on all seven layouts in rel16-1. The sign-off command on this machine does not report clock-path transition against that limit, so these figures come from the project's check. The layout's record run gave SIGNOFF PASS with the lock passing (signoff-lp-3, 29 passed).
 - The crossing runs are recorded in [runs/crossings_1.rst](runs/crossings_1.rst), and the runs above in [runs/signoff_1_6.rst](runs/signoff_1_6.rst).
@@ -79,7 +79,7 @@ Release 1.4 remains the build of commit `f7a2a6e` (run rel14-1, [runs/release_1_
 
 ## Targets and results
 
-Release 1.6, from the clean run rel16-1 of `d499ca3` (sign-off runs with `--record` and the project's checks), but for the crossing margins of the seven earlier layouts (run margins-16). `tone_extractor` is the full outline's ECO (`tone_extractor_eco` in the build and in sign-off), whose crossing margins are release 1.1's full outline's. The low-power layout is release 1.3's with its apb_pclk driver sized by the ECO stage. A0 and A1 are judged against the low-power layout's targets, and the compact outline against the same targets with its own die.
+Release 1.6, from the clean run rel16-1 of `d499ca3` (sign-off runs with `--record` and the project's checks), crossing margins included. `tone_extractor` is the full outline's ECO (`tone_extractor_eco` in the build and in sign-off), whose crossing margins are release 1.1's full outline's. The low-power layout is release 1.3's with its apb_pclk driver sized by the ECO stage. A0 and A1 are judged against the low-power layout's targets, and the compact outline against the same targets with its own die.
 
 | target | required | `tone_extractor` | `tone_extractor_short` | `tone_extractor_fast` | `tone_extractor_lp` | `tone_extractor_a0` | `tone_extractor_a1` | `tone_extractor_compact` | source |
 |---|---|---|---|---|---|---|---|---|---|
@@ -104,7 +104,7 @@ Release 1.6, from the clean run rel16-1 of `d499ca3` (sign-off runs with `--reco
 | clock-tree pin slew on sign-off's extraction at SS, rx_clk / apb_pclk | <= 60 ps, the SDC's clock-path limit | 49.7 / 35.6 ps | 58.9 / 39.7 ps | 59.3 / 34.5 ps | 58.1 / 59.2 ps | 58.7 / 40.2 ps | 58.7 / 40.2 ps | 58.3 / 45.7 ps | scripts/clock_tree.py on the views' extraction (check-clocks) |
 | port register skew from the mean arrival | <= 44.6 ps; speed grade <= 39.1 ps | 9.0 ps | 9.8 ps | 11.6 ps | 8.3 ps | 13.0 ps | 12.9 ps | 19.1 ps | sign-off clocks |
 | DRC, LVS | clean | 0 markers beyond the stock rules; LVS clean | 0 markers beyond the stock rules; LVS clean | 0 markers beyond the stock rules; LVS clean | 0 markers beyond the stock rules; LVS clean | 0 markers beyond the stock rules; LVS clean | 0 markers beyond the stock rules; LVS clean | 0 markers beyond the stock rules; LVS clean | sign-off drc, lvs |
-| crossing order margin at SS, rx reset entry / exit / commit | held by the RTL's gaps, margin >= 0 at every corner | 793.4 / 1,693.8 / 762.0 ps, **miss**: gaps of 1, 2 and 1 cycles | 804.7 / 1,703.9 / 747.6 ps, **miss** | 692.2 / 1,480.6 / 658.2 ps, **miss** | 789.6 / 1,689.3 / 756.8 ps, **miss** | 788.5 / 1,687.7 / 752.8 ps, **miss** | 788.5 / 1,687.7 / 752.8 ps, **miss** | 3,468.6 / 3,475.5 / 2,562.2 ps, gaps of 4, 4 and 3 cycles | scripts/crossing_margin.py (check-crossings); tb/crossing_order_tb.sv (check-crossing-order) |
+| crossing order margin at SS, rx reset entry / exit / commit | held by the RTL's gaps, margin >= 0 at every corner | 793.4 / 1,693.8 / 762.0 ps, **miss**: gaps of 1, 2 and 1 cycles | 804.7 / 1,703.9 / 747.6 ps, **miss** | 692.2 / 1,480.6 / 658.2 ps, **miss** | 789.0 / 1,688.7 / 752.4 ps, **miss** | 788.5 / 1,687.7 / 752.8 ps, **miss** | 788.5 / 1,687.7 / 752.8 ps, **miss** | 3,468.6 / 3,475.5 / 2,562.2 ps, gaps of 4, 4 and 3 cycles | scripts/crossing_margin.py (check-crossings); tb/crossing_order_tb.sv (check-crossing-order) |
 | total wire length | (reported) | 884,837 um | 882,262 um | 884,694 um | 907,538 um | 854,739 um | 855,144 um | 817,104 um | sign-off routing |
 | gcell edges over the adjusted tracks, route stage's three global routes | (reported); none over its tracks | - (ECO on release 1.0) | 270 / 258 / 236 | 348 / 340 / 286 | 418 / 390 / 336 | 48 / 48 / 93 | - (metal-only route) | 157 / 126 / 162 | route stage logs |
 | line and branch coverage | >= 90% | 99.0% / 97.8% | (same RTL and bench) | (same RTL and bench) | 99.0% / 97.5% | 99.0% / 97.5% | 99.0% / 97.5% | 99.0% / 97.5% | sign-off coverage |
@@ -132,7 +132,7 @@ Closed:
 
 Open:
 
-- **Miss: the crossings of the seven earlier layouts.** `tone_extractor` (release 1.0), `tone_extractor_eco` and `tone_extractor_short` (1.1), `tone_extractor_fast` (1.2), `tone_extractor_lp` (1.3), `tone_extractor_a0` and `tone_extractor_a1` (1.4) keep their RTL, in which the toggles clear one rx_clk cycle after the alive flag falls and the commit confirm reads a sample one cycle after the copy. Their orders hold by the margin that each placement left, 692 ps at an rx reset and 658 ps at a commit in the speed grade and at least 788 ps and 747 ps in the others (run margins-16, SS), not by a constraint. A metal-only fix of A1 would need new flip-flops, which the patch search of A1 does not place.
+- **Miss: the crossings of the seven earlier layouts.** `tone_extractor` (release 1.0), `tone_extractor_eco` and `tone_extractor_short` (1.1), `tone_extractor_fast` (1.2), `tone_extractor_lp` (1.3), `tone_extractor_a0` and `tone_extractor_a1` (1.4) keep their RTL, in which the toggles clear one rx_clk cycle after the alive flag falls and the commit confirm reads a sample one cycle after the copy. Their orders hold by the margin that each placement left, 692 ps at an rx reset and 658 ps at a commit in the speed grade and at least 788 ps and 747 ps in the others (runs margins-16 and rel16-1, SS), not by a constraint. A metal-only fix of A1 would need new flip-flops, which the patch search of A1 does not place.
 - **`ID` does not tell release 1.6 from release 1.4.** Both read version 3, because the bench expects 0x5458_0303 and is held unchanged for this release. Software must take the layout's name from the hand-off.
 - **The clean run's record runs compared no lock.** The locked files were placed beside the clone of rel16-1 only after its record runs had started, so those runs show the lock as not applicable; its release run compared it. The locked files equal the committed ones, and the record runs signoff-compact-16g and signoff-lp-3 of the same two changed DEFs compared the lock and passed. Release 1.5's clean run was not made.
 - **The hold repair of the compact outline's ECO** added 1,029 hold buffers, mostly on the fft_data input paths, because sign-off takes port budgets from another reference register than the flow's constraints, 3.7 ps apart at the path that missed. The two references are not reconciled.
@@ -143,9 +143,10 @@ Open:
 - SRAM timing, power and IR drop rest on the kit's typical-only views and the specification's macro power, so they are estimates. The kit has no SRAM layout, so DRC and LVS take the macros as black boxes.
 - Sign-off's DRC runs the deck on a sample of windows, not on the whole die.
 - Clock-tree pins at SS come close to the 60 ps limit: on sign-off's extraction, apb_pclk's `clkbuf_leaf_11_apb_pclk/A` in the low-power layout at 59.2 ps, and rx_clk in the speed grade at 59.3 ps, the short outline at 58.9 ps, A0 and A1 at 58.7 ps and the compact outline at 58.3 ps (rel16-1).
-- Hold slack at FF stays thin in the earlier layouts (+5.8 to +7.7 ps, the 8 ps uncertainty included).
+- Hold slack at FF stays thin in the earlier layouts (+5.3 to +7.7 ps, the 8 ps uncertainty included).
 - Power was judged on the routed layout, not at global route (design review row 26).
 - CI takes about 43 minutes alone (ci-15b) and took 56 beside the release run (ci-16), over the 20 that we aim at, since it builds A0 to its routed layout for A1's patch and places the compact outline.
+- The GDS file is not byte-for-byte repeatable: two builds of the compact outline with equal final DEFs wrote different `final.gds` files, so the recorded digests are of the DEF, and views must be written again after any rebuild (checks-compact-s40).
 - The SPEF views carry one RC model under each corner's name, because the kit's extraction rules hold one.
 - The reference model does not model the interrupt crossing; the bench checks it against the interface description, and the crossing-order testbench checks its gaps.
 - The speed grade, the low-power layout, A0 and the compact outline stitch their own scan chains, so their test patterns differ from the two outlines', which share theirs; A1 keeps A0's.
