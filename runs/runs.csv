@@ -225,3 +225,4 @@ signoff-lp-3,signoff run --record on lp-3: SIGNOFF PASS (29 passed; lock PASS),4
 clocks-lp-3s,check-clocks on lp-3 with sign-off's own extraction of signoff-lp-3 in place of the views': no tree pin over 60 ps; worst clkbuf_leaf_11_apb_pclk/A 59.18 ps at SS,,,,,,,,d499ca3,signoff_1_6.rst
 rel16-1,clean make signoff of d499ca3 on a fresh clone: exit 0 in 13644 s; eight digests OK; trial frozen PASS; SIGNOFF PASS on all seven with --record (lock not compared); own checks pass on all seven; --release PASS on the compact outline with lock and record,,,,,,,,d499ca3,signoff_1_6.rst
 checks-compact-s40,make check-<name> for twelve checks of the compact outline on the working build of compact-16h: all pass but views (final.gds written after the views of compact-16g; equal DEFs),,,,,,,,d499ca3,signoff_1_6.rst
+ci-16b,make ci (.ci/run) on a clean clone of 95f8857 with only PATH and an empty HOME: 25 of 25 steps pass in 1823 s,,,,,,,,95f8857,signoff_1_6.rst

@@ -116,5 +116,7 @@ written after its views. Those views came from compact-16g and the GDS from comp
 equal; the GDS file is not byte-for-byte repeatable, and the recorded digests are of the DEF. The clean
 run wrote its views after its layouts, and its views check passed.
 
-Not run: CI on the landing commit before landing, and a repeat of the record runs with the lock beside
-the clone from the start.
+CI (``.ci/run``) on a clean clone of ``95f8857`` with only PATH and an empty HOME passed 25 of 25 steps
+in 1,823 s (run ci-16b).
+
+Not run: a repeat of the record runs with the lock beside the clone from the start.

@@ -128,7 +128,7 @@ Closed:
 - All eight layouts rebuild to their recorded digests from a clean clone, and all seven outlines give SIGNOFF PASS with `--record` and pass the project's checks, in one clean `make signoff` (rel16-1, exit status 0).
 - The low-power layout's apb_pclk tree keeps the 60 ps clock-path limit at SS on sign-off's extraction (59.2 ps, clocks-lp-3s), which closes `tone_extractor_lp:electrical:slew/func/SS` and `tone_extractor_lp:electrical:slew/shift/SS`.
 - Both crossing orders are set by the RTL: the toggles wait four rx_clk cycles of a steady alive flag and the commit confirm reads a sample three cycles after the copy, so each order holds with two or three periods to spare whatever a layout's slack (3.47 ns at an rx reset and 2.56 ns at a commit, at SS, in the compact outline).
-- CI takes the compact outline through placement, its proof and its early checks, and runs the crossing-order testbench on `rtl/`: 25 of 25 steps passed on a clean clone of `5b82a76` with only PATH and an empty HOME (run ci-16).
+- CI takes the compact outline through placement, its proof and its early checks, and runs the crossing-order testbench on `rtl/`: 25 of 25 steps passed on a clean clone of `95f8857` with only PATH and an empty HOME, in 1,823 s (run ci-16b); later commits change only documents.
 
 Open:
 
@@ -145,7 +145,7 @@ Open:
 - Clock-tree pins at SS come close to the 60 ps limit: on sign-off's extraction, apb_pclk's `clkbuf_leaf_11_apb_pclk/A` in the low-power layout at 59.2 ps, and rx_clk in the speed grade at 59.3 ps, the short outline at 58.9 ps, A0 and A1 at 58.7 ps and the compact outline at 58.3 ps (rel16-1).
 - Hold slack at FF stays thin in the earlier layouts (+5.3 to +7.7 ps, the 8 ps uncertainty included).
 - Power was judged on the routed layout, not at global route (design review row 26).
-- CI takes about 43 minutes alone (ci-15b) and took 56 beside the release run (ci-16), over the 20 that we aim at, since it builds A0 to its routed layout for A1's patch and places the compact outline.
+- CI took 30 minutes alone (ci-16b), 43 in ci-15b and 56 beside a release run (ci-16), over the 20 that we aim at, since it builds A0 to its routed layout for A1's patch and places the compact outline.
 - The GDS file is not byte-for-byte repeatable: two builds of the compact outline with equal final DEFs wrote different `final.gds` files, so the recorded digests are of the DEF, and views must be written again after any rebuild (checks-compact-s40).
 - The SPEF views carry one RC model under each corner's name, because the kit's extraction rules hold one.
 - The reference model does not model the interrupt crossing; the bench checks it against the interface description, and the crossing-order testbench checks its gaps.
